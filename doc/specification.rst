@@ -1,0 +1,585 @@
+.. ======================================================================
+.. specification.rst : Marbach-CSC functional and physical specification
+.. ======================================================================
+
+=============================
+Marbach-CSC specification
+=============================
+
+1 Design
+========
+
+Marbach-CSC compresses 8x8 RGBA8 color tiles losslessly in one render backend
+of a desktop GPU. Four tile channels enter at the south edge. The top level
+steers each tile to one of four identical lanes. A lane fits a plane per color
+channel from three corner anchors, codes the residuals and packs them into
+32-byte sectors, which leave on two shared write channels at the north edge. A
+2-way metadata cache records a 4-bit code for every tile and exchanges 128-bit
+lines with memory on the metadata channel. Scan, March C- BIST of all 19 SRAMs
+and an IEEE 1149.1 TAP are built in.
+
+The block is implemented in ASAP7 and signed off at 1.125 GHz (888.8 ps) at
+SS, 0.63 V, 100 C. It has two levels.
+
+The levels are listed in the following table.
+
+========  ==========  ==============================================================  =========
+Level     Module      Contents                                                        Instances
+========  ==========  ==============================================================  =========
+csc_lane  csc_lane    one lane with four 64x256 SRAMs and its BIST engine             4
+csc       csc         steering, write arbiter, metadata cache with three SRAMs,       1
+                      TAP, top BIST engine, clock enables and reset
+========  ==========  ==============================================================  =========
+
+The lane is hardened once and placed four times (u_lane0 to u_lane3). Its RTL
+stays in the top's design and is instantiated with no parameter override.
+
+2 Rates and sizes
+=================
+
+The figures below follow from the tile format and the predictor width P
+(parameter PREDICTOR_WIDTH of csc_lane, 16 or 32 samples a cycle, 32 by
+default).
+
+The derived rates are given in the following table.
+
+=========================  ==================  ==================================================
+Figure                     Value at P = 32     Derivation
+=========================  ==================  ==================================================
+tile                       2048 bits, 8 beats  64 pixels x 4 channels x 8 bits, 256 bits a beat
+lane tile time             8 cycles            256 samples / P
+block tile interval        2 cycles            four lanes in parallel
+input capacity             1 tile / 2 cycles   four channels, one beat a cycle, 8 beats a tile
+compressed size            160 + 16 x sum(w)   section 3.4
+raw threshold              over 1792 bits      more than 7 sectors
+output at 2:1              2 sectors a cycle   4 sectors a tile every 2 cycles, both write channels
+sector latency             at most 40 cycles   last tile beat to first sector, section 6.4
+=========================  ==================  ==================================================
+
+Because the write channels are exactly full at 2:1, the write arbiter grants
+two sectors in every cycle in which two lanes offer one. A sector's address
+travels beside its data, and a tile's index travels beside its first beat.
+
+3 Tile format and compression
+=============================
+
+3.1 Tile
+--------
+
+A tile is 8x8 pixels of four 8-bit channels (c = 0 red, 1 green, 2 blue,
+3 alpha). It arrives as 8 beats of 256 bits, beat y holding row y. Pixel x of
+row y lies in bits [32x+31:32x] of beat y, and channel c of that pixel in
+bits [8c+7:8c] of the pixel. The sample value is written p(x, y, c).
+
+3.2 Plane
+---------
+
+Each channel is fitted with a plane through three corner anchors.
+
+=======  ==========  ====================
+Anchor   Position    Value
+=======  ==========  ====================
+A0       (0, 0)      a = p(0, 0, c)
+A1       (7, 0)      p(7, 0, c)
+A2       (0, 7)      p(0, 7, c)
+=======  ==========  ====================
+
+The gradients carry eight fraction bits and are rounded toward minus infinity:
+
+.. code-block:: none
+
+   gx = floor(256 * (A1 - A0) / 7)        range -9325 to 9325
+   gy = floor(256 * (A2 - A0) / 7)
+
+The prediction of every sample, again rounded toward minus infinity and then
+taken modulo 256, is
+
+.. code-block:: none
+
+   pred(x, y) = floor((256 * a + gx * x + gy * y + 128) / 256) mod 256
+
+Note that pred(0, 0) equals A0, while pred(7, 0) and pred(0, 7) may differ
+from A1 and A2 by one.
+
+3.3 Residuals
+-------------
+
+The residual is the difference modulo 256, read as a signed 8-bit value s
+(-128 to 127), and is zigzag coded:
+
+.. code-block:: none
+
+   s = (p - pred) mod 256, taken as two's complement
+   z = 2 * s            for s >= 0
+   z = -2 * s - 1       for s < 0          (z = {s[6:0], 0} xor {8{s[7]}})
+
+3.4 Groups and widths
+---------------------
+
+The tile has four 4x4 subblocks, b = 2 * (y div 4) + (x div 4). Group
+g = 4 * b + c holds the 16 residuals of subblock b and channel c. Its width w(g)
+is the smallest w from 0 to 8 for which every z of the group is below 2^w, so
+a group of zeros has width 0.
+
+The compressed tile is a bit stream that is filled from bit 0 upward. A field
+of width n written at stream offset o occupies bits o to o + n - 1, with its
+least significant bit at o. The stream is laid out as follows.
+
+==========================  ====================================================================
+Stream bits                 Content
+==========================  ====================================================================
+[8k+7 : 8k], k = 0 to 11    anchors, k = 3c + j for anchor Aj of channel c
+[96+4g+3 : 96+4g]           w(g), g = 0 to 15
+from 160 upward             8 rows, y = 0 to 7, each of 8 fields f = 0 to 7
+==========================  ====================================================================
+
+Field f of row y holds the four residuals x = 4h to 4h + 3 of channel c, where
+h = f div 4 and c = f mod 4, each at width w(g) for g = 4 * (2 * (y div 4) + h) + c.
+Residual x = 4h + i sits at field bits [i * w + w - 1 : i * w]. A field of
+width 0 takes no bits. The rows and their fields are concatenated without gaps.
+
+Each of rows 0 to 3 is therefore 4 * (w(0) + ... + w(7)) bits long and each
+of rows 4 to 7 is 4 * (w(8) + ... + w(15)) bits long, at most 256 bits either
+way. The stream
+length is
+
+.. code-block:: none
+
+   T = 160 + 16 * (w(0) + w(1) + ... + w(15))          160 to 2208 bits
+
+3.5 Sectors and raw tiles
+-------------------------
+
+A tile with T at most 1792 bits is written as S = ceil(T / 256) sectors, 1 to
+7. Sector k carries stream bits [256k + 255 : 256k] in its data bits
+[255 : 0], and stream bits past T are zero.
+
+A tile with T over 1792 bits is raw. It is written as 8 sectors, sector k
+being beat k of the tile unchanged.
+
+Examples of the limits follow.
+
+===================================  ============  =======  =====
+Tile                                 sum of w(g)   T        Code
+===================================  ============  =======  =====
+constant (every pixel equal)         0             160      1
+every width 6                        96            1696     7
+largest compressed                   102           1792     7
+one more bit of width                103           1808     8 (raw)
+every width 8                        128           2208     8 (raw)
+===================================  ============  =======  =====
+
+3.6 Tile codes
+--------------
+
+The tile code is the number of sectors written: 1 to 7 for a compressed tile,
+8 for a raw tile. Code 0 stands for a tile never written and is never
+produced by the block. Codes 9 to 15 are not used.
+
+4 Addresses and configuration
+=============================
+
+4.1 Sector addresses
+--------------------
+
+Every tile owns a fixed slot of 8 sectors (256 bytes) in its surface. For a
+tile of index i (tileN_index, 24 bits) on a channel whose surface base is
+SB, the tile base and the sector addresses are
+
+.. code-block:: none
+
+   B        = (SB + 256 * i) mod 2^40           SB bits [7:0] taken as zero
+   sector k = B + 32 * k
+   wrN_addr = sector k [39:5]                   35 bits
+
+4.2 Metadata addresses
+----------------------
+
+A metadata line is 16 bytes and holds 32 tile codes. Code slot s lies in line
+bits [4s+3 : 4s]. For a channel whose metadata base is MB,
+
+.. code-block:: none
+
+   L = (MB[39:4] + (i div 32)) mod 2^36          line address, md_req_addr
+   s = i mod 32
+
+4.3 Configuration packets
+-------------------------
+
+A beat with tileN_cfg high is a configuration packet of one beat. It is taken
+in order with the tile beats of its channel and never falls inside a tile. Its
+fields are listed below; other bits are ignored.
+
+=================  ==========================================================
+Bits of tileN_data Meaning
+=================  ==========================================================
+[0]                load the surface base from [103:64]
+[1]                load the metadata base from [167:128]
+[2]                flush (section 7.6)
+[103:64]           surface base SB, byte address (bits [71:64] ignored)
+[167:128]          metadata base MB, byte address (bits [131:128] ignored)
+=================  ==========================================================
+
+A packet with both a flush and a load completes the flush first, so the flush
+covers the tiles before the packet. The bases take effect for the tiles whose
+first beat follows the packet. Both bases of every channel are zero after
+reset. tileN_index is not read with a configuration packet.
+
+5 Steering and ordering
+=======================
+
+5.1 Lane choice
+---------------
+
+A tile is sent to the lane of its own channel (channel N to lane N), except
+that a tile whose base B equals the base of a tile held by a lane is sent to
+that lane. A lane holds a tile from the acceptance of its first beat until its
+last sector is accepted on a write channel. A lane receives one tile at a time,
+and all 8 beats of a tile go to one lane. A lane holds at most 8 tiles; a
+channel whose chosen lane holds 8 waits.
+
+5.2 Order of first beats
+------------------------
+
+The lane is chosen for tiles in the order in which their first beats were
+accepted on the tile channels, and for first beats accepted in the same cycle,
+in ascending channel order. A later tile never takes a lane ahead of an earlier
+one, so two tiles with one base always meet in one lane in their order.
+
+5.3 Outcome at one address
+--------------------------
+
+Two tiles with one base B are written in the order of their first beats
+(section 5.2). Every sector of the earlier tile is accepted on a write channel
+before any sector of the later one with the same address, and the later tile's
+code is merged after the earlier one's, so memory and the metadata end with the
+later version. Because the lane keeps its sectors in order and the arbiter
+never lets two sectors with one address wait on both write channels at once
+(section 6.2), this holds under any backpressure on wr0_ready and wr1_ready.
+Tiles with different bases are in no defined order with respect to each other.
+
+6 Write channels
+================
+
+6.1 Handshake
+-------------
+
+Each write channel is a valid/ready channel. A sector is transferred in a cycle
+where wrN_valid and wrN_ready are both high. Once wrN_valid is high,
+wrN_data and wrN_addr hold until the transfer, and wrN_valid does not fall
+before it.
+
+6.2 Arbitration
+---------------
+
+Up to two sectors are granted in a cycle, at most one from each lane, with
+round-robin priority among the lanes. A lane's sectors leave in the order the
+lane formed them; the sectors of one tile may use either write channel. A
+sector is not granted while a sector with the same address waits, valid and
+not yet accepted, on the other write channel, and two sectors with one address
+are never granted in one cycle. A last sector is not granted while a last
+sector of the same lane waits on the other write channel, so the codes of each
+lane leave in tile order.
+
+6.3 Codes behind sectors
+------------------------
+
+A tile's code is passed to the metadata cache only after its last sector has
+been accepted on a write channel. A reader that sees a new code in memory
+therefore finds the tile's sectors already written.
+
+6.4 Sector latency
+------------------
+
+With both wrN_ready high, the metadata channel idle and no other tile in the
+block, the first sector of a tile is valid on a write channel at most 40 cycles
+after the cycle in which its last beat was accepted.
+
+7 Metadata cache
+================
+
+7.1 Organisation
+----------------
+
+The cache has 256 sets of 2 ways of 128-bit lines. The data of way 0 and way 1
+lie in two 256x128 SRAMs, and the tag SRAM (256x64) holds per set two entries
+and one LRU bit.
+
+=============  ==========================================
+Tag word bits  Content
+=============  ==========================================
+[27:0]         way 0 tag, L[35:8]
+[28]           way 0 valid
+[29]           way 0 dirty
+[57:30]        way 1 tag
+[58]           way 1 valid
+[59]           way 1 dirty
+[60]           LRU: the way to replace next
+[63:61]        zero
+=============  ==========================================
+
+The set index of line L is L[7:0] xor L[15:8], so surfaces whose metadata
+bases lie 4 KB apart (L differing in bit 8) do not share a set.
+
+7.2 Open lines
+--------------
+
+Four lines are held open in flops, each with its line address, way, data, a
+dirty bit and a 32-bit written mask. A line is never open twice. Codes wait in
+a code queue in front of the cache and are merged in order into the open line
+of their line address, setting the slot's bit in the written mask. A code
+whose line is not open takes the least recently used open line, which is first
+written to its way in the data SRAM (marking the way dirty if the open line
+was), and then looks the new line up.
+
+7.3 Hit, miss and fill
+----------------------
+
+On a hit the line is read from its way into the open line. On a miss the LRU
+way of the set is the victim; a victim that is dirty is written back on the
+metadata channel before the fill of the new line is requested, and the way is
+taken by the new line. Codes keep merging into the open line under its written
+mask while the fill is outstanding, and the returning data fills only the slots
+not yet written. Codes of other lines are not held up by an outstanding fill.
+
+A victim way whose line is itself open is closed first: its fill, if
+outstanding, completes, and its merged data is written to the way and, if
+dirty, written back from the open line.
+
+7.4 Initialisation
+------------------
+
+After every reset and after every BIST run that includes a cache SRAM, the
+cache writes all 256 tag words as invalid with LRU 0. This takes 256 cycles.
+The cache clock stays enabled and every tileN_ready stays low until it is done.
+All tileN_ready may rise at most 300 cycles after rst_n rises.
+
+7.5 Metadata channel
+--------------------
+
+The metadata channel carries requests on md_req (valid/ready) and fill data on
+md_rsp (valid/ready).
+
+====================  ===========================================================
+Request               Meaning
+====================  ===========================================================
+md_req_write = 1      write-back of line md_req_addr with md_req_data
+md_req_write = 0      fill of line md_req_addr; md_req_data is zero
+====================  ===========================================================
+
+Memory completes requests in order and returns one md_rsp beat for each fill,
+in the order of the fills. A write-back has no response. A fill requested after
+a write-back of the same line therefore returns the written data. md_rsp_ready
+is high while at least one fill is outstanding and low otherwise, so a response
+without a fill is never accepted. At most four fills are outstanding.
+
+The block sustains a tile every 2 cycles (section 2) for fill round trips, from
+the acceptance of the fill request to md_rsp_valid, of up to 200 cycles.
+
+7.6 Flush
+---------
+
+A configuration packet with the flush bit is held at its channel (tileN_ready
+low) until both of the following hold:
+
+1. every earlier tile of its channel has its code merged, which implies that
+   its sectors have been accepted (section 6.3), and
+2. every line that was dirty when condition 1 was first met, open or in the
+   data SRAM, has been accepted on md_req as a write-back.
+
+Codes merged after condition 1 was met do not extend the flush. While the
+flush writes lines back, codes of other channels wait in the code queue, so a
+flush always completes. The acceptance of the flush packet marks completion. A
+flushed line stays in the cache, clean.
+
+8 Lane
+======
+
+8.1 Pipeline
+------------
+
+A lane is a pipeline of three stages of one tile time each, so three tiles are
+in flight. The input stage writes the beats of a tile into a staging SRAM and
+captures the anchors. The predictor reads the staged rows, P samples a cycle,
+and writes the zigzag residuals into a residual SRAM while it finds the 16
+widths. The packer then reads the residual rows and forms the sectors into the
+sector FIFO.
+
+The four lane SRAMs are 64x256. Staging and residual SRAMs are each used in
+ping-pong by tile parity, a tile taking 8 words (one row a word) at word
+8 * slot. Each SRAM therefore holds 8 tiles.
+
+A raw tile needs its pixels back from the staging SRAM. The packer takes that
+SRAM for 8 cycles, and the lane then takes no new tile until the read is done.
+Raw tiles are outside the throughput figure of section 2.
+
+8.2 Lane ports
+--------------
+
+The lane's ports are given in doc/interface.rst, section 3. Every lane output
+comes from a flop, and every lane input but clk_en goes to a flop first. clk_en
+drives the root clock gate directly.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=====  ======  ============================  ======================
+Clock  Port    Period                        Relation
+=====  ======  ============================  ======================
+clk    clk     888.8 ps, 5.0 ns in shift     core and scan
+tck    tck     20 ns                         asynchronous to clk
+=====  ======  ============================  ======================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Derates are
+5% early and late on cells and nets, and 10% on the SRAMs, whose Liberty has a
+typical corner only.
+
+9.2 Clock gates
+---------------
+
+Each lane has a clock gate at the root of its tree, enabled by its clk_en. The
+top holds clk_en high while any of the following is true:
+
+* the reset is asserted, and for 4 cycles after it,
+* a beat was sent to the lane in the last 8 cycles,
+* the lane's busy was high in the last cycle,
+* the lane's BIST runs, and
+* test_mode is high.
+
+Note that the beat term covers the cycles between a beat and the lane's busy
+being seen at the top, so the clock never stops under a tile that has just
+arrived. The cache's clock gate at the root of its branch has the same terms
+for codes, fills, flushes, initialisation, reset and its BIST. The test enable
+of every gate is scan_en.
+
+9.3 Resets
+----------
+
+rst_n is asynchronous at the port. It is synchronized to clk by two flops and
+distributed as a synchronous reset through one more register, since no ASAP7
+scan flop has an asynchronous reset. In test_mode the synchronizer is bypassed
+so that scan controls the reset. trst_n resets the TAP asynchronously.
+
+The effect of each reset alone is given in the following table.
+
+========  ==============  ========================================================================
+Reset     Minimum length  Effect
+========  ==============  ========================================================================
+rst_n     8 clk cycles    every core register: lanes empty, FIFOs and code queue empty, bases
+                          zero, open lines dropped, cache initialised (section 7.4), BIST run
+                          aborted with its results cleared; the TAP is not affected
+trst_n    1 TCK period    TAP controller to Test-Logic-Reset, IR to IDCODE, BIST_CTRL to zero;
+                          the core is not affected, and a BIST run in progress completes
+========  ==============  ========================================================================
+
+The minimum rst_n length covers the synchronizer (2 cycles), the distribution
+register (1), the clk_en register that opens the lane gates (1) and the lane's
+input register (1), with 3 cycles of margin.
+
+From the 4th rising clk edge after rst_n falls until the cache initialisation
+ends, no port accepts a transfer: tileN_ready, md_rsp_ready, wrN_valid and
+md_req_valid are low. Sectors, codes and metadata lines not yet accepted on
+their channels when the reset arrives are lost. A reset does not restart a BIST
+run whose start bit is still set; a new run needs start written 0 and then 1.
+
+9.4 Modes
+---------
+
+Sign-off has five modes at the top and the first four at the lane. tck is
+defined in every top mode.
+
+=======  ==========  =========  =======  =====================================================
+Mode     clk         test_mode  scan_en  Timed paths
+=======  ==========  =========  =======  =====================================================
+func     888.8 ps    0          0        the function, SRAM collars in functional position
+bist     888.8 ps    0          0        BIST engines to SRAMs, collars in BIST position
+shift    5.0 ns      1          1        scan shift through the lockup latches
+capture  888.8 ps    1          0        at-speed capture
+tap      888.8 ps    0          0        TAP ports, TCK domain, TCK to core crossings
+=======  ==========  =========  =======  =====================================================
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Full scan uses 40 chains. Each lane has 10 chain segments (scan_in[9:0],
+scan_out[9:0]). Chain i runs from scan_in[i] through segment i mod 10 of lane
+i div 10, the lane's lockup latch at its scan_out, and a top segment of about a
+fortieth of the top's flops to scan_out[i]. The chains are ordered by
+placement, and a lockup latch sits wherever a chain crosses from one clock-gate
+branch to another. TCK-domain flops and the first stages of synchronizers are
+not scanned. The scan ports stand in the RTL with their outputs tied low, and
+the chains are stitched in the flow.
+
+10.2 Memory BIST
+----------------
+
+Each lane has a March C- engine for its four SRAMs, and the top has one for its
+three. The March C- sequence is
+
+.. code-block:: none
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with words of all zeros and all ones. The engines of the selected macros run
+in parallel at core clock through the SRAM collars. The 19-bit mask selects the
+macros.
+
+===========  ==========================================
+Mask bit     Macro
+===========  ==========================================
+4L + 0       lane L staging SRAM 0
+4L + 1       lane L staging SRAM 1
+4L + 2       lane L residual SRAM 0
+4L + 3       lane L residual SRAM 1
+16           cache data, way 0
+17           cache data, way 1
+18           cache tag
+===========  ==========================================
+
+A run is started through the TAP (doc/interface.rst, section 4). The start
+bit crosses into clk through a synchronizer. A run starts on a rising edge of
+the synchronized start bit, once the block is idle: every tileN_ready is held
+low from then on, the run waits for every lane and the cache to drain, and the
+engines then capture the mask. Per macro the result is done, fail and the first
+failing address (zero where none failed). The results return to TCK through a
+synchronized done bit and stay unchanged until the next run starts. After a
+run that includes a cache SRAM the cache is initialised again (section 7.4),
+so every cached metadata line is lost: flush before BIST. The contents of the
+lane SRAMs are never needed across a run.
+
+10.3 TAP
+--------
+
+The TAP implements the IEEE 1149.1 controller, a 4-bit instruction register,
+BYPASS and IDCODE, and the BIST data registers. There is no boundary-scan
+register, because the block's ports are internal to the GPU, so EXTEST and
+SAMPLE/PRELOAD are not offered and their codes select BYPASS.
+
+11 Memories
+===========
+
+All 19 macros are single-port ASAP7 fakeram SRAMs with their pins on one edge
+(M4).
+
+=======================  =====  ====================================
+Macro                    Count  Use
+=======================  =====  ====================================
+fakeram7_64x256          16     lane staging and residual, 4 a lane
+fakeram_256x128          2      cache data, one a way
+fakeram_256x64           1      cache tags and LRU
+=======================  =====  ====================================
+
+Access is 218 ps and setup and hold 50 ps at the only corner the Liberty has
+(typical), derated by 10%, so every SRAM timing figure is an estimate. Every
+macro output is registered in its wrapper before use, and every input is driven
+from a flop through the BIST collar multiplexer only. Read data of a macro is
+undefined in a cycle after one without chip enable. The kit ships only an empty
+Verilog stub for fakeram7_64x256, so the project provides its model.
