@@ -88,7 +88,7 @@ The gradients carry eight fraction bits and are rounded toward minus infinity:
 
 .. code-block:: none
 
-   gx = floor(256 * (A1 - A0) / 7)        range -9325 to 9325
+   gx = floor(256 * (A1 - A0) / 7)        range -9326 to 9325
    gy = floor(256 * (A2 - A0) / 7)
 
 The prediction of every sample, again rounded toward minus infinity and then
@@ -98,8 +98,8 @@ taken modulo 256, is
 
    pred(x, y) = floor((256 * a + gx * x + gy * y + 128) / 256) mod 256
 
-Note that pred(0, 0) equals A0, while pred(7, 0) and pred(0, 7) may differ
-from A1 and A2 by one.
+Because 7 * gx lies within 6 below 256 * (A1 - A0), the prediction meets all
+three anchors exactly, so the residuals at (0, 0), (7, 0) and (0, 7) are zero.
 
 3.3 Residuals
 -------------
