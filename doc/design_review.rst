@@ -1,0 +1,132 @@
+.. ======================================================================
+.. design_review.rst : plan review findings and their fixes
+.. ======================================================================
+
+===========================
+Marbach-CSC design review
+===========================
+
+1 Review
+========
+
+The plan was reviewed from the requirements and the plan alone, before any
+design work, for faults in normal operation, at limits, on errors and on mode
+changes, and against its area, pin, timing and power budgets. Each finding
+gives the concrete case in which the plan fails. Findings R1 to R10 come from
+the first review and R11 to R16 from a second review of the plan. R17 was
+found while the architecture was changed for those fixes. A later change to
+the architecture gets the same review, and its findings are added here.
+
+2 Findings
+==========
+
+The findings, the fixes that the specification now states and the runs that
+cover them are listed in the following table. Section numbers are those of
+the Marbach-CSC specification. A run named +test=NAME is a run of the
+top-level testbench.
+
+===  ========================================  ========  ======================================  ========================
+Id   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ========================
+R1   Four channels write four surfaces, so     high      Four open lines in flops, found by      +test=workload with four
+     codes alternate among four metadata                 line address, and a line is never open  surfaces, cycles per
+     lines. With one open line every code                twice. The SRAMs see about one line     tile at most 2.0
+     changes the line, at about 6 cycles a               change every 64 cycles (7.2).
+     change (write, tag read, data read)
+     against a code every 2 cycles, and the
+     block falls to about a tile every 6
+     cycles.
+R2   A fill that blocks its open line costs    high      Codes merge under a 32-bit written      +test=workload at a
+     the round trip R plus about 38 cycles a             mask while the fill is outstanding,     200-cycle round trip,
+     line against 64, so R over about 26                 the fill writes only the unwritten      +test=fill_merge
+     cycles breaks the interval (R = 100                 slots, and other lines are not held
+     gives 4.3 cycles a tile).                           up. The interval holds for round trips
+                                                         up to 200 cycles (7.3, 7.5).
+R3   Tile 5 (7 sectors) waits in lane 0        high      A tile whose base matches a tile held   +test=same_base
+     behind a backlog while a new tile 5 (1              in a lane goes to that lane, lanes are
+     sector) goes to lane 1. Round robin                 chosen in first-beat order, and two
+     writes the new sector first and the old             tiles with one base are written in
+     one over it, and the final code                     that order (5.1 to 5.3).
+     disagrees with memory.
+R4   Lane clocks stop while they are needed.   high      clk_en is held through reset and 4      +test=reset_core,
+     At reset clk_en falls before the lane's             cycles after it, for 8 cycles after     +test=bist,
+     reset register is clocked, so lane                  each beat, while busy is high, during   +test=sparse, four-state
+     outputs stay unknown. A BIST run with no            the lane's BIST and in test mode. The   reset simulation
+     traffic never clocks the lane engine, so            cache gate has the same terms, and the
+     done never rises. A busy that falls one             minimum rst_n length of 8 cycles
+     cycle after beat 0 gates beats 2 to 7.              counts these stages (9.2, 9.3).
+R5   A chain that ends on the lane's lockup    high      Each chain runs through its lane        shift-mode timing
+     latch changes at the falling edge (2.5              segment and lockup latch into a top     sign-off at both levels,
+     ns of 5.0 ns), and the 2.0 ns output                segment and ends on a rising-edge top   scan shift simulation
+     budget leaves about 0.47 ns for the                 flop near the test ports (10.1).
+     clock tree, the latch and up to 270 um
+     of wire to the west edge.
+R6   The sign-off command's utilization        medium    Utilization is the standard-cell area   floorplan check script
+     counts cells, taps and macros over the              with taps, clock and repair buffers     in CI, utilization row
+     whole core. For a 100 x 160 um lane that            over the core less macros and halos,    of the README
+     is 72%, so 54% cannot be met.                       measured on the final layout. The
+                                                         outline is set from the first placed
+                                                         netlist (12.3).
+R7   A lane placed at y = 172 um has its M4    medium    Lane outlines and placements lie on     floorplan check script,
+     pins a third of a track and its M6 pins             8.64 um in y and 1.728 um in x, and     top detailed route
+     half a track off the top's tracks, about            stacked lanes are 8.64 um apart (12.2,  without pin-access
+     1,480 pins of the upper lanes without               12.4).                                  errors
+     clean access.
+R8   With VDD and VSS bumps alternating, each  medium    The 2.4% at peak is split as 0.3% in    IR drop sign-off at both
+     rail has one bump per 5,000 um2. A top              the lane and 2.1% at the top, each      levels, peak-power
+     drop of about 1.3% with a bump of each              bump feeds M9 over its full pad         script
+     rail every 50 um becomes about 2.6% at              footprint, and the M8 and M9 straps
+     about 1.4 W/mm2, over the 1.8% then                 are sized from the power estimate
+     allotted to the top.                                (13.1, 13.3).
+R9   A flush decoded 10 cycles after the last  medium    The flush packet is held until the      +test=flush, mid-stream
+     beat of tile 31 writes line L back                  earlier codes of its channel are        and under md_req
+     before the codes of that channel's last             merged and the lines dirty at that      backpressure
+     tiles reach the cache, and no port shows            point are accepted as write-backs. Its
+     when the flush is done.                             acceptance marks completion (7.6).
+R10  Four surfaces with metadata bases 4 KB    medium    The set index is L[7:0] xor L[15:8],    +test=aliased
+     apart map every line to one set, so four            and the 28-bit tag holds L[35:8]
+     live lines share two ways and each line             (7.1).
+     change costs a write-back and a fill.
+R11  The tag SRAM is never cleared after       high      After every reset and every BIST run    +test=reset_core,
+     reset. Valid and dirty bits start                   that includes a cache SRAM all 256 tag  +test=bist
+     random, so a first miss can write random            words are written invalid, with the
+     data to a random line or take a random              cache clock on and every tileN_ready
+     tag as a hit, and after a reset in                  low until it is done (7.4).
+     mid-traffic old dirty lines are written
+     back later.
+R12  A lane that has just emptied still shows  high      clk_en stays high for 8 cycles after    +test=sparse
+     its registered busy high when the top               every beat sent to the lane, longer
+     sends it a first beat. The top takes                than the delay from a beat to the
+     that busy as the new tile's, busy then              lane's busy at the top (9.2).
+     falls with no tile pending, clk_en
+     falls, and the lane freezes with the
+     tile inside.
+R13  Three lines of one set are open at once   high      A victim way whose line is open is      +test=aliased with three
+     (metadata bases 1 MB apart). A miss                 closed first. Its fill completes, its   surfaces 1 MB apart
+     takes as its victim a way whose line is             data is written to the way and, if
+     still open, that line is later written              dirty, written back (7.3).
+     under the new tag, and codes of two
+     surfaces are lost.
+R14  An old sector waits on a stalled wr0      high      No sector is granted while a sector     +test=same_base under
+     while the new version of the same                   with its address waits on the other     write backpressure
+     address is granted and accepted on wr1,             write channel, and the order is
+     and the old sector then lands over it.              defined by acceptance at the ports
+                                                         (5.3, 6.2).
+R15  A flush merges a tile's code and writes   high      A code is passed to the cache only      +test=flush under write
+     its line back while the tile's sectors              after the tile's last sector is         backpressure
+     still wait behind stalled write                     accepted, so the first flush condition
+     channels, so a reader finds the new code            implies that the sectors are written
+     before the data.                                    (6.3, 7.6).
+R16  Other channels keep merging codes, so     high      The flush covers the lines dirty when   +test=flush with traffic
+     some line is dirty in almost every                  the last earlier code of its channel    on the other channels
+     cycle, and a flush that waits until no              was merged, and codes of other
+     line is dirty never completes.                      channels wait during its write-backs
+                                                         (7.6).
+R17  Two tiles of one base are in one lane.    high      A last sector is not granted while a    +test=same_base
+     The earlier tile's last sector waits on             last sector of the same lane waits on
+     one write channel while the later tile's            the other write channel (6.2).
+     last sector is accepted on the other, so
+     the two codes reach the cache in reverse
+     order.
+===  ========================================  ========  ======================================  ========================
+
