@@ -1,0 +1,51 @@
+// ============================================================================
+// fakeram7_64x256.sv : simulation model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire [255:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [255:0] mem [0:63];
+  reg [255:0] stuck_mask;
+  integer     fault_word;
+  integer     fault_bit;
+
+  // Stuck-at-0 fault for BIST tests
+  initial begin
+    fault_word = -1;
+    fault_bit  = 0;
+    stuck_mask = {256{1'b1}};
+    if ($value$plusargs("sram_fault_word=%d", fault_word)) begin
+      if (!$value$plusargs("sram_fault_bit=%d", fault_bit)) begin
+        fault_bit = 0;
+      end
+      stuck_mask = ~(256'd1 << fault_bit);
+    end
+  end
+
+  function automatic [255:0] faulted(input [5:0] addr, input [255:0] value);
+    if (fault_word == {26'd0, addr}) begin
+      faulted = value & stuck_mask;
+    end else begin
+      faulted = value;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= faulted(addr_in, mem[addr_in]);
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
