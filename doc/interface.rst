@@ -144,7 +144,9 @@ test_mode         in     1      scan test mode
 A tile enters as 8 beats. The top sends a first beat (in_valid and in_first)
 only in a cycle in which in_ready is high. The lane then takes the next 7 beats
 of that tile whenever in_valid is high, without looking at in_ready, so in_ready
-covers a whole tile. The beats of a tile may have gaps. in_base, in_line,
+covers a whole tile. in_ready comes from a flop and can still be high in the
+cycle after a first beat, so the top sends the next first beat only after the
+eighth beat of the current tile. The beats of a tile may have gaps. in_base, in_line,
 in_slot and in_channel are read with the first beat only.
 
 The lane offers its sectors in the order of its tiles and, within a tile, in
@@ -197,7 +199,8 @@ BIST_STATUS  [37:19]     fail, per macro: a fault found in the last run
 BIST_ADDR    [8i+7:8i]   first failing word of macro i, zero where it passed
 ===========  ==========  =====================================================================
 
-BIST_CTRL is written at Update-DR and read back at Capture-DR. BIST_STATUS and
+BIST_CTRL is written at Update-DR and read back at Capture-DR. It is cleared
+by trst_n only, so a TAP reset through TMS keeps a run's mask and start. BIST_STATUS and
 BIST_ADDR are captured at Capture-DR. Until the run's done has crossed into
 TCK, BIST_STATUS reads done as zero for every macro, and the other fields are
 not defined. The manufacturer field of IDCODE is left zero for the integrator to
@@ -220,7 +223,7 @@ follows.
 Case                                            Outcome
 ==============================================  ===================================================
 two tiles with one base, any channels           written in first-beat order (specification 5.2),
-                                                the later tile's sectors and code last
+                                                the later tile's sectors wait, its code last
 first beats with one base in one cycle          ascending channel order
 two sectors with one address                    never both waiting on wr0 and wr1; accepted in
                                                 grant order, which is tile order
@@ -229,7 +232,8 @@ code of a tile against its sectors              code merged after the last secto
 two codes of one line                           merged in code queue order; both slots kept
 two codes of one slot                           the later code (tile order) stays
 write-back and fill of one line                 write-back first on md_req; memory in order
-flush against codes of its channel              every earlier code merged before completion
+flush against codes of its channel              every earlier code merged before tileN_ready
+                                                rises again after the packet
 flush against other channels                    their codes wait; they do not extend the flush
 configuration packet against tiles              applies to tiles whose first beat follows it
 BIST start against traffic                      start waits for idle with every tileN_ready low

@@ -231,31 +231,32 @@ reset. tileN_index is not read with a configuration packet.
 5.1 Lane choice
 ---------------
 
-A tile is sent to the lane of its own channel (channel N to lane N), except
-that a tile whose base B equals the base of a tile held by a lane is sent to
-that lane. A lane holds a tile from the acceptance of its first beat until its
-last sector is accepted on a write channel. A lane receives one tile at a time,
-and all 8 beats of a tile go to one lane. A lane holds at most 8 tiles; a
-channel whose chosen lane holds 8 waits.
+Every tile of channel N goes to lane N, all 8 beats to one lane. A lane holds a
+tile from the acceptance of its first beat until its last sector is accepted on
+a write channel, and it holds at most 8 tiles. A channel whose lane holds 8
+keeps tileN_ready low between tiles until one retires.
 
-5.2 Order of first beats
-------------------------
+5.2 Tiles of one base in two lanes
+----------------------------------
 
-The lane is chosen for tiles in the order in which their first beats were
-accepted on the tile channels, and for first beats accepted in the same cycle,
-in ascending channel order. A later tile never takes a lane ahead of an earlier
-one, so two tiles with one base always meet in one lane in their order.
+The top keeps the base of every held tile in first-beat order. A tile whose
+base B equals the base of a tile held by another lane is marked as waiting on
+the youngest such tile, and no sector of it is granted until that tile has
+retired. First beats accepted in the same cycle are ordered by ascending
+channel number. The wait never closes a loop, because a tile only waits on an
+older one.
 
 5.3 Outcome at one address
 --------------------------
 
-Two tiles with one base B are written in the order of their first beats
-(section 5.2). Every sector of the earlier tile is accepted on a write channel
+Two tiles with one base B are written in the order of their first beats,
+ties in ascending channel order (section 5.2). Every sector of the earlier tile is accepted on a write channel
 before any sector of the later one with the same address, and the later tile's
 code is merged after the earlier one's, so memory and the metadata end with the
-later version. Because the lane keeps its sectors in order and the arbiter
-never lets two sectors with one address wait on both write channels at once
-(section 6.2), this holds under any backpressure on wr0_ready and wr1_ready.
+later version. Because a lane keeps its sectors in order, a waiting tile's sectors
+wait for the older tile to retire, and the arbiter never lets two sectors with
+one address wait on both write channels at once (section 6.2), this holds under
+any backpressure on wr0_ready and wr1_ready.
 Tiles with different bases are in no defined order with respect to each other.
 
 6 Write channels
@@ -379,18 +380,21 @@ the acceptance of the fill request to md_rsp_valid, of up to 200 cycles.
 7.6 Flush
 ---------
 
-A configuration packet with the flush bit is held at its channel (tileN_ready
-low) until both of the following hold:
+A configuration packet with the flush bit is accepted like any beat, and its
+channel then keeps tileN_ready low until both of the following hold:
 
 1. every earlier tile of its channel has its code merged, which implies that
    its sectors have been accepted (section 6.3), and
 2. every line that was dirty when condition 1 was first met, open or in the
    data SRAM, has been accepted on md_req as a write-back.
 
-Codes merged after condition 1 was met do not extend the flush. While the
-flush writes lines back, codes of other channels wait in the code queue, so a
-flush always completes. The acceptance of the flush packet marks completion. A
-flushed line stays in the cache, clean.
+The first cycle after the packet in which tileN_ready is high again marks
+completion. The packet cannot be held at the port itself, because tileN_ready
+comes from a flop and the 400 ps budgets on both sides leave no time to decode
+the beat on its way to ready. Codes merged after condition 1 was met do not
+extend the flush. While the flush writes lines back, codes of other channels
+wait in the code queue, so a flush always completes. A flushed line stays in
+the cache, clean.
 
 8 Lane
 ======
