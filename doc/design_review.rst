@@ -13,8 +13,9 @@ The plan was reviewed from the requirements and the plan alone, before any
 design work, for faults in normal operation, at limits, on errors and on mode
 changes, and against its area, pin, timing and power budgets. Each finding
 gives the concrete case in which the plan fails. Findings R1 to R10 come from
-the first review and R11 to R16 from a second review of the plan. R17 was
-found while the architecture was changed for those fixes. A later change to
+the first review and R11 to R16 from a second review of the plan. R17 to R19 were
+found in the same way while the architecture was changed for those fixes and
+for area. A later change to
 the architecture gets the same review, and its findings are added here.
 
 2 Findings
@@ -43,11 +44,11 @@ R2   A fill that blocks its open line costs    high      Codes merge under a 32-
      gives 4.3 cycles a tile).                           up. The interval holds for round trips
                                                          up to 200 cycles (7.3, 7.5).
 R3   Tile 5 (7 sectors) waits in lane 0        high      A tile whose base matches a tile held   +test=same_base
-     behind a backlog while a new tile 5 (1              in a lane goes to that lane, lanes are
-     sector) goes to lane 1. Round robin                 chosen in first-beat order, and two
-     writes the new sector first and the old             tiles with one base are written in
-     one over it, and the final code                     that order (5.1 to 5.3).
-     disagrees with memory.
+     behind a backlog while a new tile 5 (1              by another lane waits until that tile
+     sector) goes to lane 1. Round robin                 retires, in first-beat order with
+     writes the new sector first and the old             ties by channel, so two tiles with one
+     one over it, and the final code                     base are written in that order (5.2,
+     disagrees with memory.                              5.3).
 R4   Lane clocks stop while they are needed.   high      clk_en is held through reset and 4      +test=reset_core,
      At reset clk_en falls before the lane's             cycles after it, for 8 cycles after     +test=bist,
      reset register is clocked, so lane                  each beat, while busy is high, during   +test=sparse, four-state
@@ -78,11 +79,12 @@ R8   With VDD and VSS bumps alternating, each  medium    The 2.4% at peak is spl
      rail every 50 um becomes about 2.6% at              footprint, and the M8 and M9 straps
      about 1.4 W/mm2, over the 1.8% then                 are sized from the power estimate
      allotted to the top.                                (13.1, 13.3).
-R9   A flush decoded 10 cycles after the last  medium    The flush packet is held until the      +test=flush, mid-stream
-     beat of tile 31 writes line L back                  earlier codes of its channel are        and under md_req
-     before the codes of that channel's last             merged and the lines dirty at that      backpressure
-     tiles reach the cache, and no port shows            point are accepted as write-backs. Its
-     when the flush is done.                             acceptance marks completion (7.6).
+R9   A flush decoded 10 cycles after the last  medium    The flush waits until the earlier       +test=flush, mid-stream
+     beat of tile 31 writes line L back                  codes of its channel are merged and     and under md_req
+     before the codes of that channel's last             the lines dirty at that point are       backpressure
+     tiles reach the cache, and no port shows            accepted as write-backs, and
+     when the flush is done.                             tileN_ready rising again after the
+                                                         packet marks completion (7.6, R19).
 R10  Four surfaces with metadata bases 4 KB    medium    The set index is L[7:0] xor L[15:8],    +test=aliased
      apart map every line to one set, so four            and the 28-bit tag holds L[35:8]
      live lines share two ways and each line             (7.1).
@@ -128,5 +130,18 @@ R17  Two tiles of one base are in one lane.    high      A last sector is not gr
      last sector is accepted on the other, so
      the two codes reach the cache in reverse
      order.
+R18  With channel N fixed to lane N, to        high      The base of every held tile is kept in  +test=same_base
+     avoid a crossbar and its beat buffers               first-beat order. A tile whose base
+     (33,000 cells for the steering alone),              matches a tile held by another lane
+     a new tile of base B on channel 1 can               waits on the youngest such tile, and
+     leave lane 1 before an older tile of B              none of its sectors is granted until
+     held in lane 0, which reverses the                  that tile retires (5.1, 5.2).
+     write order.
+R19  tileN_ready comes from a flop, and the    medium    The packet is accepted, and its         +test=flush
+     400 ps budgets on both sides of the                 channel keeps tileN_ready low until
+     port leave no time to decode a flush                the flush completes. The first cycle
+     beat on its way to ready, so the packet             of tileN_ready high after the packet
+     cannot be held at the port to mark                  marks completion (7.6).
+     completion.
 ===  ========================================  ========  ======================================  ========================
 

@@ -150,7 +150,7 @@ eighth beat of the current tile. The beats of a tile may have gaps. in_base, in_
 in_slot and in_channel are read with the first beat only.
 
 The lane offers its sectors in the order of its tiles and, within a tile, in
-the order of k. sec_last marks the last sector of each tile, and the code_
+the order of k. sec_last marks the last sector of each tile, and the code\_
 outputs are valid in that cycle. A sector is taken in a cycle where sec_valid
 and sec_ready are high.
 

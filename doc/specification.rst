@@ -86,7 +86,7 @@ A2       (0, 7)      p(0, 7, c)
 
 The gradients carry eight fraction bits and are rounded toward minus infinity:
 
-.. code-block:: none
+::
 
    gx = floor(256 * (A1 - A0) / 7)        range -9326 to 9325
    gy = floor(256 * (A2 - A0) / 7)
@@ -94,7 +94,7 @@ The gradients carry eight fraction bits and are rounded toward minus infinity:
 The prediction of every sample, again rounded toward minus infinity and then
 taken modulo 256, is
 
-.. code-block:: none
+::
 
    pred(x, y) = floor((256 * a + gx * x + gy * y + 128) / 256) mod 256
 
@@ -107,7 +107,7 @@ three anchors exactly, so the residuals at (0, 0), (7, 0) and (0, 7) are zero.
 The residual is the difference modulo 256, read as a signed 8-bit value s
 (-128 to 127), and is zigzag coded:
 
-.. code-block:: none
+::
 
    s = (p - pred) mod 256, taken as two's complement
    z = 2 * s            for s >= 0
@@ -143,7 +143,7 @@ of rows 4 to 7 is 4 * (w(8) + ... + w(15)) bits long, at most 256 bits either
 way. The stream
 length is
 
-.. code-block:: none
+::
 
    T = 160 + 16 * (w(0) + w(1) + ... + w(15))          160 to 2208 bits
 
@@ -186,7 +186,7 @@ Every tile owns a fixed slot of 8 sectors (256 bytes) in its surface. For a
 tile of index i (tileN_index, 24 bits) on a channel whose surface base is
 SB, the tile base and the sector addresses are
 
-.. code-block:: none
+::
 
    B        = (SB + 256 * i) mod 2^40           SB bits [7:0] taken as zero
    sector k = B + 32 * k
@@ -198,7 +198,7 @@ SB, the tile base and the sector addresses are
 A metadata line is 16 bytes and holds 32 tile codes. Code slot s lies in line
 bits [4s+3 : 4s]. For a channel whose metadata base is MB,
 
-.. code-block:: none
+::
 
    L = (MB[39:4] + (i div 32)) mod 2^36          line address, md_req_addr
    s = i mod 32
@@ -208,17 +208,17 @@ bits [4s+3 : 4s]. For a channel whose metadata base is MB,
 
 A beat with tileN_cfg high is a configuration packet of one beat. It is taken
 in order with the tile beats of its channel and never falls inside a tile. Its
-fields are listed below; other bits are ignored.
+fields are listed below, and other bits are ignored.
 
-=================  ==========================================================
-Bits of tileN_data Meaning
-=================  ==========================================================
-[0]                load the surface base from [103:64]
-[1]                load the metadata base from [167:128]
-[2]                flush (section 7.6)
-[103:64]           surface base SB, byte address (bits [71:64] ignored)
-[167:128]          metadata base MB, byte address (bits [131:128] ignored)
-=================  ==========================================================
+==================  =========================================================
+Bits of tileN_data  Meaning
+==================  =========================================================
+[0]                 load the surface base from [103:64]
+[1]                 load the metadata base from [167:128]
+[2]                 flush (section 7.6)
+[103:64]            surface base SB, byte address (bits [71:64] ignored)
+[167:128]           metadata base MB, byte address (bits [131:128] ignored)
+==================  =========================================================
 
 A packet with both a flush and a load completes the flush first, so the flush
 covers the tiles before the packet. The bases take effect for the tiles whose
@@ -528,7 +528,7 @@ the chains are stitched in the flow.
 Each lane has a March C- engine for its four SRAMs, and the top has one for its
 three. The March C- sequence is
 
-.. code-block:: none
+::
 
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
