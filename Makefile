@@ -1,0 +1,83 @@
+# ============================================================================
+# Makefile : Marbach-CSC implementation flow
+# ============================================================================
+
+NUM_THREADS ?= 4
+BUILD       ?= build
+SUM         := $(BUILD)/.sums
+
+YOSYS           := TMPDIR=/tmp yosys -q
+OPENROAD        := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(NUM_THREADS)
+
+RTL_csc_lane := $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
+SDC_csc_lane := $(wildcard constraints/csc_lane/*)
+
+# Tool environment of one stage: level settings, build folder, threads
+STAGE_ENV = FLOW_CONFIG=flow/$*.mk OUT_DIR=$(BUILD)/$* NUM_THREADS=$(NUM_THREADS)
+
+# Stages rerun when the content of an input changes, not its time
+sums = $(addprefix $(SUM)/,$(addsuffix .md5,$(1)))
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.PRECIOUS: $(SUM)/%.md5
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane check-lane clean-lane
+
+$(SUM)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+synth-lane:     $(BUILD)/csc_lane/1_synth.v
+floorplan-lane: $(BUILD)/csc_lane/2_floorplan.odb
+pdn-lane:       $(BUILD)/csc_lane/3_pdn.odb
+scan-lane:      $(BUILD)/csc_lane/4_1_scan.odb
+place-lane:     $(BUILD)/csc_lane/4_place.odb
+
+check-lane: $(BUILD)/csc_lane/4_place.odb
+	FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py $<
+
+clean-lane:
+	rm -rf $(BUILD)/csc_lane
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(BUILD)/%/1_synth.v: $$(call sums,$$(RTL_$$*) flow/synth.tcl flow/settings.tcl flow/$$*.mk)
+	@mkdir -p $(@D)/logs
+	$(STAGE_ENV) RTL_FILES="$(RTL_$*)" $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/synth.tcl
+
+# ============================================================================
+# Floorplan: outline, rows, tracks, macros, pins
+# ============================================================================
+
+$(BUILD)/%/2_floorplan.odb: $$(call sums,$(BUILD)/$$*/1_synth.v flow/floorplan.py flow/settings.py flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD_PYTHON) -log $(@D)/logs/2_floorplan.log flow/floorplan.py
+
+# ============================================================================
+# Power grid: tapcells, rails and straps
+# ============================================================================
+
+$(BUILD)/%/3_pdn.odb: $$(call sums,$(BUILD)/$$*/2_floorplan.odb flow/pdn.tcl flow/settings.tcl flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn.tcl
+
+# ============================================================================
+# Scan flops in place of DFFHQN
+# ============================================================================
+
+$(BUILD)/%/4_1_scan.odb: $$(call sums,$(BUILD)/$$*/3_pdn.odb flow/scan_swap.py flow/settings.py flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD_PYTHON) -log $(@D)/logs/4_1_scan.log flow/scan_swap.py
+
+# ============================================================================
+# Placement: global, repair, detailed, placed timing
+# ============================================================================
+
+$(BUILD)/%/4_place.odb: $$(call sums,$(BUILD)/$$*/4_1_scan.odb flow/place.tcl flow/report.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
+	$(STAGE_ENV) STAGE=4_place $(OPENROAD) -log $(@D)/logs/4_place_report.log flow/report.tcl

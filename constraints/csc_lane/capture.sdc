@@ -1,0 +1,14 @@
+# ============================================================================
+# capture.sdc : lane in at-speed scan capture
+# ============================================================================
+
+set period 888.8
+source constraints/csc_lane/clock.tcl
+
+# Scan test mode
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift off for the capture cycle
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/csc_lane/interface.tcl

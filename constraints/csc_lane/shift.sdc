@@ -1,0 +1,14 @@
+# ============================================================================
+# shift.sdc : lane in scan shift at 200 MHz
+# ============================================================================
+
+set period 5000
+source constraints/csc_lane/clock.tcl
+
+# Scan test mode
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan shift on
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/csc_lane/interface.tcl

@@ -1,0 +1,75 @@
+{
+  "top": "csc_lane",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/lane/sram_64x256.sv",
+    "rtl/lane/lane_input.sv",
+    "rtl/lane/lane_plane.sv",
+    "rtl/lane/lane_predictor.sv",
+    "rtl/lane/lane_packer.sv",
+    "rtl/lane/lane_output.sv",
+    "rtl/lane/lane_bist.sv",
+    "rtl/lane/lane_control.sv",
+    "rtl/lane/csc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "csc_tb",
+    "files": [
+      "rtl/top/sram_256x128.sv",
+      "rtl/top/sram_256x64.sv",
+      "rtl/top/csc_steer.sv",
+      "rtl/top/csc_write_arbiter.sv",
+      "rtl/top/csc_md_cache.sv",
+      "rtl/top/csc_tap.sv",
+      "rtl/top/csc_bist.sv",
+      "rtl/top/csc_clock_reset.sv",
+      "rtl/top/csc.sv",
+      "tb/csc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csc_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/csc_lane.mk",
+    "sdc": [
+      "constraints/csc_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
