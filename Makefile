@@ -22,7 +22,8 @@ sums = $(addprefix $(SUM)/,$(addsuffix .md5,$(1)))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SUM)/%.md5
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane check-lane clean-lane
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane check-lane clean-lane \
+        check-floorplan-selftest vectors check-vectors check-model model ci
 
 $(SUM)/%.md5: %
 	@mkdir -p $(@D)
@@ -41,6 +42,18 @@ place-lane:     $(BUILD)/csc_lane/4_place.odb
 
 check-lane: $(BUILD)/csc_lane/4_place.odb
 	FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py $<
+
+# The check must fail on a lane whose SRAM is moved off the grid
+check-floorplan-selftest: $(BUILD)/csc_lane/4_place.odb
+	@mkdir -p $(BUILD)/selftest
+	$(OPENROAD_PYTHON) tests/cases/floorplan_off_grid.py $< $(BUILD)/selftest/off_grid.odb
+	@if FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	    $(BUILD)/selftest/off_grid.odb > $(BUILD)/selftest/off_grid.log 2>&1; then \
+	    echo "floorplan check passed a lane with an SRAM off its grid"; exit 1; \
+	fi
+	@grep -q "FLOORPLAN CHECK FAILED" $(BUILD)/selftest/off_grid.log
+	@grep -q "off the grid" $(BUILD)/selftest/off_grid.log
+	@echo "floorplan check rejects the off-grid SRAM"
 
 clean-lane:
 	rm -rf $(BUILD)/csc_lane
@@ -81,3 +94,24 @@ $(BUILD)/%/4_1_scan.odb: $$(call sums,$(BUILD)/$$*/3_pdn.odb flow/scan_swap.py f
 $(BUILD)/%/4_place.odb: $$(call sums,$(BUILD)/$$*/4_1_scan.odb flow/place.tcl flow/report.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 	$(STAGE_ENV) STAGE=4_place $(OPENROAD) -log $(@D)/logs/4_place_report.log flow/report.tcl
+
+# ============================================================================
+# Reference model, vectors and protocol models
+# ============================================================================
+
+check-model:
+	python3 model/test_model.py
+
+# Vectors are generated; the committed files must equal a fresh run
+vectors:
+	python3 model/make_vectors.py --out tests/cases
+
+check-vectors:
+	python3 model/make_vectors.py --check
+
+# ============================================================================
+# Landing checks (the README's test command)
+# ============================================================================
+
+ci:
+	bash scripts/ci.sh

@@ -24,24 +24,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "csc_tb",
-    "files": ["tb/csc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/csc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=edge",
+      "+test=same_base",
+      "+test=flush",
+      "+test=aliased",
+      "+test=fill_merge",
+      "+test=sparse",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=bist_fault +sram_fault_word=37 +sram_fault_bit=100"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/csc_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/csc.mk", "sdc": ["constraints/csc/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_tile", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/csc.mk",
+    "sdc": [
+      "constraints/csc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_tile",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

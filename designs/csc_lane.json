@@ -48,7 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=edge",
+      "+test=same_base",
+      "+test=flush",
+      "+test=aliased",
+      "+test=fill_merge",
+      "+test=sparse",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=bist_fault +sram_fault_word=37 +sram_fault_bit=100"
     ],
     "instance": "dut.u_lane0"
   },

@@ -1,0 +1,1801 @@
+// ============================================================================
+// csc_tb.sv : self-checking top-level testbench of csc
+// ============================================================================
+
+`timescale 1ns/100fs
+
+module csc_tb;
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+
+  localparam int WORDS       = 17;
+  localparam int WORKLOAD    = 0;
+  localparam int MIXED       = 256;
+  localparam int EDGE        = 384;
+  localparam int RECORDS     = 416;
+  localparam int MAX_TILES   = 16384;
+  localparam int ERROR_LIMIT = 20;
+  localparam int QUIET_EDGE  = 5;
+  localparam int READY_LIMIT = 300;
+
+  localparam logic [3:0]  IR_IDCODE  = 4'b0001;
+  localparam logic [3:0]  IR_CTRL    = 4'b0010;
+  localparam logic [3:0]  IR_STATUS  = 4'b0011;
+  localparam logic [3:0]  IR_ADDR    = 4'b0100;
+  localparam logic [3:0]  IR_BYPASS  = 4'b1111;
+  localparam logic [31:0] IDCODE     = 32'h0C5C_0001;
+  localparam logic [18:0] ALL_MACROS = 19'h7FFFF;
+
+  localparam int NORMAL = 0;
+  localparam int ENTER  = 1;
+  localparam int QUIET  = 2;
+
+  typedef struct packed {
+    logic         is_cfg;
+    logic [255:0] data;
+    int           record;
+    logic [23:0]  index;
+    int           gap_after;
+    int           beat_gap;
+  } item_t;
+
+  // ==========================================================================
+  // Bench state and per-edge work
+  // ==========================================================================
+
+  class csc_bench;
+
+    // Run state
+    string        test;
+    longint       cycle;
+    int           errors;
+    bit           judged;
+    int           phase;
+    int           reset_edges;
+    int           rise_edges;
+    logic [3:0]   ready_seen;
+    bit           ready_deadline;
+    int           clear_count;
+    int unsigned  seed;
+    bit           verbose;
+    int           error_limit;
+
+    // Sampled outputs of the design
+    logic         s_rst_n;
+    logic [3:0]   s_tile_ready;
+    logic [1:0]   s_wr_valid;
+    logic [34:0]  s_wr_addr [2];
+    logic [255:0] s_wr_data [2];
+    logic         s_md_req_valid;
+    logic         s_md_req_write;
+    logic [35:0]  s_md_req_addr;
+    logic [127:0] s_md_req_data;
+    logic         s_md_rsp_ready;
+
+    // Inputs of the design, applied after each edge
+    logic [3:0]   tile_valid;
+    logic [3:0]   tile_cfg;
+    logic [255:0] tile_data [4];
+    logic [23:0]  tile_index [4];
+    logic [1:0]   wr_ready;
+    logic         md_req_ready;
+    logic         md_rsp_valid;
+    logic [127:0] md_rsp_data;
+
+    // Tile records
+    logic [255:0] pool [RECORDS*WORDS];
+
+    // Tile table
+    int           tile_count;
+    int           epoch_first;
+    int           pending;
+    int           sector_count;
+    int           t_record   [MAX_TILES];
+    int           t_channel  [MAX_TILES];
+    logic [31:0]  t_base     [MAX_TILES];
+    logic [35:0]  t_line     [MAX_TILES];
+    logic [4:0]   t_slot     [MAX_TILES];
+    int           t_code     [MAX_TILES];
+    logic [7:0]   t_done     [MAX_TILES];
+    longint       t_first    [MAX_TILES];
+    longint       t_last     [MAX_TILES];
+    int           t_previous [MAX_TILES];
+    int           t_next     [MAX_TILES*8];
+    int           sector_head [longint];
+    int           sector_tail [longint];
+    logic [255:0] sector_expected [longint];
+    logic [255:0] sector_memory [longint];
+
+    // Metadata memory and expected image
+    logic [127:0] md_memory [longint];
+    logic [127:0] md_base_image [longint];
+    logic [127:0] md_expected [longint];
+    logic [15:0]  slot_codes [longint];
+    int           slot_last [longint];
+    int           fill_count;
+    int           writeback_count;
+    int           fills_open;
+    logic [127:0] rsp_queue_data [$];
+    longint       rsp_queue_due [$];
+    int           md_ready_percent;
+    int           rsp_stall_percent;
+    int           trip_min;
+    int           trip_max;
+
+    // Channel drivers
+    item_t        queues [4][$];
+    item_t        current [4];
+    bit   [3:0]   busy;
+    int           beat [4];
+    int           wait_count [4];
+    int           current_tid [4];
+    logic [39:0]  surface_base [4];
+    logic [39:0]  meta_base [4];
+    int           beat_gap_percent [4];
+    bit           driver_hold;
+    int           flush_count [4];
+    bit           flush_pending [4];
+    int           flush_others_left [4];
+
+    // Write channel sinks
+    int           write_percent [2];
+    int           write_hold [2];
+    bit   [1:0]   write_waiting;
+    logic [255:0] write_last_data [2];
+    logic [34:0]  write_last_addr [2];
+
+    // Sector latency probe
+    bit           latency_enable;
+    bit           latency_wait;
+    int           latency_tid;
+    int           latency_max;
+    int           latency_count;
+
+    function new();
+      cycle = 0;
+      errors = 0;
+      judged = 1'b0;
+      phase = NORMAL;
+      reset_edges = 0;
+      rise_edges = 0;
+      ready_seen = '0;
+      ready_deadline = 1'b1;
+      clear_count = 0;
+      seed = 32'h2545_F491;
+      verbose = 1'b0;
+      error_limit = ERROR_LIMIT;
+      tile_valid = '0;
+      tile_cfg = '0;
+      wr_ready = '0;
+      md_req_ready = 1'b0;
+      md_rsp_valid = 1'b0;
+      md_rsp_data = '0;
+      tile_count = 0;
+      epoch_first = 0;
+      pending = 0;
+      sector_count = 0;
+      fill_count = 0;
+      writeback_count = 0;
+      fills_open = 0;
+      md_ready_percent = 100;
+      rsp_stall_percent = 0;
+      trip_min = 100;
+      trip_max = 100;
+      busy = '0;
+      driver_hold = 1'b1;
+      write_waiting = '0;
+      latency_enable = 1'b0;
+      latency_wait = 1'b0;
+      latency_tid = 0;
+      latency_max = 0;
+      latency_count = 0;
+      for (int n = 0; n < 4; n++) begin
+        tile_data[n] = '0;
+        tile_index[n] = '0;
+        current[n] = '0;
+        beat[n] = 0;
+        wait_count[n] = 0;
+        current_tid[n] = 0;
+        surface_base[n] = '0;
+        meta_base[n] = '0;
+        beat_gap_percent[n] = 0;
+        flush_count[n] = 0;
+        flush_pending[n] = 1'b0;
+        flush_others_left[n] = 0;
+      end
+      for (int n = 0; n < 2; n++) begin
+        write_percent[n] = 100;
+        write_hold[n] = 0;
+        write_last_data[n] = '0;
+        write_last_addr[n] = '0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers and errors
+    // ------------------------------------------------------------------------
+
+    function int unsigned rnd();
+      seed = seed ^ (seed << 13);
+      seed = seed ^ (seed >> 17);
+      seed = seed ^ (seed << 5);
+      return seed;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(rnd() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(rnd() % 100) < percent;
+    endfunction
+
+    function logic [255:0] noise256();
+      logic [255:0] value;
+      for (int i = 0; i < 8; i++) value[32*i +: 32] = rnd();
+      return value;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= error_limit) $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors == error_limit) begin
+        $display("ERROR: error limit reached, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tile records
+    // ------------------------------------------------------------------------
+
+    function logic [255:0] record_word(int record, int word);
+      return pool[record * WORDS + word];
+    endfunction
+
+    function int record_code(int record);
+      return int'(pool[record * WORDS + 8][3:0]);
+    endfunction
+
+    // Every record must be self-consistent, so a missing file cannot pass
+    function void check_records();
+      int           sum;
+      int           length;
+      int           code;
+      int           expected;
+      logic [255:0] info;
+      for (int r = 0; r < RECORDS; r++) begin
+        info = record_word(r, 8);
+        sum = 0;
+        for (int g = 0; g < 16; g++) sum += int'(info[32 + 4*g +: 4]);
+        length = int'(info[27:16]);
+        code = int'(info[3:0]);
+        expected = (length <= 1792) ? (length + 255) / 256 : 8;
+        if (length != 160 + 16 * sum || code != expected || code < 1)
+          fail($sformatf("tile record %0d is malformed (code %0d, T %0d)", r, code, length));
+        for (int k = 0; k < 8; k++) begin
+          if (k >= code && record_word(r, 9 + k) != '0)
+            fail($sformatf("tile record %0d has data past its last sector", r));
+          if (code == 8 && record_word(r, 9 + k) != record_word(r, k))
+            fail($sformatf("raw tile record %0d sector %0d differs from its beat", r, k));
+        end
+      end
+      if (record_code(WORKLOAD) != 4 || record_code(EDGE) != 1)
+        fail("tile vector files do not hold the expected sets");
+    endfunction
+
+    function int any_record();
+      return MIXED + range(0, RECORDS - MIXED - 1);
+    endfunction
+
+    function int workload_record();
+      return WORKLOAD + range(0, MIXED - 1);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Metadata patterns
+    // ------------------------------------------------------------------------
+
+    function logic [127:0] md_pattern(logic [35:0] line);
+      logic [127:0] value;
+      logic [31:0]  hash;
+      hash = line[31:0] * 32'h9E37_79B1 ^ {28'd0, line[35:32]} * 32'h85EB_CA6B;
+      hash = hash ^ (hash >> 15);
+      for (int s = 0; s < 32; s++) value[4*s +: 4] = 4'(1 + (int'(hash >> (s % 24)) + s) % 15);
+      return value;
+    endfunction
+
+    function logic [127:0] md_base(logic [35:0] line);
+      longint key = longint'(line);
+      if (md_base_image.exists(key)) return md_base_image[key];
+      return md_pattern(line);
+    endfunction
+
+    function logic [127:0] md_current(logic [35:0] line);
+      longint key = longint'(line);
+      if (md_memory.exists(key)) return md_memory[key];
+      return md_pattern(line);
+    endfunction
+
+    function longint slot_key(logic [35:0] line, logic [4:0] slot);
+      return {23'd0, line, slot};
+    endfunction
+
+    function bit tile_complete(int tid);
+      return t_done[tid] == 8'((1 << t_code[tid]) - 1);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Traffic queues
+    // ------------------------------------------------------------------------
+
+    function bit drivers_idle();
+      for (int n = 0; n < 4; n++) if (queues[n].size() != 0 || busy[n] || tile_valid[n] || flush_pending[n]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void push_tile(int n, int record, int index, int gap_after = 0, int beat_gap = 0);
+      item_t item;
+      item.is_cfg    = 1'b0;
+      item.data      = '0;
+      item.record    = record;
+      item.index     = 24'(index);
+      item.gap_after = gap_after;
+      item.beat_gap  = beat_gap;
+      queues[n].push_back(item);
+    endfunction
+
+    // Unused packet bits and the ignored low address bits carry noise
+    function void push_cfg(int n, bit load_surface, logic [39:0] sb, bit load_meta, logic [39:0] mb, bit flush);
+      item_t item;
+      item.is_cfg        = 1'b1;
+      item.data          = noise256();
+      item.data[0]       = load_surface;
+      item.data[1]       = load_meta;
+      item.data[2]       = flush;
+      item.data[103:72]  = sb[39:8];
+      item.data[167:132] = mb[39:4];
+      item.record        = 0;
+      item.index         = 24'(rnd());
+      item.gap_after     = 0;
+      item.beat_gap      = 0;
+      queues[n].push_back(item);
+    endfunction
+
+    function void push_flush(int n);
+      push_cfg(n, 1'b0, '0, 1'b0, '0, 1'b1);
+    endfunction
+
+    function void push_bases(int n, logic [39:0] sb, logic [39:0] mb);
+      push_cfg(n, 1'b1, sb, 1'b1, mb, 1'b0);
+    endfunction
+
+    function logic [39:0] default_surface(int n);
+      return 40'h12_3400_0000 + 40'(n) * 40'h01_0000_0000 + 40'(rnd() & 32'hFF);
+    endfunction
+
+    function logic [39:0] default_meta(int n);
+      return 40'hA0_0000_0000 + 40'(n) * 40'h00_0004_0000 + 40'(rnd() & 32'hF);
+    endfunction
+
+    function void configure_all();
+      for (int n = 0; n < 4; n++) push_bases(n, default_surface(n), default_meta(n));
+    endfunction
+
+    function void stream_random(int n, int count, int index_range, int gap_percent = 0);
+      for (int i = 0; i < count; i++)
+        push_tile(n, any_record(), range(0, index_range - 1), chance(gap_percent) ? range(1, 12) : 0);
+    endfunction
+
+    function void sinks(int wr0, int wr1, int md_ready, int rsp_stall, int trip_low, int trip_high);
+      write_percent[0]  = wr0;
+      write_percent[1]  = wr1;
+      md_ready_percent  = md_ready;
+      rsp_stall_percent = rsp_stall;
+      trip_min          = trip_low;
+      trip_max          = trip_high;
+    endfunction
+
+    function real cycles_per_tile(int first, int count);
+      if (first + count >= tile_count) return 1.0e9;
+      return real'(t_first[first + count] - t_first[first]) / real'(count);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tile events
+    // ------------------------------------------------------------------------
+
+    function void first_beat(int n);
+      int           tid;
+      int           record;
+      int           code;
+      logic [31:0]  base;
+      logic [35:0]  line;
+      logic [4:0]   slot;
+      longint       address;
+      longint       key;
+      logic [127:0] image;
+
+      if (tile_count >= MAX_TILES) begin
+        fail("tile table full");
+        return;
+      end
+      tid = tile_count;
+      tile_count++;
+      pending++;
+      record = current[n].record;
+      code = record_code(record);
+      base = surface_base[n][39:8] + 32'(current[n].index);
+      line = meta_base[n][39:4] + 36'(current[n].index >> 5);
+      slot = current[n].index[4:0];
+
+      t_record[tid]  = record;
+      t_channel[tid] = n;
+      t_base[tid]    = base;
+      t_line[tid]    = line;
+      t_slot[tid]    = slot;
+      t_code[tid]    = code;
+      t_done[tid]    = '0;
+      t_first[tid]   = cycle;
+      t_last[tid]    = 0;
+      current_tid[n] = tid;
+
+      // Per-address order of sectors
+      for (int k = 0; k < code; k++) begin
+        address = longint'({base, 3'(k)});
+        t_next[tid*8 + k] = -1;
+        if (sector_tail.exists(address)) t_next[sector_tail[address]*8 + k] = tid;
+        else sector_head[address] = tid;
+        sector_tail[address] = tid;
+        sector_expected[address] = record_word(record, 9 + k);
+      end
+
+      // Last version of the slot
+      key = slot_key(line, slot);
+      t_previous[tid] = -1;
+      if (slot_last.exists(key)) t_previous[tid] = slot_last[key];
+      slot_last[key] = tid;
+      if (md_expected.exists(longint'(line))) image = md_expected[longint'(line)];
+      else image = md_base(line);
+      image[4*slot +: 4] = 4'(code);
+      md_expected[longint'(line)] = image;
+    endfunction
+
+    function void flush_check(int n);
+      logic [3:0] value;
+      bit         found;
+      int         other;
+      for (int tid = epoch_first; tid < tile_count; tid++) begin
+        if (t_channel[tid] != n) continue;
+        if (!tile_complete(tid)) begin
+          fail($sformatf("flush on channel %0d accepted before tile %0d (line %h slot %0d) was written",
+                         n, tid, t_line[tid], t_slot[tid]));
+          continue;
+        end
+        value = md_current(t_line[tid])[4*t_slot[tid] +: 4];
+        found = (int'(value) == t_code[tid]);
+        other = slot_last[slot_key(t_line[tid], t_slot[tid])];
+        while (!found && other > tid) begin
+          if (tile_complete(other) && int'(value) == t_code[other]) found = 1'b1;
+          other = t_previous[other];
+        end
+        if (!found)
+          fail($sformatf("flush on channel %0d accepted, memory line %h slot %0d holds %0d, tile %0d has code %0d",
+                         n, t_line[tid], t_slot[tid], value, tid, t_code[tid]));
+      end
+    endfunction
+
+    function void cfg_accept(int n);
+      logic [255:0] data = current[n].data;
+      if (data[2]) begin
+        if (verbose) $display("cycle %0d: flush accepted on channel %0d", cycle, n);
+        flush_pending[n] = 1'b1;
+      end
+      if (data[0]) surface_base[n] = data[103:64];
+      if (data[1]) meta_base[n] = data[167:128];
+    endfunction
+
+    function void sector_accept(int channel, logic [34:0] addr, logic [255:0] data);
+      longint      address = longint'(addr);
+      int          tid;
+      int          k = int'(addr[2:0]);
+      int          next;
+      longint      key;
+      logic [15:0] codes;
+      sector_memory[address] = data;
+      sector_count++;
+      if (!sector_head.exists(address)) begin
+        fail($sformatf("wr%0d: unexpected sector at address %h", channel, addr));
+        return;
+      end
+      tid = sector_head[address];
+      if (data !== record_word(t_record[tid], 9 + k))
+        fail($sformatf("wr%0d: sector %0d of tile %0d (record %0d, base %h) differs:\n  got %h\n  exp %h",
+                       channel, k, tid, t_record[tid], t_base[tid], data, record_word(t_record[tid], 9 + k)));
+      next = t_next[tid*8 + k];
+      if (next < 0) begin
+        sector_head.delete(address);
+        sector_tail.delete(address);
+      end else begin
+        sector_head[address] = next;
+      end
+      t_done[tid][k] = 1'b1;
+      if (tile_complete(tid)) begin
+        key = slot_key(t_line[tid], t_slot[tid]);
+        codes = '0;
+        if (slot_codes.exists(key)) codes = slot_codes[key];
+        codes[t_code[tid]] = 1'b1;
+        slot_codes[key] = codes;
+        pending--;
+      end
+    endfunction
+
+    // A code may reach memory only from a tile whose sectors are all accepted
+    function void writeback_accept(logic [35:0] line, logic [127:0] data);
+      logic [127:0] base = md_base(line);
+      logic [3:0]   value;
+      longint       key;
+      writeback_count++;
+      if (verbose) $display("cycle %0d: write-back of line %h: %h", cycle, line, data);
+      for (int s = 0; s < 32; s++) begin
+        value = data[4*s +: 4];
+        key = slot_key(line, 5'(s));
+        if (value == base[4*s +: 4]) continue;
+        if (slot_codes.exists(key) && slot_codes[key][value]) continue;
+        fail($sformatf("write-back of line %h slot %0d holds %0d, not the code of a written tile",
+                       line, s, value));
+      end
+      md_memory[longint'(line)] = data;
+    endfunction
+
+    function void fill_accept(logic [35:0] line, logic [127:0] data);
+      fill_count++;
+      if (verbose) $display("cycle %0d: fill of line %h", cycle, line);
+      if (data !== '0) fail($sformatf("fill of line %h carries non-zero md_req_data", line));
+      rsp_queue_data.push_back(md_current(line));
+      rsp_queue_due.push_back(cycle + longint'(range(trip_min, trip_max)) - 1);
+      fills_open++;
+      if (fills_open > 4) fail($sformatf("%0d fills outstanding", fills_open));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset tracking
+    // ------------------------------------------------------------------------
+
+    // Whatever was in flight at the reset is lost, so expectations restart
+    function void clear_epoch();
+      epoch_first = tile_count;
+      pending = 0;
+      sector_head.delete();
+      sector_tail.delete();
+      sector_expected.delete();
+      md_expected.delete();
+      slot_codes.delete();
+      slot_last.delete();
+      md_base_image = md_memory;
+      rsp_queue_data.delete();
+      rsp_queue_due.delete();
+      fills_open = 0;
+      md_rsp_valid = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        queues[n].delete();
+        busy[n] = 1'b0;
+        wait_count[n] = 0;
+        surface_base[n] = '0;
+        meta_base[n] = '0;
+      end
+      write_waiting = '0;
+      latency_wait = 1'b0;
+      driver_hold = 1'b0;
+      clear_count++;
+    endfunction
+
+    // Transfers are checked from the QUIET_EDGE-th clk edge after rst_n falls
+    function void reset_track();
+      if (s_rst_n !== 1'b1) begin
+        reset_edges++;
+        rise_edges = 0;
+        if (reset_edges == 1) begin
+          phase = ENTER;
+          driver_hold = 1'b1;
+          busy = '0;
+        end
+        if (reset_edges == QUIET_EDGE) begin
+          clear_epoch();
+          judged = 1'b1;
+          phase = QUIET;
+        end
+      end else begin
+        reset_edges = 0;
+        if (judged && rise_edges <= READY_LIMIT) begin
+          rise_edges++;
+          ready_seen = (rise_edges == 1) ? s_tile_ready : (ready_seen | s_tile_ready);
+          if (rise_edges == READY_LIMIT && ready_seen != 4'hF && ready_deadline)
+            fail($sformatf("tileN_ready %b seen only within %0d cycles of reset", ready_seen, READY_LIMIT));
+        end
+        if (phase == QUIET && s_tile_ready != '0) phase = NORMAL;
+        if (phase == ENTER) phase = NORMAL;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Monitors
+    // ------------------------------------------------------------------------
+
+    function void check_unknown();
+      if ($isunknown({s_tile_ready, s_wr_valid, s_md_req_valid, s_md_rsp_ready}))
+        fail($sformatf("unknown handshake output: tile_ready %b wr_valid %b md_req_valid %b md_rsp_ready %b",
+                       s_tile_ready, s_wr_valid, s_md_req_valid, s_md_rsp_ready));
+      for (int n = 0; n < 2; n++)
+        if (s_wr_valid[n] === 1'b1 && $isunknown({s_wr_addr[n], s_wr_data[n]}))
+          fail($sformatf("wr%0d: unknown payload", n));
+      if (s_md_req_valid === 1'b1 && $isunknown({s_md_req_write, s_md_req_addr, s_md_req_data}))
+        fail("md_req: unknown payload");
+    endfunction
+
+    function void check_quiet();
+      if (s_tile_ready !== '0 || s_wr_valid !== '0 || s_md_req_valid !== 1'b0 || s_md_rsp_ready !== 1'b0)
+        fail($sformatf("transfer possible during reset: tile_ready %b wr_valid %b md_req_valid %b md_rsp_ready %b",
+                       s_tile_ready, s_wr_valid, s_md_req_valid, s_md_rsp_ready));
+    endfunction
+
+    function void monitor_writes();
+      int n;
+      int latency;
+
+      // Payload must hold until accepted
+      for (int c = 0; c < 2; c++) begin
+        if (phase == NORMAL && write_waiting[c]) begin
+          if (s_wr_valid[c] !== 1'b1)
+            fail($sformatf("wr%0d_valid fell before its transfer", c));
+          else if (s_wr_addr[c] !== write_last_addr[c] || s_wr_data[c] !== write_last_data[c])
+            fail($sformatf("wr%0d payload changed before its transfer", c));
+        end
+      end
+      if (s_wr_valid == 2'b11 && s_wr_addr[0] == s_wr_addr[1])
+        fail($sformatf("sectors with address %h valid on wr0 and wr1 at once", s_wr_addr[0]));
+
+      if (latency_wait && s_wr_valid != '0) begin
+        n = s_wr_valid[0] ? 0 : 1;
+        latency = int'(cycle - t_last[latency_tid]);
+        if (s_wr_addr[n][34:3] != t_base[latency_tid])
+          fail($sformatf("latency probe: sector at %h is not of tile %0d", s_wr_addr[n], latency_tid));
+        if (latency > latency_max) latency_max = latency;
+        latency_count++;
+        latency_wait = 1'b0;
+      end
+
+      for (int c = 0; c < 2; c++) begin
+        if (s_wr_valid[c] && wr_ready[c]) sector_accept(c, s_wr_addr[c], s_wr_data[c]);
+        write_waiting[c] = s_wr_valid[c] && !wr_ready[c];
+        write_last_addr[c] = s_wr_addr[c];
+        write_last_data[c] = s_wr_data[c];
+      end
+    endfunction
+
+    function void monitor_metadata();
+      if (s_md_rsp_ready && fills_open == 0) fail("md_rsp_ready high without an outstanding fill");
+      if (md_rsp_valid && s_md_rsp_ready) begin
+        void'(rsp_queue_data.pop_front());
+        void'(rsp_queue_due.pop_front());
+        fills_open--;
+        md_rsp_valid = 1'b0;
+      end
+      if (s_md_req_valid && md_req_ready) begin
+        if (s_md_req_write) writeback_accept(s_md_req_addr, s_md_req_data);
+        else fill_accept(s_md_req_addr, s_md_req_data);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Drivers
+    // ------------------------------------------------------------------------
+
+    function void tile_accept(int n);
+      if (current[n].is_cfg) begin
+        cfg_accept(n);
+        busy[n] = 1'b0;
+        wait_count[n] = current[n].gap_after;
+      end else begin
+        if (beat[n] == 0) first_beat(n);
+        beat[n]++;
+        if (beat[n] == 8) begin
+          t_last[current_tid[n]] = cycle;
+          if (latency_enable) begin
+            latency_wait = 1'b1;
+            latency_tid = current_tid[n];
+          end
+          busy[n] = 1'b0;
+          wait_count[n] = current[n].gap_after;
+        end else begin
+          wait_count[n] = current[n].beat_gap;
+          if (chance(beat_gap_percent[n])) wait_count[n] += range(1, 3);
+        end
+      end
+      tile_valid[n] = 1'b0;
+      tile_index[n] = 24'(rnd());
+    endfunction
+
+    // A flush completes in the first cycle after its packet with tileN_ready high
+    function void flush_complete(int n);
+      int least = 1 << 30;
+      if (verbose) $display("cycle %0d: flush complete on channel %0d", cycle, n);
+      flush_pending[n] = 1'b0;
+      flush_check(n);
+      flush_count[n]++;
+      for (int c = 0; c < 4; c++) if (c != n && queues[c].size() < least) least = queues[c].size();
+      flush_others_left[n] = least;
+    endfunction
+
+    function void drive_tiles();
+      for (int n = 0; n < 4; n++) begin
+        if (flush_pending[n] && s_tile_ready[n]) flush_complete(n);
+        if (verbose && tile_valid[n] && !s_tile_ready[n] && phase == NORMAL)
+          $display("cycle %0d: channel %0d waits, beat %0d", cycle, n, beat[n]);
+        if (tile_valid[n] && s_tile_ready[n] && phase == NORMAL && busy[n]) tile_accept(n);
+        if (driver_hold) begin
+          tile_valid[n] = 1'b0;
+          continue;
+        end
+        if (tile_valid[n]) continue;
+        if (wait_count[n] > 0) begin
+          wait_count[n]--;
+          continue;
+        end
+        if (!busy[n] && queues[n].size() > 0) begin
+          current[n] = queues[n].pop_front();
+          busy[n] = 1'b1;
+          beat[n] = 0;
+        end
+        if (busy[n]) begin
+          tile_valid[n] = 1'b1;
+          if (current[n].is_cfg) begin
+            tile_cfg[n]   = 1'b1;
+            tile_data[n]  = current[n].data;
+            tile_index[n] = current[n].index;
+          end else begin
+            tile_cfg[n]   = 1'b0;
+            tile_data[n]  = record_word(current[n].record, beat[n]);
+            tile_index[n] = (beat[n] == 0) ? current[n].index : 24'(rnd());
+          end
+        end
+      end
+    endfunction
+
+    function void drive_sinks();
+      for (int n = 0; n < 2; n++) begin
+        if (write_hold[n] > 0) begin
+          write_hold[n]--;
+          wr_ready[n] = 1'b0;
+        end else begin
+          wr_ready[n] = chance(write_percent[n]);
+        end
+      end
+      md_req_ready = chance(md_ready_percent);
+      if (!md_rsp_valid && rsp_queue_due.size() > 0 && judged && phase != QUIET)
+        if (cycle >= rsp_queue_due[0] && !chance(rsp_stall_percent)) begin
+          md_rsp_valid = 1'b1;
+          md_rsp_data = rsp_queue_data[0];
+        end
+    endfunction
+
+    function void step(logic rst_n, logic [3:0] tile_ready, logic [1:0] wr_valid,
+                       logic [34:0] wr0_addr, logic [255:0] wr0_data,
+                       logic [34:0] wr1_addr, logic [255:0] wr1_data,
+                       logic md_req_valid, logic md_req_write, logic [35:0] md_req_addr,
+                       logic [127:0] md_req_data, logic md_rsp_ready);
+      cycle++;
+      s_rst_n        = rst_n;
+      s_tile_ready   = tile_ready;
+      s_wr_valid     = wr_valid;
+      s_wr_addr[0]   = wr0_addr;
+      s_wr_addr[1]   = wr1_addr;
+      s_wr_data[0]   = wr0_data;
+      s_wr_data[1]   = wr1_data;
+      s_md_req_valid = md_req_valid;
+      s_md_req_write = md_req_write;
+      s_md_req_addr  = md_req_addr;
+      s_md_req_data  = md_req_data;
+      s_md_rsp_ready = md_rsp_ready;
+
+      reset_track();
+      if (judged) begin
+        if (phase == QUIET) begin
+          check_quiet();
+        end else begin
+          check_unknown();
+          monitor_writes();
+          monitor_metadata();
+        end
+      end
+      drive_tiles();
+      drive_sinks();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Images
+    // ------------------------------------------------------------------------
+
+    function void compare_images();
+      logic [127:0] image;
+      foreach (md_expected[line]) begin
+        image = md_current(36'(line));
+        if (image !== md_expected[line])
+          fail($sformatf("metadata line %h:\n  got %h\n  exp %h", line, image, md_expected[line]));
+      end
+      foreach (md_memory[line]) begin
+        if (!md_expected.exists(line) && md_memory[line] !== md_base(36'(line)))
+          fail($sformatf("metadata line %h changed without a code: %h", line, md_memory[line]));
+      end
+      foreach (sector_expected[address]) begin
+        if (!sector_memory.exists(address) || sector_memory[address] !== sector_expected[address])
+          fail($sformatf("sector memory at %h does not hold the last version", address));
+      end
+      if (sector_head.size() != 0) fail($sformatf("%0d sector addresses still expected", sector_head.size()));
+      if (pending != 0) fail($sformatf("%0d tiles not written", pending));
+      $display("checked: %0d metadata lines, %0d sector addresses, %0d tiles so far",
+               md_expected.size(), sector_expected.size(), tile_count);
+    endfunction
+
+    // Memory changed behind the cache; allowed only while the cache holds no line
+    function void md_rebase(bit scramble);
+      if (scramble) begin
+        foreach (md_memory[line]) md_memory[line] = md_pattern(36'(line + 64'h5A5));
+        foreach (md_expected[line]) md_memory[line] = md_pattern(36'(line + 64'hA5A));
+      end
+      md_base_image = md_memory;
+      md_expected.delete();
+      slot_codes.delete();
+      slot_last.delete();
+      epoch_first = tile_count;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  csc_bench     bench = new();
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         tck = 1'b0;
+  logic         tms = 1'b1;
+  logic         tdi = 1'b0;
+  logic         trst_n = 1'b0;
+  logic         tdo;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  logic [3:0]   tile_valid = '0;
+  logic [3:0]   tile_ready;
+  logic [3:0]   tile_cfg = '0;
+  logic [255:0] tile_data [4];
+  logic [23:0]  tile_index [4];
+
+  logic [1:0]   wr_valid;
+  logic [1:0]   wr_ready = '0;
+  logic [255:0] wr_data [2];
+  logic [34:0]  wr_addr [2];
+
+  logic         md_req_valid;
+  logic         md_req_ready = 1'b0;
+  logic         md_req_write;
+  logic [35:0]  md_req_addr;
+  logic [127:0] md_req_data;
+  logic         md_rsp_valid = 1'b0;
+  logic         md_rsp_ready;
+  logic [127:0] md_rsp_data = '0;
+
+  csc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tile0_valid  (tile_valid[0]),
+    .tile0_ready  (tile_ready[0]),
+    .tile0_data   (tile_data[0]),
+    .tile0_cfg    (tile_cfg[0]),
+    .tile0_index  (tile_index[0]),
+    .tile1_valid  (tile_valid[1]),
+    .tile1_ready  (tile_ready[1]),
+    .tile1_data   (tile_data[1]),
+    .tile1_cfg    (tile_cfg[1]),
+    .tile1_index  (tile_index[1]),
+    .tile2_valid  (tile_valid[2]),
+    .tile2_ready  (tile_ready[2]),
+    .tile2_data   (tile_data[2]),
+    .tile2_cfg    (tile_cfg[2]),
+    .tile2_index  (tile_index[2]),
+    .tile3_valid  (tile_valid[3]),
+    .tile3_ready  (tile_ready[3]),
+    .tile3_data   (tile_data[3]),
+    .tile3_cfg    (tile_cfg[3]),
+    .tile3_index  (tile_index[3]),
+    .wr0_valid    (wr_valid[0]),
+    .wr0_ready    (wr_ready[0]),
+    .wr0_data     (wr_data[0]),
+    .wr0_addr     (wr_addr[0]),
+    .wr1_valid    (wr_valid[1]),
+    .wr1_ready    (wr_ready[1]),
+    .wr1_data     (wr_data[1]),
+    .wr1_addr     (wr_addr[1]),
+    .md_req_valid (md_req_valid),
+    .md_req_ready (md_req_ready),
+    .md_req_write (md_req_write),
+    .md_req_addr  (md_req_addr),
+    .md_req_data  (md_req_data),
+    .md_rsp_valid (md_rsp_valid),
+    .md_rsp_ready (md_rsp_ready),
+    .md_rsp_data  (md_rsp_data),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .trst_n       (trst_n)
+  );
+
+  // ==========================================================================
+  // Clocks, watchdog and the edge process
+  // ==========================================================================
+
+  real    period = 0.8888;
+  longint cycle_limit = 400000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.8888;
+    forever #(period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10 tck = ~tck;
+  end
+
+  initial begin
+    #2_000_000;
+    $display("ERROR: watchdog, simulated time limit reached");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  always @(posedge clk) begin
+    bench.step(rst_n, tile_ready, wr_valid, wr_addr[0], wr_data[0], wr_addr[1], wr_data[1],
+               md_req_valid, md_req_write, md_req_addr, md_req_data, md_rsp_ready);
+    tile_valid   <= bench.tile_valid;
+    tile_cfg     <= bench.tile_cfg;
+    tile_data    <= bench.tile_data;
+    tile_index   <= bench.tile_index;
+    wr_ready     <= bench.wr_ready;
+    md_req_ready <= bench.md_req_ready;
+    md_rsp_valid <= bench.md_rsp_valid;
+    md_rsp_data  <= bench.md_rsp_data;
+    if (bench.cycle >= cycle_limit) begin
+      $display("ERROR: watchdog, %0d cycles without the end of test %s", bench.cycle, bench.test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  task automatic finish_bench();
+    $display("summary: test %s, %0d tiles, %0d sectors, %0d fills, %0d write-backs, %0d cycles",
+             bench.test, bench.tile_count, bench.sector_count, bench.fill_count,
+             bench.writeback_count, bench.cycle);
+    if (bench.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", bench.errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // TAP server
+  // ==========================================================================
+
+  // One process shifts for every caller, so the sequence is built once
+  localparam int TAP_DR       = 0;
+  localparam int TAP_IR       = 1;
+  localparam int TAP_RESET    = 2;
+  localparam int TAP_IDLE     = 3;
+  localparam int TAP_FROM_TLR = 4;
+
+  int           tap_requests = 0;
+  int           tap_updates = 0;
+  int           tap_served = 0;
+  int           tap_kind = 0;
+  int           tap_length = 0;
+  bit           tap_early = 1'b0;
+  logic [255:0] tap_in = '0;
+  logic [255:0] tap_out = '0;
+
+  initial begin : tap_server
+    logic out;
+    int   position;
+    forever begin
+      wait (tap_requests != tap_served);
+      tap_out = '0;
+      if (tap_kind == TAP_RESET) begin
+        for (int i = 0; i < 7; i++) begin
+          @(negedge tck);
+          tms = (i < 6);
+          @(posedge tck);
+        end
+      end else if (tap_kind == TAP_IDLE) begin
+        for (int i = 0; i < tap_length; i++) begin
+          @(negedge tck);
+          tms = 1'b0;
+          @(posedge tck);
+          if (tdo !== 1'b0) bench.fail("tdo not 0 in Run-Test/Idle");
+        end
+      end else if (tap_kind == TAP_FROM_TLR) begin
+        // tms is already 0, so this edge leaves Test-Logic-Reset
+        @(posedge tck);
+      end else begin
+        for (int i = 0; i < tap_length + 6 + tap_kind; i++) begin
+          position = i - 3 - tap_kind;
+          @(negedge tck);
+          if (position < 0) begin
+            tms = (i == 0) || (tap_kind == TAP_IR && i == 1);
+            tdi = 1'b0;
+          end else if (position < tap_length) begin
+            tms = (position == tap_length - 1);
+            tdi = tap_in[position];
+          end else begin
+            tms = (position == tap_length);
+            tdi = 1'b0;
+            if (position == tap_length + 1 && tap_early) break;
+          end
+          @(posedge tck);
+          out = tdo;
+          if (tap_kind == TAP_DR && position == tap_length) tap_updates++;
+          if (i == 0 && out !== 1'b0) bench.fail("tdo not 0 in Run-Test/Idle");
+          if (position >= 0 && position < tap_length) tap_out[position] = out;
+        end
+      end
+      tap_served++;
+    end
+  end
+
+  task automatic tap_request(int kind, int length, logic [255:0] data_in, output logic [255:0] data_out,
+                             input bit early = 1'b0);
+    tap_kind   = kind;
+    tap_length = length;
+    tap_in     = data_in;
+    tap_early  = early;
+    tap_requests++;
+    wait (tap_served == tap_requests);
+    data_out = tap_out;
+  endtask
+
+  task automatic tap_logic_reset();
+    logic [255:0] unused;
+    tap_request(TAP_RESET, 0, '0, unused);
+  endtask
+
+  task automatic tap_idle(int count);
+    logic [255:0] unused;
+    tap_request(TAP_IDLE, count, '0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [255:0] captured;
+    tap_request(TAP_IR, 4, {252'd0, code}, captured);
+    if (captured[3:0] !== 4'b0001) bench.fail($sformatf("Capture-IR shifted out %b, not 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(int length, logic [255:0] data_in, output logic [255:0] data_out, input bit early = 1'b0);
+    tap_request(TAP_DR, length, data_in, data_out, early);
+  endtask
+
+  task automatic tap_read_idcode();
+    logic [255:0] value;
+    tap_ir(IR_IDCODE);
+    tap_dr(32, bench.noise256(), value);
+    if (value[31:0] !== IDCODE) bench.fail($sformatf("IDCODE read %h", value[31:0]));
+  endtask
+
+  // From Test-Logic-Reset with tms already low, IDCODE being selected
+  task automatic tap_idcode_after_reset();
+    logic [255:0] value;
+    tap_request(TAP_FROM_TLR, 0, '0, value);
+    tap_dr(32, bench.noise256(), value);
+    if (value[31:0] !== IDCODE) bench.fail($sformatf("IDCODE read %h after TAP reset", value[31:0]));
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] code);
+    logic [255:0] pattern = bench.noise256();
+    logic [255:0] value;
+    tap_ir(code);
+    tap_dr(24, pattern, value);
+    if (value[0] !== 1'b0 || value[23:1] !== pattern[22:0])
+      bench.fail($sformatf("BYPASS with IR %b shifted %h for %h", code, value[23:0], pattern[23:0]));
+  endtask
+
+  // trst_n low for one TCK period, released with tms low
+  task automatic tap_trst_pulse();
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b0;
+    @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // BIST through the TAP
+  // ==========================================================================
+
+  task automatic bist_write(logic start, logic [18:0] mask, bit early = 1'b0);
+    logic [255:0] value;
+    tap_ir(IR_CTRL);
+    tap_dr(20, {236'd0, start, mask}, value, early);
+  endtask
+
+  // The value read is shifted back in, so the register is left unchanged
+  task automatic bist_read_ctrl(output logic [19:0] ctrl);
+    logic [255:0] value;
+    logic [255:0] unused;
+    tap_ir(IR_CTRL);
+    tap_dr(20, '0, value);
+    ctrl = value[19:0];
+    tap_dr(20, value, unused);
+  endtask
+
+  task automatic bist_status(output logic [18:0] done, output logic [18:0] failed);
+    logic [255:0] value;
+    tap_ir(IR_STATUS);
+    tap_dr(38, bench.noise256(), value);
+    done = value[18:0];
+    failed = value[37:19];
+  endtask
+
+  task automatic bist_addresses(output logic [151:0] addresses);
+    logic [255:0] value;
+    tap_ir(IR_ADDR);
+    tap_dr(152, bench.noise256(), value);
+    addresses = value[151:0];
+  endtask
+
+  task automatic bist_poll(logic [18:0] mask, output logic [18:0] failed, input int limit = 60);
+    logic [18:0] done;
+    int          polls = 0;
+    do begin
+      clocks(400);
+      bist_status(done, failed);
+      polls++;
+      if (polls > limit) begin
+        bench.fail($sformatf("BIST of mask %h not done (done %h)", mask, done));
+        return;
+      end
+    end while (done !== mask);
+  endtask
+
+  // March C- run of mask; fail_mask macros must fail at fail_word, the others pass
+  task automatic bist_run(logic [18:0] mask, logic [18:0] fail_mask = '0, int fail_word = 0);
+    logic [18:0]  failed;
+    logic [18:0]  done;
+    logic [151:0] addresses;
+    logic [7:0]   expected;
+    bist_write(1'b0, mask);
+    bist_write(1'b1, mask);
+    bist_poll(mask, failed);
+    if (failed !== fail_mask)
+      bench.fail($sformatf("BIST of mask %h: fail %h, expected %h", mask, failed, fail_mask));
+    bist_addresses(addresses);
+    for (int i = 0; i < 19; i++) begin
+      expected = fail_mask[i] ? 8'(fail_word) : 8'd0;
+      if (addresses[8*i +: 8] !== expected)
+        bench.fail($sformatf("BIST_ADDR of macro %0d is %0d, expected %0d", i, addresses[8*i +: 8], expected));
+    end
+    bist_status(done, failed);
+    if (done !== mask || failed !== fail_mask) bench.fail("BIST_STATUS changed after the run");
+    $display("bist: mask %h done %h fail %h", mask, done, failed);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 100000);
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench.fail($sformatf("traffic did not drain within %0d cycles (%0d tiles open)", limit, bench.pending));
+        finish_bench();
+      end
+    end while (!bench.drivers_idle() || bench.pending != 0);
+    #0.05;
+  endtask
+
+  task automatic wait_metadata_idle();
+    do @(posedge clk); while (bench.fills_open != 0 || md_req_valid);
+  endtask
+
+  // rst_n falls just after a clk edge; the caller may queue traffic before reset_end
+  task automatic reset_begin();
+    int previous = bench.clear_count;
+    @(posedge clk);
+    #0.01;
+    if (rst_n === 1'b0 && bench.reset_edges >= QUIET_EDGE) return;
+    rst_n = 1'b0;
+    repeat (QUIET_EDGE) @(posedge clk);
+    #0.05;
+    if (bench.clear_count == previous) bench.fail("bench reset tracking missed the reset");
+  endtask
+
+  task automatic reset_end(int length);
+    repeat (length - QUIET_EDGE) @(posedge clk);
+    #0.01;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    int waited = 0;
+    while (tile_ready != 4'hF || bench.phase != NORMAL) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench.fail("tileN_ready did not rise after reset");
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic start_bench(int length = 16);
+    reset_begin();
+    reset_end(length);
+    wait_ready();
+  endtask
+
+  task automatic final_check();
+    wait_idle();
+    for (int n = 0; n < 4; n++) bench.push_flush(n);
+    wait_idle();
+    clocks(4);
+    bench.compare_images();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    int  per_channel = 1408;
+    int  first;
+    int  run_start [4];
+    real measured;
+    bench.sinks(100, 100, 100, 0, 100, 100);
+    start_bench();
+    bench.configure_all();
+    first = bench.tile_count;
+    for (int i = 0; i < per_channel; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (i % 32 == 0) run_start[n] = bench.range(0, 1023) * 32;
+        bench.push_tile(n, bench.workload_record(), run_start[n] + i % 32);
+      end
+    end
+    wait_idle();
+    measured = bench.cycles_per_tile(first + 256, 4 * per_channel - 512);
+    $display("workload: %0d tiles in the window, %f cycles a tile", 4 * per_channel - 512, measured);
+    $display("FIGURE cycles_per_tile %4.2f", measured);
+    if ($rtoi(measured * 100.0 + 0.5) > 200) bench.fail($sformatf("workload takes %f cycles a tile, limit 2.0", measured));
+    final_check();
+  endtask
+
+  task automatic test_latency();
+    int records [$];
+    bench.sinks(100, 100, 100, 0, 20, 20);
+    start_bench();
+    bench.configure_all();
+    wait_idle();
+    for (int r = MIXED; r < EDGE; r += 7) records.push_back(r);
+    for (int r = EDGE; r < RECORDS; r++) records.push_back(r);
+    bench.latency_enable = 1'b1;
+    foreach (records[i]) begin
+      bench.push_tile(i % 4, records[i], bench.range(0, 4095));
+      wait_idle();
+      clocks(20);
+      wait_metadata_idle();
+      clocks(10);
+    end
+    bench.latency_enable = 1'b0;
+    if (bench.latency_count != records.size())
+      bench.fail($sformatf("latency measured for %0d of %0d tiles", bench.latency_count, records.size()));
+    $display("FIGURE sector_latency_cycles %0d", bench.latency_max);
+    if (bench.latency_max > 40) bench.fail($sformatf("sector latency %0d cycles, limit 40", bench.latency_max));
+    final_check();
+  endtask
+
+  task automatic test_edge();
+    int raw [$];
+    int order [$];
+    for (int r = MIXED; r < RECORDS; r++) if (bench.record_code(r) == 8) raw.push_back(r);
+    bench.sinks(85, 90, 80, 10, 10, 60);
+    start_bench();
+    for (int n = 0; n < 3; n++) bench.push_bases(n, bench.default_surface(n), bench.default_meta(n));
+    bench.push_bases(3, 40'hFF_FFFF_F0C3, 40'hFF_FFFF_FFF7);
+
+    // Edge set in order, raw tiles back to back, a mix, and wrapping bases
+    for (int r = EDGE; r < RECORDS; r++) bench.push_tile(0, r, r - EDGE);
+    for (int i = 0; i < 3 * raw.size(); i++) bench.push_tile(1, raw[i % raw.size()], i);
+    for (int r = MIXED; r < EDGE; r++) order.push_back(r);
+    order.shuffle();
+    foreach (order[i]) begin
+      bench.push_tile(2, order[i], 100 + i);
+      if (i % 5 == 0) bench.push_tile(2, raw[bench.range(0, raw.size() - 1)], 300 + i);
+    end
+    for (int i = 0; i < 64; i++) bench.push_tile(3, EDGE + bench.range(0, 31), i);
+    wait_idle();
+
+    // Raw tiles back to back on every channel
+    bench.sinks(100, 100, 100, 0, 10, 60);
+    for (int i = 0; i < 24; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, raw[(i + n) % raw.size()], 1000 + i);
+    wait_idle();
+
+    // Raw and edge tiles interleaved under stalls
+    bench.sinks(70, 70, 80, 10, 10, 60);
+    for (int i = 0; i < 48; i++)
+      for (int n = 0; n < 4; n++)
+        bench.push_tile(n, (i % 3 == 0) ? raw[bench.range(0, raw.size() - 1)] : EDGE + bench.range(0, 31), 2000 + i);
+    final_check();
+  endtask
+
+  task automatic test_same_base();
+    logic [39:0] sb = 40'h55_0000_0000 + 40'h37;
+    logic [39:0] mb = 40'hC0_0012_3400 + 40'h9;
+    int          index;
+    bench.sinks(50, 60, 80, 10, 10, 80);
+    start_bench();
+    for (int n = 0; n < 4; n++) bench.push_bases(n, sb, mb);
+
+    // Repeated indices on every channel under random stalls
+    for (int i = 0; i < 150; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 11));
+    clocks(400);
+    bench.write_hold[0] = 600;
+    clocks(800);
+    bench.write_hold[1] = 600;
+    wait_idle();
+
+    // One channel stalled long while the other runs
+    bench.sinks(100, 100, 80, 10, 10, 80);
+    for (int i = 0; i < 60; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 7));
+    bench.write_hold[1] = 1500;
+    clocks(300);
+    bench.write_hold[0] = 400;
+    wait_idle();
+
+    // One index on all channels in the same cycle
+    bench.sinks(60, 60, 80, 10, 10, 80);
+    for (int i = 0; i < 24; i++) begin
+      index = bench.range(0, 3);
+      wait_idle();
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), index);
+    end
+    wait_idle();
+
+    // Two channels on one surface, two on their own
+    bench.push_bases(2, bench.default_surface(2), bench.default_meta(2));
+    bench.push_bases(3, bench.default_surface(3), bench.default_meta(3));
+    for (int i = 0; i < 100; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 15));
+    clocks(200);
+    bench.write_hold[0] = 300;
+    final_check();
+  endtask
+
+  task automatic test_flush();
+    logic [39:0] surfaces [4][2];
+    logic [39:0] metas [4][2];
+    int          which [4];
+    int          previous;
+    bench.sinks(90, 90, 40, 20, 20, 120);
+    start_bench();
+    for (int n = 0; n < 4; n++) begin
+      bench.beat_gap_percent[n] = 10;
+      for (int v = 0; v < 2; v++) begin
+        surfaces[n][v] = bench.default_surface(n) + 40'(v) * 40'h00_1000_0000;
+        metas[n][v] = bench.default_meta(n) + 40'(v) * 40'h00_0100_0000;
+      end
+      which[n] = 0;
+      bench.push_bases(n, surfaces[n][0], metas[n][0]);
+    end
+
+    // Flushes mid-stream, some with a base change in the same packet
+    for (int i = 0; i < 300; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        bench.push_tile(n, bench.any_record(), bench.range(0, 511));
+        if (bench.chance(6)) begin
+          if (bench.chance(40)) begin
+            which[n] = 1 - which[n];
+            bench.push_cfg(n, 1'b1, surfaces[n][which[n]], 1'b1, metas[n][which[n]], 1'b1);
+          end else begin
+            bench.push_flush(n);
+          end
+        end
+      end
+    end
+    wait_idle();
+
+    // A flush on channel 0 while the others stream
+    bench.sinks(100, 100, 60, 0, 50, 100);
+    for (int n = 0; n < 4; n++) bench.beat_gap_percent[n] = 0;
+    for (int i = 0; i < 500; i++)
+      for (int n = 1; n < 4; n++) bench.push_tile(n, bench.workload_record(), i);
+    for (int i = 0; i < 20; i++) bench.push_tile(0, bench.workload_record(), 64 + i);
+    previous = bench.flush_count[0];
+    bench.push_flush(0);
+    for (int i = 0; i < 20; i++) bench.push_tile(0, bench.workload_record(), 128 + i);
+    while (bench.flush_count[0] == previous && !bench.drivers_idle()) @(posedge clk);
+    if (bench.flush_count[0] == previous || bench.flush_others_left[0] == 0)
+      bench.fail("flush on channel 0 did not complete while the other channels streamed");
+    wait_idle();
+
+    // A flush behind tiles whose last sectors wait on a stalled write channel
+    for (int round = 0; round < 8; round++) begin
+      bench.write_hold[round % 2] = 150 + 50 * round;
+      for (int i = 0; i < 3; i++) bench.push_tile(round % 4, MIXED + 8 * bench.range(2, 15), 700 + 3 * round + i);
+      bench.push_flush(round % 4);
+      wait_idle();
+    end
+    final_check();
+  endtask
+
+  task automatic test_aliased();
+    int  first;
+    int  per_channel = 500;
+    real measured;
+    bench.sinks(100, 100, 100, 0, 100, 100);
+    start_bench();
+
+    // Metadata bases 4 KB apart keep the full rate
+    for (int n = 0; n < 4; n++)
+      bench.push_bases(n, bench.default_surface(n), 40'h40_0000_0000 + 40'(n) * 40'h1000);
+    first = bench.tile_count;
+    for (int i = 0; i < per_channel; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.workload_record(), i);
+    wait_idle();
+    measured = bench.cycles_per_tile(first + 128, 4 * per_channel - 256);
+    $display("aliased: %4.2f cycles a tile with metadata bases 4 KB apart", measured);
+    if ($rtoi(measured * 100.0 + 0.5) > 200) bench.fail($sformatf("aliased bases take %f cycles a tile, limit 2.0", measured));
+    final_check();
+
+    // Three lines in one set
+    bench.sinks(100, 100, 70, 10, 30, 150);
+    for (int n = 0; n < 3; n++)
+      bench.push_bases(n, bench.default_surface(n) + 40'h00_2000_0000, 40'h50_0000_0000 + 40'(n) * 40'h10_0000);
+    for (int i = 0; i < 300; i++) begin
+      for (int n = 0; n < 3; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 255));
+      bench.push_tile(3, bench.workload_record(), i);
+    end
+    final_check();
+  endtask
+
+  task automatic test_fill_merge();
+    int gap;
+    bench.sinks(95, 95, 70, 30, 1, 200);
+    start_bench();
+    for (int n = 0; n < 3; n++)
+      bench.push_bases(n, bench.default_surface(n), 40'h60_0000_0000 + 40'(n) * 40'h10_0000);
+    bench.push_bases(3, bench.default_surface(3), 40'h61_0000_0000);
+
+    // Codes before, during and after fills of their lines
+    for (int i = 0; i < 250; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        gap = bench.chance(60) ? 0 : bench.chance(75) ? bench.range(1, 20) : bench.range(50, 150);
+        bench.push_tile(n, bench.any_record(), bench.range(0, 127), gap);
+      end
+    end
+    final_check();
+
+    // Single codes into fresh lines at spacings across the round trip
+    bench.sinks(100, 100, 100, 0, 150, 200);
+    for (int i = 0; i < 24; i++) begin
+      bench.push_tile(3, bench.any_record(), 4096 + 32 * i + bench.range(0, 31));
+      clocks(bench.range(0, 260));
+      bench.push_tile(3, bench.any_record(), 4096 + 32 * i + bench.range(0, 31));
+      clocks(bench.range(0, 30));
+    end
+    final_check();
+  endtask
+
+  task automatic test_sparse();
+    bench.sinks(100, 100, 100, 0, 20, 60);
+    start_bench();
+    bench.configure_all();
+
+    // One tile every 9 to 10 cycles
+    for (int i = 0; i < 200; i++) bench.push_tile(1, bench.workload_record(), i, bench.range(1, 2));
+    wait_idle();
+
+    // Single tiles as a lane drains
+    for (int d = 0; d < 32; d++) begin
+      bench.push_tile(d % 4, bench.any_record(), 1000 + d);
+      wait_idle();
+      clocks(d);
+    end
+    for (int d = 0; d < 24; d++) begin
+      bench.push_tile(d % 4, bench.any_record(), 2000 + d);
+      while (!bench.drivers_idle()) @(posedge clk);
+      clocks(d);
+    end
+    wait_idle();
+
+    // Tiles with long gaps between beats
+    bench.push_tile(2, bench.any_record(), 3000, 0, 12);
+    bench.push_tile(0, bench.any_record(), 3001, 0, 25);
+    bench.push_tile(3, bench.any_record(), 3002, 0, 9);
+    final_check();
+  endtask
+
+  task automatic reset_traffic(int count, int index_range);
+    for (int i = 0; i < count; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, index_range - 1));
+  endtask
+
+  task automatic test_reset_core();
+    logic [18:0] done;
+    logic [18:0] failed;
+    bench.sinks(90, 90, 90, 10, 20, 80);
+
+    // No reset before the first, so the design starts from its random state
+    clocks(30);
+    reset_begin();
+    reset_traffic(40, 64);
+    reset_end(8);
+    final_check();
+
+    // Reset in mid-traffic, at the minimum length and longer
+    for (int round = 0; round < 3; round++) begin
+      bench.configure_all();
+      reset_traffic(200, 300);
+      clocks(300 + 150 * round);
+      reset_begin();
+      reset_traffic(30, 300);
+      if (round == 2) bench.configure_all();
+      reset_traffic(30, 300);
+      reset_end(round == 0 ? 8 : round == 1 ? 20 : 57);
+      final_check();
+    end
+
+    // Reset during a BIST run
+    bist_write(1'b0, ALL_MACROS);
+    bist_write(1'b1, ALL_MACROS);
+    clocks(1500);
+    reset_begin();
+    reset_end(8);
+    wait_ready();
+    bist_status(done, failed);
+    if (done !== '0) bench.fail($sformatf("BIST results %h not cleared by rst_n", done));
+    bench.configure_all();
+    reset_traffic(50, 300);
+    final_check();
+    bist_run(ALL_MACROS);
+    bench.md_rebase(1'b1);
+    bench.configure_all();
+    reset_traffic(50, 300);
+    final_check();
+  endtask
+
+  task automatic sweep_traffic();
+    wait_ready(20000);
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 63));
+    final_check();
+  endtask
+
+  task automatic test_reset_tap();
+    logic [18:0] done;
+    logic [18:0] failed;
+    logic [19:0] ctrl;
+    logic [18:0] mask = 19'h00020;
+    int          updates;
+    bench.sinks(100, 100, 90, 10, 20, 60);
+    start_bench();
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.stream_random(n, 20, 64);
+    final_check();
+
+    // trst_n alone during a run; the run completes
+    bist_write(1'b0, ALL_MACROS);
+    bist_write(1'b1, ALL_MACROS);
+    clocks(1500);
+    tap_trst_pulse();
+    tap_idcode_after_reset();
+    bist_read_ctrl(ctrl);
+    if (ctrl !== '0) bench.fail($sformatf("BIST_CTRL %h after trst_n", ctrl));
+    bist_poll(ALL_MACROS, failed);
+    if (failed !== '0) bench.fail($sformatf("BIST after trst_n failed %h", failed));
+    sweep_traffic();
+
+    // trst_n and rst_n together, each at its minimum length
+    fork
+      begin
+        @(negedge tck);
+        rst_n = 1'b0;
+        #(8.0 * period);
+        rst_n = 1'b1;
+      end
+      begin
+        tap_trst_pulse();
+        tap_idcode_after_reset();
+      end
+    join
+    sweep_traffic();
+
+    // Reset edges across the crossing of the start bit
+    // A sweep point puts the fall of rst_n, the fall of trst_n or the rise of
+    // rst_n offset clk cycles after the Update-DR that sets start.
+    bench.ready_deadline = 1'b0;
+    for (int which = 0; which < 3; which++) begin
+      for (int offset = 0; offset < 7; offset++) begin
+        bist_write(1'b0, mask);
+        if (which == 2) begin
+          updates = tap_updates;
+          fork
+            bist_write(1'b1, mask, 1'b1);
+            begin
+              // Update-DR falls 10 ns after the edge that counts it
+              wait (tap_updates != updates);
+              #(10.0 + (real'(offset) - 8.0 + 0.3) * period);
+              rst_n = 1'b0;
+              #(8.0 * period);
+              rst_n = 1'b1;
+            end
+          join
+          tap_idle(2);
+        end else begin
+          bist_write(1'b1, mask, 1'b1);
+          repeat (offset) @(posedge clk);
+          #(0.3 * period);
+        end
+        if (which == 0) begin
+          rst_n = 1'b0;
+          #(8.0 * period);
+          rst_n = 1'b1;
+          tap_idle(2);
+        end else if (which == 1) begin
+          trst_n = 1'b0;
+          tms = 1'b0;
+          #20;
+          trst_n = 1'b1;
+          tap_idcode_after_reset();
+        end
+        clocks(3000);
+        bist_status(done, failed);
+        if ((done !== '0 && done !== mask) || failed !== '0)
+          bench.fail($sformatf("reset %0d at offset %0d: BIST done %h fail %h", which, offset, done, failed));
+        bist_run(mask);
+        sweep_traffic();
+      end
+    end
+    bench.ready_deadline = 1'b1;
+
+    // IDCODE in the first TCK cycle after trst_n
+    tap_trst_pulse();
+    tap_idcode_after_reset();
+    final_check();
+  endtask
+
+  task automatic test_bist();
+    logic [19:0] ctrl;
+    bench.sinks(100, 100, 90, 10, 20, 80);
+    start_bench();
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.stream_random(n, 60, 256);
+    final_check();
+
+    tap_read_idcode();
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0000);
+    tap_check_bypass(4'b0101);
+    tap_check_bypass(4'b1000);
+    bist_write(1'b0, 19'h2A5C3);
+    bist_read_ctrl(ctrl);
+    if (ctrl !== {1'b0, 19'h2A5C3}) bench.fail($sformatf("BIST_CTRL reads %h", ctrl));
+
+    bist_run(19'h00020);
+    bist_run(ALL_MACROS);
+    tap_read_idcode();
+
+    // The cache lost its lines, so memory may change underneath
+    bench.md_rebase(1'b1);
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.stream_random(n, 60, 256);
+    final_check();
+  endtask
+
+  task automatic test_bist_fault();
+    int          word = -1;
+    int          bit_index = -1;
+    logic [18:0] mask = 19'h70000 | 19'h0A429;
+    logic [18:0] second = 19'h01186;
+    if (!$value$plusargs("sram_fault_word=%d", word) || !$value$plusargs("sram_fault_bit=%d", bit_index))
+      bench.fail("bist_fault needs +sram_fault_word and +sram_fault_bit");
+    bench.sinks(100, 100, 100, 0, 20, 20);
+    start_bench();
+    tap_read_idcode();
+    bist_run(mask, mask & 19'h0FFFF, word);
+    bist_run(second, second, word);
+    final_check();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  logic [255:0] records [RECORDS*WORDS];
+
+  initial begin
+    string folder;
+    string test;
+    int    limit;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    bench.test = test;
+    bench.verbose = $test$plusargs("verbose");
+    if ($value$plusargs("error_limit=%d", limit)) bench.error_limit = limit;
+    rst_n = (test == "reset_core") ? 1'b1 : 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      tile_data[n] = '0;
+      tile_index[n] = '0;
+    end
+
+    // Tile records
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    for (int i = 0; i < RECORDS * WORDS; i++) records[i] = '0;
+    $readmemh({folder, "/tiles_workload.hex"}, records, WORKLOAD * WORDS, MIXED * WORDS - 1);
+    $readmemh({folder, "/tiles_mixed.hex"}, records, MIXED * WORDS, EDGE * WORDS - 1);
+    $readmemh({folder, "/tiles_edge.hex"}, records, EDGE * WORDS, RECORDS * WORDS - 1);
+    for (int i = 0; i < RECORDS * WORDS; i++) bench.pool[i] = records[i];
+    bench.check_records();
+
+    #25;
+    trst_n = 1'b1;
+    tap_logic_reset();
+
+    if (test == "workload") begin
+      cycle_limit = 60000;
+      test_workload();
+    end else if (test == "latency") begin
+      test_latency();
+    end else if (test == "edge") begin
+      test_edge();
+    end else if (test == "same_base") begin
+      test_same_base();
+    end else if (test == "flush") begin
+      test_flush();
+    end else if (test == "aliased") begin
+      test_aliased();
+    end else if (test == "fill_merge") begin
+      test_fill_merge();
+    end else if (test == "sparse") begin
+      test_sparse();
+    end else if (test == "reset_core") begin
+      test_reset_core();
+    end else if (test == "reset_tap") begin
+      cycle_limit = 700000;
+      test_reset_tap();
+    end else if (test == "bist") begin
+      test_bist();
+    end else if (test == "bist_fault") begin
+      test_bist_fault();
+    end else begin
+      bench.fail($sformatf("unknown test %s", test));
+    end
+    finish_bench();
+  end
+
+endmodule
