@@ -102,6 +102,10 @@ $(BUILD)/%/4_place.odb: $$(call sums,$(BUILD)/$$*/4_1_scan.odb flow/place.tcl fl
 check-model:
 	python3 model/test_model.py
 
+# Murphi models of the metadata cache, outside CI (several minutes)
+model:
+	$(MAKE) -C formal model BUILD=$(abspath $(BUILD))/formal
+
 # Vectors are generated; the committed files must equal a fresh run
 vectors:
 	python3 model/make_vectors.py --out tests/cases

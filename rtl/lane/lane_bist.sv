@@ -44,6 +44,9 @@ module lane_bist (
   logic       data_value;
   logic [5:0] data_addr;
   logic [3:0] drain;
+  logic [63:0] slice_miss;
+  logic        compare_valid;
+  logic [5:0]  compare_addr;
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   always_comb begin
@@ -88,6 +91,7 @@ module lane_bist (
       sram_valid   <= 1'b0;
       output_valid <= 1'b0;
       data_valid   <= 1'b0;
+      compare_valid <= 1'b0;
     end else begin
       run      <= bist_run;
       run_seen <= run;
@@ -117,7 +121,7 @@ module lane_bist (
         end
       end else if (active) begin
         drain <= drain + 4'd1;
-        if (drain == 4'd4) begin
+        if (drain == 4'd5) begin
           active    <= 1'b0;
           bist_done <= 1'b1;
         end
@@ -129,10 +133,11 @@ module lane_bist (
       sram_valid   <= issuing & ~op_write;
       output_valid <= sram_valid;
       data_valid   <= output_valid;
+      compare_valid <= data_valid;
 
-      if (data_valid) begin
+      if (compare_valid) begin
         for (int m = 0; m < 4; m++) begin
-          if (mask[m] & ~bist_fail[m] & (rdata[256*m +: 256] != {256{data_value}})) begin
+          if (mask[m] & ~bist_fail[m] & (|slice_miss[16*m +: 16])) begin
             bist_fail[m] <= 1'b1;
           end
         end
@@ -153,6 +158,16 @@ module lane_bist (
     output_addr  <= sram_addr;
     data_value   <= output_value;
     data_addr    <= output_addr;
+    compare_addr <= data_addr;
+  end
+
+  // Read compare in two steps: one 16-bit slice a flop, then the OR of slices
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      for (int slice = 0; slice < 16; slice++) begin
+        slice_miss[16*m + slice] <= |(rdata[256*m + 16*slice +: 16] ^ {16{data_value}});
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -160,10 +175,10 @@ module lane_bist (
       bist_fail_addr <= 24'd0;
     end else if (run & ~run_seen) begin
       bist_fail_addr <= 24'd0;
-    end else if (data_valid) begin
+    end else if (compare_valid) begin
       for (int m = 0; m < 4; m++) begin
-        if (mask[m] & ~bist_fail[m] & (rdata[256*m +: 256] != {256{data_value}})) begin
-          bist_fail_addr[6*m +: 6] <= data_addr;
+        if (mask[m] & ~bist_fail[m] & (|slice_miss[16*m +: 16])) begin
+          bist_fail_addr[6*m +: 6] <= compare_addr;
         end
       end
     end

@@ -269,7 +269,20 @@ module csc_bist (
     collar_data_reg <= element_write_value;
   end
 
-  assign bist_select = (state_reg == BIST_RUN) && top_selected;
+  // Collar select from a flop, equal to BIST_RUN with a cache macro selected
+  logic select_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_reg <= 1'b0;
+    end else if (state_reg == BIST_WAIT) begin
+      select_reg <= block_idle && (idle_count_reg == 3'd7) && top_selected;
+    end else if (state_reg == BIST_RUN && run_complete) begin
+      select_reg <= 1'b0;
+    end
+  end
+
+  assign bist_select = select_reg;
   assign bist_ce     = {3{collar_ce_reg}} & mask_reg[18:16];
   assign bist_we     = collar_we_reg;
   assign bist_addr   = collar_addr_reg;
