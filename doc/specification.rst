@@ -343,9 +343,41 @@ taken by the new line. Codes keep merging into the open line under its written
 mask while the fill is outstanding, and the returning data fills only the slots
 not yet written. Codes of other lines are not held up by an outstanding fill.
 
-A victim way whose line is itself open is closed first: its fill, if
-outstanding, completes, and its merged data is written to the way and, if
-dirty, written back from the open line.
+A victim way whose line is itself open is closed first. Its fill, if
+outstanding, completes, and its merged data is written back from the open
+line. It is not written to the way, which already belongs to the new line.
+
+The lookup marks the way dirty as soon as a line is opened, on a hit and on a
+miss, because the code that opened it merges at once. Closing an open line
+therefore only writes the data SRAM. A new line takes a free open line (the
+lowest index) or else the least recently used one, merges and openings
+counting as uses. An open line can be closed only once its fill or hit data is
+in, so a line change that takes a line with an outstanding fill waits for it.
+
+7.3.1 Cycle counts
+^^^^^^^^^^^^^^^^^^
+
+The counts below are at the cache, cycle 0 being the cycle in which a code
+arrives from the write arbiter, with md_req_ready high.
+
+==============================================  =============================================
+Event                                           Cycle
+==============================================  =============================================
+code to an open line merged                     3
+code to a line not open merged                  5, line change from cycle 2
+hit data in the open line                       6
+miss with a clean victim, fill on md_req        7
+miss with a dirty victim, write-back on md_req  7, and the fill at 9
+fill data in the open line                      R + 2 after the fill is accepted
+initialisation                                  256 cycles
+flush of a clean cache                          about 265 cycles, plus about 10 a set with
+                                                dirty ways and 2 a write-back
+==============================================  =============================================
+
+The code queue holds 24 codes and merges one a cycle. The write arbiter grants
+a last sector only while at most 16 entries are in use, which covers the codes
+already granted. A line change costs one cycle of merging, so the 24 entries
+absorb four channels that change line in the same cycles.
 
 7.4 Initialisation
 ------------------
@@ -353,7 +385,9 @@ dirty, written back from the open line.
 After every reset and after every BIST run that includes a cache SRAM, the
 cache writes all 256 tag words as invalid with LRU 0. This takes 256 cycles.
 The cache clock stays enabled and every tileN_ready stays low until it is done.
-All tileN_ready may rise at most 300 cycles after rst_n rises.
+All tileN_ready may rise at most 300 cycles after rst_n rises. A request
+for initialisation waits until no line change, flush, fill or request is in
+progress, and then drops the open lines.
 
 7.5 Metadata channel
 --------------------
@@ -374,8 +408,18 @@ a write-back of the same line therefore returns the written data. md_rsp_ready
 is high while at least one fill is outstanding and low otherwise, so a response
 without a fill is never accepted. At most four fills are outstanding.
 
+A request is loaded only while md_req_valid is low, so requests are at least
+2 cycles apart.
+
 The block sustains a tile every 2 cycles (section 2) for fill round trips, from
-the acceptance of the fill request to md_rsp_valid, of up to 200 cycles.
+the acceptance of the fill request to md_rsp_valid, of up to 200 cycles. At
+full rate each channel changes line every 256 cycles, and the line change
+closes the line that the channel left, whose fill was requested at most 7
+cycles after it opened and is in R + 2 cycles later. The change does not wait
+while 7 + R + 2 is at most 256, so R can be 247 cycles, 47 more than stated.
+This assumes each line stays open for R + 9 cycles. A surface whose first line
+is short (a first tile index that is not a multiple of 32) can hold one line
+change until that line's fill is in.
 
 7.6 Flush
 ---------
@@ -392,9 +436,46 @@ The first cycle after the packet in which tileN_ready is high again marks
 completion. The packet cannot be held at the port itself, because tileN_ready
 comes from a flop and the 400 ps budgets on both sides leave no time to decode
 the beat on its way to ready. Codes merged after condition 1 was met do not
-extend the flush. While the flush writes lines back, codes of other channels
-wait in the code queue, so a flush always completes. A flushed line stays in
-the cache, clean.
+extend the flush. From the cycle the flush is requested until it is done, codes
+of every channel wait in the code queue, so a flush always completes. The flush
+writes every open line to its way and closes it, then reads the 256 tag words
+one a cycle, and writes back the dirty ways of each set in way order. A flushed
+line stays in the cache, clean. Two flushes that overlap are completed by one
+walk, since no code merges in between.
+
+7.7 Protocol models
+-------------------
+
+The metadata channel and the cache pipeline were model-checked in Murphi
+(formal/, make model) before the cache RTL was written. Both models use three
+lines that share one set, two ways and two open lines, the smallest size at
+which requests collide, and the pipeline model lets the tag SRAM start with any
+word, valid and dirty entries included. Their runs are listed in the following
+table (rumur 2025.02.02, gcc -O2 -mcx16, 4 threads).
+
+================  ==========  ===========  =====  ============================================
+Model             States      Rules fired  Time   Bounds
+================  ==========  ===========  =====  ============================================
+metadata_channel  4,746,819   12,828,985   147 s  memory queue 1, response queue 1
+cache_pipeline    15,347,568  23,368,552   226 s  5 codes, 1 code a cycle, response queue 2
+================  ==========  ===========  =====  ============================================
+
+They check ownership (a line open at most once and in at most one way, a way
+held by one open line), data (memory, ways and open lines hold the image of the
+merged codes), order (no write-back waits behind a fill of its line, a fill
+returns the data written back before it), the channel (a response only for an
+outstanding fill, md_rsp_ready equal to a fill being outstanding), flush and
+initialisation, and progress (the channel model by liveness, the pipeline model
+by draining to idle within 64 cycles from every state). The pipeline model
+leaves out two codes in one cycle, two versions of one slot, runs of more than
+five codes and the walk over 256 sets, which the testbench covers.
+
+The pipeline model found one hazard. The head of the code queue is matched
+against the open lines a cycle ahead, and a code of the victim's line could
+merge in the cycle in which the victim's data leaves for its write-back, which
+loses the code. The match is discarded whenever the open lines change, at the
+cost of one cycle of merging a change. The case is a directed test of the
+testbench (aliased and fill_merge runs).
 
 8 Lane
 ======
@@ -423,6 +504,50 @@ Raw tiles are outside the throughput figure of section 2.
 The lane's ports are given in doc/interface.rst, section 3. Every lane output
 comes from a flop, and every lane input but clk_en goes to a flop first. clk_en
 drives the root clock gate directly.
+
+8.3 Lane port budgets
+---------------------
+
+The lane is signed off on its own, so each of its ports carries a budget, the
+part of the cycle that the top takes on the far side of the port. As at the
+top, a budget counts from the mean clock arrival at the lane's registers. Of
+the 888.8 ps cycle, the 27 ps of setup uncertainty leave 861.8 ps for the lane
+and the top together.
+
+Every lane input is driven by a top flop, with at most a two-level decode
+(sec_ready is the decode of the write arbiter's registered choice), so the
+top's side of an input holds its clock to output (about 60 ps), the decode and
+the spine wire of up to about 250 um. Every lane output comes from a lane flop
+and feeds the top's choice logic (the write arbiter, the steering and the clock
+enables), which gets the longer share.
+
+The budgets are listed in the following table.
+
+==============================================  =====  ==============  ============
+Ports                                           Dir    Budget          Lane share
+==============================================  =====  ==============  ============
+in_valid, in_first, in_data, in_base,           in     300 ps          561.8 ps
+in_line, in_slot, in_channel
+sec_ready, bist_run, bist_mask, rst_n           in     300 ps          561.8 ps
+in_ready, busy                                  out    650 ps          211.8 ps
+sec_valid, sec_data, sec_addr, sec_last,        out    650 ps          211.8 ps
+code_value, code_line, code_slot, code_channel
+bist_done, bist_fail, bist_fail_addr            out    650 ps          211.8 ps
+clk_en                                          in     400 ps          461.8 ps
+scan_in, scan_en, test_mode                     in     50% of period   2473 ps (shift)
+scan_out                                        out    25% of period   1223 ps (shift)
+==============================================  =====  ==============  ============
+
+The lane's share of an input covers the wide fan-out behind sec_ready, which
+shifts the sector FIFO. A path that leaves a lane and returns to a lane within
+one cycle through the top (sec_valid to sec_ready, in_ready to in_valid, busy
+to clk_en) would leave the top only 861.8 - 211.8 - 561.8 = 88.2 ps, so every
+such path is registered in the top. clk_en drives the root clock gate,
+which samples it on its own clock, about 250 to 300 ps ahead of the lane's
+registers, so its budget leaves 461.8 ps for that latency, the gate's setup and
+the wire. In shift, scan_in gets the top's 40% of the period and 10% more for
+the route to the lane, and scan_out leaves from the lockup latch, which opens
+at the falling edge. Every minimum delay is 0 ps.
 
 9 Clocks, resets and modes
 ==========================
