@@ -76,22 +76,26 @@ module lane_input (
 
   // Tile descriptor, read with the first beat
   always_ff @(posedge clk) begin
-    if (in_valid & in_first) begin
-      descriptors[75*tile[1:0] +: 75] <= {in_channel, in_slot, in_line, in_base};
+    for (int t = 0; t < 4; t++) begin
+      if (in_valid & in_first & (tile[1:0] == 2'(t))) begin
+        descriptors[75*t +: 75] <= {in_channel, in_slot, in_line, in_base};
+      end
     end
   end
 
   // Anchors in header order, byte 3c + j for anchor j of channel c
   always_ff @(posedge clk) begin
-    if (data_valid & (data_beat == 3'd0)) begin
-      for (int c = 0; c < 4; c++) begin
-        anchors[96*data_tile[1:0] + 24*c +: 8]      <= data[8*c +: 8];
-        anchors[96*data_tile[1:0] + 24*c + 8 +: 8]  <= data[224 + 8*c +: 8];
+    for (int t = 0; t < 4; t++) begin
+      if (data_valid & (data_beat == 3'd0) & (data_tile == 2'(t))) begin
+        for (int c = 0; c < 4; c++) begin
+          anchors[96*t + 24*c +: 8]     <= data[8*c +: 8];
+          anchors[96*t + 24*c + 8 +: 8] <= data[224 + 8*c +: 8];
+        end
       end
-    end
-    if (data_valid & (data_beat == 3'd7)) begin
-      for (int c = 0; c < 4; c++) begin
-        anchors[96*data_tile[1:0] + 24*c + 16 +: 8] <= data[8*c +: 8];
+      if (data_valid & (data_beat == 3'd7) & (data_tile == 2'(t))) begin
+        for (int c = 0; c < 4; c++) begin
+          anchors[96*t + 24*c + 16 +: 8] <= data[8*c +: 8];
+        end
       end
     end
   end

@@ -59,10 +59,13 @@ module lane_plane (
         logic [25:0] product;
         wide    = {{13{scaled[c][12]}}, scaled[c]};
         product = wide + {wide[19:0], 6'd0} + {wide[13:0], 12'd0} + 26'd36;
-        if (scaled_is_x) begin
-          gradient_x[64*scaled_parity + 16*c +: 16] <= 16'(product >> 10);
-        end else begin
-          gradient_y[64*scaled_parity + 16*c +: 16] <= 16'(product >> 10);
+        for (int p = 0; p < 2; p++) begin
+          if (scaled_is_x & (scaled_parity == 1'(p))) begin
+            gradient_x[64*p + 16*c +: 16] <= 16'(product >> 10);
+          end
+          if (~scaled_is_x & (scaled_parity == 1'(p))) begin
+            gradient_y[64*p + 16*c +: 16] <= 16'(product >> 10);
+          end
         end
       end
     end

@@ -228,10 +228,12 @@ module lane_predictor #(
   end
 
   always_ff @(posedge clk) begin
-    if (data_valid) begin
-      for (int j = 0; j < PIXELS; j++) begin
-        for (int c = 0; c < 4; c++) begin
-          residual[8*(4*(4*32'(data_half)+j)+c) +: 8] <= zigzag[j][c];
+    for (int h = 0; h < STEP; h++) begin
+      if (data_valid & (32'(data_half) == h)) begin
+        for (int j = 0; j < PIXELS; j++) begin
+          for (int c = 0; c < 4; c++) begin
+            residual[8*(4*(4*h+j)+c) +: 8] <= zigzag[j][c];
+          end
         end
       end
     end
@@ -279,7 +281,11 @@ module lane_predictor #(
             width = 4'(b + 1);
           end
         end
-        widths[64*write_tile[0] + 4*g +: 4] <= width;
+        for (int p = 0; p < 2; p++) begin
+          if (write_tile[0] == 1'(p)) begin
+            widths[64*p + 4*g +: 4] <= width;
+          end
+        end
       end
     end
   end
