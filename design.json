@@ -83,7 +83,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/csc.mk",
+    "config": "flow/top/csc.mk",
     "sdc": [
       "constraints/csc/func.sdc"
     ]
