@@ -22,7 +22,8 @@ sums = $(addprefix $(SUM)/,$(addsuffix .md5,$(1)))
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SUM)/%.md5
-.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane check-lane clean-lane \
+.PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane scan-stitch-lane cts-lane \
+        global-route-lane route-lane final-lane views-lane images-lane check-lane clean-lane \
         check-floorplan-selftest vectors check-vectors check-model model ci
 
 $(SUM)/%.md5: %
@@ -39,6 +40,13 @@ floorplan-lane: $(BUILD)/csc_lane/2_floorplan.odb
 pdn-lane:       $(BUILD)/csc_lane/3_pdn.odb
 scan-lane:      $(BUILD)/csc_lane/4_1_scan.odb
 place-lane:     $(BUILD)/csc_lane/4_place.odb
+scan-stitch-lane: $(BUILD)/csc_lane/4_2_stitch.odb
+cts-lane:       $(BUILD)/csc_lane/5_cts.odb
+global-route-lane: $(BUILD)/csc_lane/6_1_grt.odb
+route-lane:     $(BUILD)/csc_lane/6_2_route.odb
+final-lane:     $(BUILD)/csc_lane/6_final.gds
+views-lane:     $(foreach corner,slow typical fast,$(BUILD)/csc_lane/views/csc_lane_$(corner).lib)
+images-lane:    runs/images/csc_lane_place.png runs/images/csc_lane_final.png
 
 check-lane: $(BUILD)/csc_lane/4_place.odb
 	FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py $<
@@ -94,6 +102,70 @@ $(BUILD)/%/4_1_scan.odb: $$(call sums,$(BUILD)/$$*/3_pdn.odb flow/scan_swap.py f
 $(BUILD)/%/4_place.odb: $$(call sums,$(BUILD)/$$*/4_1_scan.odb flow/place.tcl flow/report.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/4_place.log flow/place.tcl
 	$(STAGE_ENV) STAGE=4_place $(OPENROAD) -log $(@D)/logs/4_place_report.log flow/report.tcl
+
+# ============================================================================
+# Scan chains stitched by placement
+# ============================================================================
+
+$(BUILD)/%/4_2_stitch.odb: $$(call sums,$(BUILD)/$$*/4_place.odb flow/scan_stitch.py flow/settings.py flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD_PYTHON) -log $(@D)/logs/4_2_stitch.log flow/scan_stitch.py
+
+# ============================================================================
+# Clock tree and repair at both corners
+# ============================================================================
+
+$(BUILD)/%/5_cts.odb: $$(call sums,$(BUILD)/$$*/4_2_stitch.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/5_cts.log flow/cts.tcl
+
+# ============================================================================
+# Routing: global with antennas and repair, then detailed
+# ============================================================================
+
+$(BUILD)/%/6_1_grt.odb: $$(call sums,$(BUILD)/$$*/5_cts.odb flow/global_route.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_1_grt.log flow/global_route.tcl
+
+$(BUILD)/%/6_2_route.odb: $$(call sums,$(BUILD)/$$*/6_1_grt.odb flow/detail_route.tcl flow/settings.tcl flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_2_route.log flow/detail_route.tcl
+
+# ============================================================================
+# Fill, final database and DEF, GDS
+# ============================================================================
+
+$(BUILD)/%/6_final.odb: $$(call sums,$(BUILD)/$$*/6_2_route.odb flow/final.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_final.log flow/final.tcl
+
+$(BUILD)/%/6_final.gds: $$(call sums,$(BUILD)/$$*/6_final.odb flow/gds.py flow/settings.py)
+	$(STAGE_ENV) klayout -zz -r flow/gds.py > $(@D)/logs/6_final_gds.log 2>&1 || (tail $(@D)/logs/6_final_gds.log; exit 1)
+
+# ============================================================================
+# Views for the top: abstract, timing models a corner each, netlist, SPEF
+# ============================================================================
+
+$(BUILD)/csc_lane/views/csc_lane_%.lib: $(call sums,$(BUILD)/csc_lane/6_final.odb flow/views.tcl flow/settings.tcl flow/csc_lane.mk $(SDC_csc_lane))
+	@mkdir -p $(@D)
+	FLOW_CONFIG=flow/csc_lane.mk OUT_DIR=$(BUILD)/csc_lane NUM_THREADS=$(NUM_THREADS) CORNER=$* \
+	    $(OPENROAD) -log $(@D)/csc_lane_$*.log flow/views.tcl
+
+# ============================================================================
+# Pictures of the placed and the final lane
+# ============================================================================
+
+$(BUILD)/csc_lane/4_place.def: $(call sums,$(BUILD)/csc_lane/4_place.odb flow/write_def.tcl)
+	FLOW_CONFIG=flow/csc_lane.mk OUT_DIR=$(BUILD)/csc_lane STAGE=4_place $(OPENROAD) flow/write_def.tcl > /dev/null
+
+runs/images/csc_lane_place.png: $(BUILD)/csc_lane/4_place.def flow/image.py
+	@mkdir -p $(@D)
+	FLOW_CONFIG=flow/csc_lane.mk IMAGE_SOURCE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py
+
+runs/images/csc_lane_final.png: $(BUILD)/csc_lane/6_final.gds flow/image.py
+	@mkdir -p $(@D)
+	FLOW_CONFIG=flow/csc_lane.mk IMAGE_SOURCE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+include flow/top.mk
 
 # ============================================================================
 # Reference model, vectors and protocol models

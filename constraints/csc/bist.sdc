@@ -12,7 +12,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
-# Cache SRAM collars in BIST position, at the driver of their select
-set_case_analysis 1 [get_pins -of_objects [get_nets cache_bist_select] -filter "direction == output"]
+# Cache SRAM collars in BIST position. The select flop has only QN, so QN
+# is held low for a select of 1.
+set_case_analysis 0 [get_pins cache_bist_select_reg/QN]
 
 source constraints/csc/interface.tcl

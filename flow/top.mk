@@ -1,0 +1,104 @@
+# ============================================================================
+# top.mk : implementation flow of the top level (csc)
+# ============================================================================
+
+NUM_THREADS ?= 4
+BUILD       ?= build
+
+TOP         := $(BUILD)/csc
+TOP_CONFIG  := flow/top/csc.mk
+LANE_VIEWS  := $(TOP)/lane
+LANE_DB     ?= $(BUILD)/csc_lane/4_place.odb
+
+RTL_csc := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_csc := $(wildcard constraints/csc/*)
+
+# Tool environment of a top stage
+TOP_ENV = FLOW_CONFIG=$(TOP_CONFIG) OUT_DIR=$(TOP) NUM_THREADS=$(NUM_THREADS) LANE_VIEWS=$(LANE_VIEWS)
+
+# Inputs of every stage after synthesis. Stage databases count by content too.
+TOP_COMMON = flow/settings.tcl $(TOP_CONFIG)
+
+.SECONDEXPANSION:
+.PHONY: synth-top lane-views floorplan-top place-top clean-top
+
+synth-top:     $(TOP)/1_synth.v
+lane-views:    $(LANE_VIEWS)/csc_lane_slow.lib $(LANE_VIEWS)/csc_lane_typical.lib $(LANE_VIEWS)/csc_lane_fast.lib
+floorplan-top: $(TOP)/3_pdn.odb
+place-top:     $(TOP)/reports/4_place_timing.txt
+
+clean-top:
+	rm -rf $(TOP)
+
+# ============================================================================
+# Synthesis, the lanes as black boxes
+# ============================================================================
+
+$(TOP)/1_synth.v: $$(call sums,$(RTL_csc) flow/top/synth.tcl $(TOP_COMMON))
+	@mkdir -p $(@D)/logs
+	$(TOP_ENV) RTL_FILES="$(RTL_csc)" $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/top/synth.tcl
+
+# ============================================================================
+# Lane views: abstract and one timing model a corner, each in its own session
+# ============================================================================
+
+$(LANE_VIEWS)/csc_lane_%.lib: $$(call sums,$(LANE_DB) scripts/lane_views.tcl flow/settings.tcl \
+                              flow/csc_lane.mk $$(SDC_csc_lane))
+	@mkdir -p $(TOP)/logs
+	FLOW_CONFIG=flow/csc_lane.mk CORNER=$* VIEW_DIR=$(LANE_VIEWS) LANE_DB=$(LANE_DB) \
+	LANE_SDC=constraints/csc_lane/func.sdc \
+	$(OPENROAD) -log $(TOP)/logs/lane_views_$*.log scripts/lane_views.tcl
+
+$(LANE_VIEWS)/csc_lane.lef: $(LANE_VIEWS)/csc_lane_slow.lib
+
+# ============================================================================
+# Floorplan: outline, lanes, SRAMs, pins, tapcells, power grid
+# ============================================================================
+
+$(TOP)/2_1_floorplan.odb: $$(call sums,$(TOP)/1_synth.v $(LANE_VIEWS)/csc_lane.lef \
+                          flow/top/floorplan.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_1_floorplan.log flow/top/floorplan.tcl
+
+$(TOP)/2_2_lanes.odb: $$(call sums,$(TOP)/2_1_floorplan.odb flow/top/place_lanes.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_2_lanes.log flow/top/place_lanes.tcl
+
+$(TOP)/2_3_srams.odb: $$(call sums,$(TOP)/2_2_lanes.odb flow/top/place_srams.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_3_srams.log flow/top/place_srams.tcl
+
+$(TOP)/2_4_pins.odb: $$(call sums,$(TOP)/2_3_srams.odb flow/top/place_pins.tcl flow/top/pin_regions.tcl \
+                     $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_4_pins.log flow/top/place_pins.tcl
+
+$(TOP)/2_5_tapcell.odb: $$(call sums,$(TOP)/2_4_pins.odb flow/top/tapcell.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_5_tapcell.log flow/top/tapcell.tcl
+
+$(TOP)/3_pdn.odb: $$(call sums,$(TOP)/2_5_tapcell.odb flow/top/pdn.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/top/pdn.tcl
+
+# ============================================================================
+# Scan flops of the top
+# ============================================================================
+
+$(TOP)/4_1_scan.odb: $$(call sums,$(TOP)/3_pdn.odb flow/top/scan_swap.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_1_scan.log flow/top/scan_swap.tcl
+
+# ============================================================================
+# Placement: global, repair, detailed, placed timing with the lane model
+# ============================================================================
+
+TOP_PLACE_COMMON = flow/common.tcl $(TOP_COMMON) $(SDC_csc)
+
+$(TOP)/4_2_global_place.odb: $$(call sums,$(TOP)/4_1_scan.odb $(LANE_VIEWS)/csc_lane_slow.lib \
+                             flow/top/global_place.tcl flow/top/pin_regions.tcl $(TOP_PLACE_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_2_global_place.log flow/top/global_place.tcl
+
+$(TOP)/4_3_repair.odb: $$(call sums,$(TOP)/4_2_global_place.odb flow/top/repair_design.tcl \
+                       $(TOP_PLACE_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_3_repair.log flow/top/repair_design.tcl
+
+$(TOP)/4_place.odb: $$(call sums,$(TOP)/4_3_repair.odb flow/top/detail_place.tcl $(TOP_PLACE_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place.log flow/top/detail_place.tcl
+
+$(TOP)/reports/4_place_timing.txt: $$(call sums,$(TOP)/4_place.odb flow/top/report_place.tcl \
+                                   $(TOP_PLACE_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place_report.log flow/top/report_place.tcl

@@ -1,0 +1,61 @@
+# ============================================================================
+# csc.mk : implementation settings of the top level
+# ============================================================================
+
+# Design
+DESIGN            = csc
+BLACK_BOXES       = csc_lane
+CLOCK_PERIOD_PS   = 888.8
+SDC               = constraints/csc/func.sdc
+FLOW_FREE         = scan_en test_mode cache_bist_select_reg/QN
+
+# Cells
+VT_LIST           = LVT RVT SLVT
+DONT_USE          = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*
+MACROS            = fakeram_256x128 fakeram_256x64
+LANE_MACROS       = fakeram7_64x256
+RESIZE_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+SCAN_ENABLE       = scan_en
+SCAN_EXCLUDE      = *stage1_reg*
+TAP_CELL          = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE      = 25
+ROW_HALO          = 0.54
+
+# Outline, in um: two lanes a column, their size from the lane abstract, on
+# the 1.728 x 8.64 grid, beside the spine and stacked across the channel
+SPINE_WIDTH       = 84.672
+LANE_CHANNEL      = 8.64
+GRID_X            = 1.728
+GRID_Y            = 8.64
+
+# Lanes: instance, column, row and orientation, ports facing the spine
+LANE_0            = u_lane0 west south MY
+LANE_1            = u_lane1 west north MY
+LANE_2            = u_lane2 east south R0
+LANE_3            = u_lane3 east north R0
+
+# SRAMs: instance pattern, x from the spine's west edge, y from the die's
+# centre line and orientation, pin edges facing the cache logic between them
+SRAM_DATA_0       = u_cache?u_data0?*   1.944 -42.000 MY
+SRAM_DATA_1       = u_cache?u_data1?*  65.792 -42.000 R0
+SRAM_TAG          = u_cache?u_tag?*    33.976 -42.000 R0
+SRAM_HALO         = 2.16
+
+# Pins: port patterns by edge. Groups share the spine's south or north edge
+# evenly, and the west pins enter through the channel between the west lanes.
+PINS_SOUTH        = tile0_* | tile1_* | tile2_* | tile3_*
+PINS_NORTH        = wr0_* | wr1_* | md_*
+PINS_WEST         = scan_* test_mode tck tms tdi tdo trst_n clk rst_n
+PIN_MARGIN        = 0.864
+PIN_LAYERS_H      = M4 M6
+PIN_LAYERS_V      = M5 M7
+
+# Power grid, with bumps centred on the die, VDD and VSS alternating and VDD
+# in the south-west corner
+SIGNAL_LAYERS     = M2 M7
+CLOCK_LAYERS      = M4 M7
+BUMP_PITCH        = 50.0
+BUMP_SIZE         = 16.0
+
+# Placement
+PLACE_DENSITY     = 0.55
