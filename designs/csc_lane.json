@@ -59,7 +59,7 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_fault +sram_fault_word=37 +sram_fault_bit=100"
+      "+test=bist_fault +sram_fault_word=37 +sram_fault_bit=100 +sram_fault_word2=50 +sram_fault_value=1"
     ],
     "instance": "dut.u_lane0"
   },

@@ -350,8 +350,12 @@ line. It is not written to the way, which already belongs to the new line.
 The lookup marks the way dirty as soon as a line is opened, on a hit and on a
 miss, because the code that opened it merges at once. Closing an open line
 therefore only writes the data SRAM. A new line takes a free open line (the
-lowest index) or else the least recently used one, merges and openings
-counting as uses. An open line can be closed only once its fill or hit data is
+lowest index), or else the open line last merged by the code's own channel,
+which is the line that channel has just left, or else the least recently used
+one, merges and openings counting as uses. Taking the channel's own line keeps
+the young line of another channel, whose fill may still be outstanding, from
+being chosen when the codes of the four channels arrive a few cycles out of
+turn. An open line can be closed only once its fill or hit data is
 in, so a line change that takes a line with an outstanding fill waits for it.
 
 7.3.1 Cycle counts
@@ -416,8 +420,11 @@ the acceptance of the fill request to md_rsp_valid, of up to 200 cycles. At
 full rate each channel changes line every 256 cycles, and the line change
 closes the line that the channel left, whose fill was requested at most 7
 cycles after it opened and is in R + 2 cycles later. The change does not wait
-while 7 + R + 2 is at most 256, so R can be 247 cycles, 47 more than stated.
-This assumes each line stays open for R + 9 cycles. A surface whose first line
+while 7 + R + 2 is at most 256, so R can be 247 cycles, 47 more than stated,
+for line changes that do not coincide. Four channels that change line in the
+same cycles have their requests at least 2 cycles apart on md_req, so the last
+fill leaves later, and such traffic takes 2.01 cycles a tile at R = 247 (run
+aliased). This assumes each line stays open for R + 9 cycles. A surface whose first line
 is short (a first tile index that is not a multiple of 32) can hold one line
 change until that line's fill is in.
 

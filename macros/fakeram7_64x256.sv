@@ -14,14 +14,27 @@ module fakeram7_64x256 (
   reg [255:0] mem [0:63];
   reg [255:0] stuck_mask;
   integer     fault_word;
+  integer     fault_word2;
   integer     fault_bit;
+  integer     fault_value;
 
-  // Stuck-at-0 fault for BIST tests
+  // Stuck-at faults for BIST tests, one bit at one or two words
   initial begin
-    fault_word = -1;
-    fault_bit  = 0;
-    stuck_mask = {256{1'b1}};
-    if ($value$plusargs("sram_fault_word=%d", fault_word)) begin
+    fault_word  = -1;
+    fault_word2 = -1;
+    fault_bit   = 0;
+    fault_value = 0;
+    stuck_mask  = {256{1'b1}};
+    if (!$value$plusargs("sram_fault_word=%d", fault_word)) begin
+      fault_word = -1;
+    end
+    if (!$value$plusargs("sram_fault_word2=%d", fault_word2)) begin
+      fault_word2 = -1;
+    end
+    if (!$value$plusargs("sram_fault_value=%d", fault_value)) begin
+      fault_value = 0;
+    end
+    if (fault_word >= 0 || fault_word2 >= 0) begin
       if (!$value$plusargs("sram_fault_bit=%d", fault_bit)) begin
         fault_bit = 0;
       end
@@ -30,8 +43,8 @@ module fakeram7_64x256 (
   end
 
   function automatic [255:0] faulted(input [5:0] addr, input [255:0] value);
-    if (fault_word == {26'd0, addr}) begin
-      faulted = value & stuck_mask;
+    if (fault_word == {26'd0, addr} || fault_word2 == {26'd0, addr}) begin
+      faulted = (fault_value != 0) ? (value | ~stuck_mask) : (value & stuck_mask);
     end else begin
       faulted = value;
     end

@@ -121,6 +121,17 @@ module csc_tb;
     longint       rsp_queue_due [$];
     int           md_ready_percent;
     int           rsp_stall_percent;
+    int           trip_line [longint];
+    int           fills_peak;
+    logic [35:0]  rsp_queue_line [$];
+
+    // Metadata request and response log
+    logic         md_log_write [$];
+    logic [35:0]  md_log_line [$];
+    logic [127:0] md_log_data [$];
+    longint       md_log_cycle [$];
+    logic [35:0]  rsp_log_line [$];
+    longint       rsp_log_cycle [$];
     int           trip_min;
     int           trip_max;
 
@@ -135,6 +146,9 @@ module csc_tb;
     logic [39:0]  meta_base [4];
     int           beat_gap_percent [4];
     bit           driver_hold;
+    int           held_count [4];
+    int           ready_low_run;
+    int           ready_low_longest;
     int           flush_count [4];
     bit           flush_pending [4];
     int           flush_others_left [4];
@@ -179,6 +193,9 @@ module csc_tb;
       fill_count = 0;
       writeback_count = 0;
       fills_open = 0;
+      fills_peak = 0;
+      ready_low_run = 0;
+      ready_low_longest = 0;
       md_ready_percent = 100;
       rsp_stall_percent = 0;
       trip_min = 100;
@@ -204,6 +221,7 @@ module csc_tb;
         flush_count[n] = 0;
         flush_pending[n] = 1'b0;
         flush_others_left[n] = 0;
+        held_count[n] = 0;
       end
       for (int n = 0; n < 2; n++) begin
         write_percent[n] = 100;
@@ -320,6 +338,26 @@ module csc_tb;
       return md_pattern(line);
     endfunction
 
+    // Memory contents of a line that the cache has never held
+    function void md_preset(logic [35:0] line, logic [127:0] value);
+      md_memory[longint'(line)] = value;
+      md_base_image[longint'(line)] = value;
+    endfunction
+
+    // Position of the first logged request from start of a kind and line, or -1
+    function int md_find(int start, bit write, logic [35:0] line);
+      for (int k = start; k < md_log_line.size(); k++)
+        if (md_log_write[k] == write && md_log_line[k] == line) return k;
+      return -1;
+    endfunction
+
+    function int md_count(int start, bit write, logic [35:0] line);
+      int count = 0;
+      for (int k = start; k < md_log_line.size(); k++)
+        if (md_log_write[k] == write && md_log_line[k] == line) count++;
+      return count;
+    endfunction
+
     function longint slot_key(logic [35:0] line, logic [4:0] slot);
       return {23'd0, line, slot};
     endfunction
@@ -423,6 +461,9 @@ module csc_tb;
         fail("tile table full");
         return;
       end
+      if (held_count[n] >= 8)
+        fail($sformatf("channel %0d took a first beat while its lane held %0d tiles", n, held_count[n]));
+      held_count[n]++;
       tid = tile_count;
       tile_count++;
       pending++;
@@ -530,6 +571,7 @@ module csc_tb;
         codes[t_code[tid]] = 1'b1;
         slot_codes[key] = codes;
         pending--;
+        held_count[t_channel[tid]]--;
       end
     endfunction
 
@@ -539,6 +581,10 @@ module csc_tb;
       logic [3:0]   value;
       longint       key;
       writeback_count++;
+      md_log_write.push_back(1'b1);
+      md_log_line.push_back(line);
+      md_log_data.push_back(data);
+      md_log_cycle.push_back(cycle);
       if (verbose) $display("cycle %0d: write-back of line %h: %h", cycle, line, data);
       for (int s = 0; s < 32; s++) begin
         value = data[4*s +: 4];
@@ -552,12 +598,20 @@ module csc_tb;
     endfunction
 
     function void fill_accept(logic [35:0] line, logic [127:0] data);
+      int trip = range(trip_min, trip_max);
       fill_count++;
+      md_log_write.push_back(1'b0);
+      md_log_line.push_back(line);
+      md_log_data.push_back(data);
+      md_log_cycle.push_back(cycle);
       if (verbose) $display("cycle %0d: fill of line %h", cycle, line);
       if (data !== '0) fail($sformatf("fill of line %h carries non-zero md_req_data", line));
+      if (trip_line.exists(longint'(line))) trip = trip_line[longint'(line)];
       rsp_queue_data.push_back(md_current(line));
-      rsp_queue_due.push_back(cycle + longint'(range(trip_min, trip_max)) - 1);
+      rsp_queue_line.push_back(line);
+      rsp_queue_due.push_back(cycle + longint'(trip) - 1);
       fills_open++;
+      if (fills_open > fills_peak) fills_peak = fills_open;
       if (fills_open > 4) fail($sformatf("%0d fills outstanding", fills_open));
     endfunction
 
@@ -577,6 +631,7 @@ module csc_tb;
       slot_last.delete();
       md_base_image = md_memory;
       rsp_queue_data.delete();
+      rsp_queue_line.delete();
       rsp_queue_due.delete();
       fills_open = 0;
       md_rsp_valid = 1'b0;
@@ -584,6 +639,7 @@ module csc_tb;
         queues[n].delete();
         busy[n] = 1'b0;
         wait_count[n] = 0;
+        held_count[n] = 0;
         surface_base[n] = '0;
         meta_base[n] = '0;
       end
@@ -678,7 +734,10 @@ module csc_tb;
 
     function void monitor_metadata();
       if (s_md_rsp_ready && fills_open == 0) fail("md_rsp_ready high without an outstanding fill");
+      if (!s_md_rsp_ready && fills_open != 0) fail($sformatf("md_rsp_ready low with %0d fills outstanding", fills_open));
       if (md_rsp_valid && s_md_rsp_ready) begin
+        rsp_log_line.push_back(rsp_queue_line.pop_front());
+        rsp_log_cycle.push_back(cycle);
         void'(rsp_queue_data.pop_front());
         void'(rsp_queue_due.pop_front());
         fills_open--;
@@ -802,6 +861,12 @@ module csc_tb;
       s_md_rsp_ready = md_rsp_ready;
 
       reset_track();
+      if (s_tile_ready === 4'h0) begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
+      end else begin
+        ready_low_run = 0;
+      end
       if (judged) begin
         if (phase == QUIET) begin
           check_quiet();
@@ -1010,6 +1075,8 @@ module csc_tb;
   int           tap_served = 0;
   int           tap_kind = 0;
   int           tap_length = 0;
+  longint       tap_capture_cycle = 0;
+  longint       tap_update_cycle = 0;
   bit           tap_early = 1'b0;
   logic [255:0] tap_in = '0;
   logic [255:0] tap_out = '0;
@@ -1053,7 +1120,11 @@ module csc_tb;
           end
           @(posedge tck);
           out = tdo;
-          if (tap_kind == TAP_DR && position == tap_length) tap_updates++;
+          if (tap_kind == TAP_DR && position == -1) tap_capture_cycle = bench.cycle;
+          if (tap_kind == TAP_DR && position == tap_length) begin
+            tap_updates++;
+            tap_update_cycle = bench.cycle;
+          end
           if (i == 0 && out !== 1'b0) bench.fail("tdo not 0 in Run-Test/Idle");
           if (position >= 0 && position < tap_length) tap_out[position] = out;
         end
@@ -1175,15 +1246,49 @@ module csc_tb;
     end while (done !== mask);
   endtask
 
+  // BIST_STATUS scanned back to back through a run of mask that includes a
+  // cache macro. done may keep the previous run's value until the run starts,
+  // then reads zero, and reads mask only after the 10 operations a word of
+  // March C- over 256 words.
+  task automatic bist_watch(logic [18:0] mask, logic [18:0] previous, output logic [18:0] failed);
+    logic [255:0] value;
+    logic [18:0]  done;
+    longint       started = tap_update_cycle;
+    int           zeros = 0;
+    int           polls = 0;
+    tap_ir(IR_STATUS);
+    do begin
+      tap_dr(38, bench.noise256(), value);
+      done = value[18:0];
+      failed = value[37:19];
+      polls++;
+      if (done === '0) begin
+        zeros++;
+      end else if (done === mask) begin
+        if (tap_capture_cycle - started < 2560)
+          bench.fail($sformatf("BIST_STATUS done %h captured %0d cycles after start", done, tap_capture_cycle - started));
+      end else if (done !== previous || zeros != 0) begin
+        bench.fail($sformatf("BIST_STATUS done %h during the run of mask %h (poll %0d)", done, mask, polls));
+      end
+      if (polls > 400) begin
+        bench.fail($sformatf("BIST of mask %h not done (done %h)", mask, done));
+        return;
+      end
+    end while (done !== mask);
+    if (zeros == 0) bench.fail($sformatf("BIST_STATUS never read done as zero during the run of mask %h", mask));
+  endtask
+
   // March C- run of mask; fail_mask macros must fail at fail_word, the others pass
-  task automatic bist_run(logic [18:0] mask, logic [18:0] fail_mask = '0, int fail_word = 0);
+  task automatic bist_run(logic [18:0] mask, logic [18:0] fail_mask = '0, int fail_word = 0,
+                          bit watch = 1'b0, logic [18:0] previous = '0);
     logic [18:0]  failed;
     logic [18:0]  done;
     logic [151:0] addresses;
     logic [7:0]   expected;
     bist_write(1'b0, mask);
     bist_write(1'b1, mask);
-    bist_poll(mask, failed);
+    if (watch) bist_watch(mask, previous, failed);
+    else bist_poll(mask, failed);
     if (failed !== fail_mask)
       bench.fail($sformatf("BIST of mask %h: fail %h, expected %h", mask, failed, fail_mask));
     bist_addresses(addresses);
@@ -1205,6 +1310,22 @@ module csc_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Clear of the edge, so that pushes land between bench steps
+  task automatic after(int count);
+    repeat (count) @(posedge clk);
+    #0.05;
+  endtask
+
+  function automatic logic [35:0] set_line(int tag, int set);
+    return 36'((tag << 8) | ((tag ^ set) & 8'hFF));
+  endfunction
+
+  function automatic int code_record(int code);
+    for (int r = MIXED; r < RECORDS; r++) if (bench.record_code(r) == code) return r;
+    bench.fail($sformatf("no tile record with code %0d", code));
+    return MIXED;
+  endfunction
+
   task automatic wait_idle(int limit = 100000);
     int waited = 0;
     do begin
@@ -1220,6 +1341,16 @@ module csc_tb;
 
   task automatic wait_metadata_idle();
     do @(posedge clk); while (bench.fills_open != 0 || md_req_valid);
+  endtask
+
+  // Codes reach the cache after their sectors, so the channel must stay quiet a while
+  task automatic wait_metadata_quiet(int quiet = 40);
+    int count = 0;
+    while (count < quiet) begin
+      @(posedge clk);
+      count = (bench.fills_open != 0 || md_req_valid) ? 0 : count + 1;
+    end
+    #0.05;
   endtask
 
   // rst_n falls just after a clk edge; the caller may queue traffic before reset_end
@@ -1350,6 +1481,44 @@ module csc_tb;
       for (int n = 0; n < 4; n++)
         bench.push_tile(n, (i % 3 == 0) ? raw[bench.range(0, raw.size() - 1)] : EDGE + bench.range(0, 31), 2000 + i);
     final_check();
+    lane_fill(raw);
+  endtask
+
+  // Lanes filled behind stalled write channels, then released. A channel
+  // must close once its lane holds 8 tiles, and every tile must come out.
+  task automatic lane_fill(int raw [$]);
+    int big [$];
+    int record;
+    for (int r = MIXED; r < EDGE; r++) if (bench.record_code(r) >= 6) big.push_back(r);
+    for (int round = 0; round < 10; round++) begin
+      bench.sinks(0, 0, 100, 0, 10, 60);
+      for (int n = 0; n < 4; n++) begin
+        if (round < 8 && n != round % 4) continue;
+        for (int i = 0; i < 14; i++) begin
+          if (round < 4) record = big[bench.range(0, big.size() - 1)];
+          else if (round < 8) record = (i % 3 == 1) ? raw[bench.range(0, raw.size() - 1)] : bench.any_record();
+          else record = EDGE + bench.range(0, 31);
+          bench.push_tile(n, record, 3000 + 32 * round + i, 0, (round == 9 && i % 4 == 0) ? 2 : 0);
+        end
+      end
+      clocks(500);
+      for (int n = 0; n < 4; n++) begin
+        if (bench.queues[n].size() == 0 && (round >= 8 || n == round % 4))
+          bench.fail($sformatf("lane %0d took 14 tiles behind stalled write channels", n));
+        if (bench.held_count[n] > 8) bench.fail($sformatf("lane %0d holds %0d tiles", n, bench.held_count[n]));
+      end
+      $display("lane fill %0d: lanes hold %0d %0d %0d %0d tiles", round,
+               bench.held_count[0], bench.held_count[1], bench.held_count[2], bench.held_count[3]);
+      if (round % 2 == 0) begin
+        bench.sinks(100, 100, 100, 0, 10, 60);
+      end else begin
+        bench.sinks(0, 100, 100, 0, 10, 60);
+        clocks(60);
+        bench.sinks(100, 100, 100, 0, 10, 60);
+      end
+      wait_idle();
+    end
+    final_check();
   endtask
 
   task automatic test_same_base();
@@ -1387,6 +1556,10 @@ module csc_tb;
     end
     wait_idle();
 
+    // High base bits all set, one set, all clear
+    high_bases(mb);
+    aligned_first_beats();
+
     // Two channels on one surface, two on their own
     bench.push_bases(2, bench.default_surface(2), bench.default_meta(2));
     bench.push_bases(3, bench.default_surface(3), bench.default_meta(3));
@@ -1395,6 +1568,54 @@ module csc_tb;
     clocks(200);
     bench.write_hold[0] = 300;
     final_check();
+  endtask
+
+  // Tiles of one base must match on every base bit
+  task automatic high_bases(logic [39:0] mb);
+    logic [39:0] surfaces [3] = '{40'hFF_FFFF_F000, 40'h02_0000_0000, 40'h00_0000_0000};
+    int          index;
+    foreach (surfaces[k]) begin
+      bench.sinks(60, 60, 80, 10, 10, 80);
+      for (int n = 0; n < 4; n++) bench.push_bases(n, surfaces[k] + 40'h37, mb);
+      for (int i = 0; i < 12; i++) begin
+        wait_idle();
+        index = bench.range(0, 3);
+        for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), index);
+      end
+      for (int i = 0; i < 30; i++)
+        for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), bench.range(0, 7));
+      clocks(150);
+      bench.write_hold[k % 2] = 250;
+      wait_idle();
+    end
+    final_check();
+  endtask
+
+  // First beats of one base on two or three neighbouring channels, in one
+  // cycle or up to 3 cycles apart, either channel first
+  task automatic aligned_first_beats();
+    int low;
+    int count;
+    int offset;
+    int index;
+    int order [$];
+    bench.sinks(55, 55, 80, 10, 10, 80);
+    for (int i = 0; i < 96; i++) begin
+      low = i % 3;
+      count = (i % 12 < 9) ? 2 : 3;
+      if (low + count > 4) low = 4 - count;
+      offset = (i / 3) % 4;
+      order.delete();
+      for (int c = 0; c < count; c++) order.push_back(low + c);
+      if ((i / 24) % 2 == 1) order.reverse();
+      wait_idle();
+      index = bench.range(0, 3);
+      foreach (order[c]) begin
+        if (c > 0 && offset > 0) after(offset);
+        bench.push_tile(order[c], bench.any_record(), index);
+      end
+    end
+    wait_idle();
   endtask
 
   task automatic test_flush();
@@ -1482,6 +1703,75 @@ module csc_tb;
       bench.push_tile(3, bench.workload_record(), i);
     end
     final_check();
+
+    set_rounds();
+    set_flushes();
+    long_trip_rate(200, 0, 1'b1);
+    long_trip_rate(200, 64, 1'b1);
+    long_trip_rate(247, 0, 1'b0);
+  endtask
+
+  // Three lines of one set in turn, one slot each, from one channel and then
+  // from three
+  task automatic set_rounds();
+    logic [35:0] lines [3];
+    bench.sinks(100, 100, 100, 0, 1, 5);
+    for (int n = 0; n < 4; n++) bench.push_bases(n, bench.default_surface(n), 40'h0);
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = set_line(k + 1, 12 + variant);
+        bench.md_preset(lines[k], {32{4'd9}});
+      end
+      for (int round = 0; round < 6; round++)
+        for (int k = 0; k < 3; k++)
+          bench.push_tile(variant == 0 ? 0 : k, bench.any_record(), 32 * lines[k] + round);
+      final_check();
+    end
+  endtask
+
+  // Flushes on channel 0 while channels 1 to 3 write lines of its set
+  task automatic set_flushes();
+    logic [35:0] lines [4];
+    int          previous = bench.flush_count[0];
+    bench.sinks(100, 100, 30, 0, 1, 60);
+    for (int k = 0; k < 3; k++) lines[k] = set_line(k + 1, 14);
+    lines[3] = 36'h0D0;
+    foreach (lines[k]) bench.md_preset(lines[k], {32{4'd9}});
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 20; i++)
+        for (int n = 0; n < 4; n++)
+          bench.push_tile(n, bench.any_record(), 32 * (lines[bench.range(0, 3)] + 36'(n == 0 ? 0 : bench.range(0, 1) * 36'h30)) + 4 * bench.range(0, 7) + n);
+      bench.push_flush(0);
+    end
+    wait_idle();
+    if (bench.flush_count[0] != previous + 6) bench.fail($sformatf("%0d of 6 flushes on channel 0 completed", bench.flush_count[0] - previous));
+    final_check();
+  endtask
+
+  // Full rate on lines that start at a multiple of 32 tiles, at a fill round
+  // trip of trip cycles, the channels starting stagger cycles apart. At 247
+  // cycles the rate is only reported, because four line changes in the same
+  // cycles cannot all have their fills requested within 7 cycles.
+  task automatic long_trip_rate(int trip, int stagger, bit judge);
+    int  per_channel = 640;
+    int  first;
+    real measured;
+    bench.sinks(100, 100, 100, 0, trip, trip);
+    for (int n = 0; n < 4; n++)
+      bench.push_bases(n, bench.default_surface(n), 40'h48_0000_0000 + 40'(trip) * 40'h10_0000 + 40'(n) * 40'h1000);
+    wait_idle();
+    first = bench.tile_count;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < per_channel; i++) bench.push_tile(n, bench.workload_record(), i);
+      if (stagger > 0) after(stagger);
+    end
+    wait_idle();
+    measured = bench.cycles_per_tile(first + 128, 4 * per_channel - 256);
+    $display("aliased: %4.2f cycles a tile at a fill round trip of %0d, channels %0d cycles apart", measured, trip, stagger);
+    if (judge && $rtoi(measured * 100.0 + 0.5) > 200)
+      bench.fail($sformatf("%f cycles a tile at a fill round trip of %0d, channels %0d cycles apart, limit 2.0",
+                           measured, trip, stagger));
+    final_check();
   endtask
 
   task automatic test_fill_merge();
@@ -1509,6 +1799,111 @@ module csc_tb;
       bench.push_tile(3, bench.any_record(), 4096 + 32 * i + bench.range(0, 31));
       clocks(bench.range(0, 30));
     end
+    final_check();
+
+    // Directed cases on lines of set S: tag 1, 2 and 3 share it
+    for (int n = 0; n < 4; n++) bench.push_bases(n, bench.default_surface(n), 40'h0);
+    bench.sinks(100, 100, 100, 0, 3, 3);
+    for (int d = 0; d <= 8; d++) victim_case(d, d, 0);
+    victim_case(9, 0, 200);
+    one_fill_case(10);
+    four_fills_case();
+  endtask
+
+  // Lines A, B and C share set S, X and Y lie in sets of their own. A, B,
+  // X and Y are opened, A and B written again, then C evicts A's way while
+  // A is open, and two codes of A arrive d cycles behind C's. With a slow
+  // fill of A, A's write-back must wait for that fill.
+  task automatic victim_case(int set, int d, int slow_trip);
+    logic [35:0]  a = set_line(1, set);
+    logic [35:0]  b = set_line(2, set);
+    logic [35:0]  c = set_line(3, set);
+    logic [35:0]  x = 36'h010 + 36'(set);
+    logic [35:0]  y = 36'h020 + 36'(set);
+    logic [35:0]  lines [5] = '{a, b, c, x, y};
+    int           record = code_record(3);
+    int           mark;
+    int           writeback;
+    int           fill;
+    logic [127:0] data;
+    foreach (lines[k]) bench.md_preset(lines[k], {32{4'd9}});
+    if (slow_trip > 0) bench.trip_line[longint'(a)] = slow_trip;
+    // A takes its way first, so C's victim is A's way
+    bench.push_tile(0, bench.any_record(), 32 * a);
+    wait_idle();
+    if (slow_trip == 0) wait_metadata_quiet();
+    else clocks(12);
+    bench.push_tile(1, bench.any_record(), 32 * b);
+    bench.push_tile(2, bench.any_record(), 32 * x);
+    bench.push_tile(3, bench.any_record(), 32 * y);
+    wait_idle();
+    if (slow_trip == 0) wait_metadata_quiet();
+    clocks(10);
+    bench.push_tile(0, bench.any_record(), 32 * a + 1);
+    bench.push_tile(1, bench.any_record(), 32 * b + 1);
+    wait_idle();
+    if (slow_trip == 0) wait_metadata_quiet();
+    clocks(10);
+    mark = bench.md_log_line.size();
+    bench.push_tile(2, record, 32 * c);
+    after(d);
+    bench.push_tile(0, record, 32 * a + 2);
+    bench.push_tile(1, record, 32 * a + 3);
+    wait_idle();
+    wait_metadata_quiet();
+    writeback = bench.md_find(mark, 1'b1, a);
+    fill = bench.md_find(mark, 1'b0, c);
+    if (writeback < 0 || fill < 0 || writeback > fill)
+      bench.fail($sformatf("set %0d, d %0d: write-back of line %h (request %0d) not ahead of the fill of line %h (request %0d)",
+                           set, d, a, writeback - mark, c, fill - mark));
+    // Codes of A merged before its data left are in the write-back, others need a new fill
+    data = (writeback >= 0) ? bench.md_log_data[writeback] : '0;
+    if (writeback >= 0 && (data[11:8] == 4'd9 || data[15:12] == 4'd9) && bench.md_find(writeback, 1'b0, a) < 0)
+      bench.fail($sformatf("set %0d, d %0d: line %h not filled again after a write-back without slots 2 and 3",
+                           set, d, a));
+    if (slow_trip > 0 && writeback >= 0) begin
+      data = bench.md_log_data[writeback];
+      for (int s = 4; s < 32; s++)
+        if (data[4*s +: 4] !== 4'd9) bench.fail($sformatf("write-back of line %h slot %0d holds %0d, not 9", a, s, data[4*s +: 4]));
+      fill = -1;
+      foreach (bench.rsp_log_line[k]) if (fill < 0 && bench.rsp_log_line[k] == a) fill = k;
+      if (fill < 0 || bench.rsp_log_cycle[fill] >= bench.md_log_cycle[writeback])
+        bench.fail($sformatf("write-back of line %h accepted before its outstanding fill returned", a));
+      bench.trip_line.delete(longint'(a));
+    end
+    final_check();
+  endtask
+
+  // Codes before and during the one fill of their line, a slot written twice
+  task automatic one_fill_case(int set);
+    logic [35:0] a = set_line(1, set);
+    int          mark;
+    bench.md_preset(a, {32{4'd9}});
+    bench.trip_line[longint'(a)] = 150;
+    mark = bench.md_log_line.size();
+    bench.push_tile(0, bench.any_record(), 32 * a);
+    bench.push_tile(1, bench.any_record(), 32 * a + 31);
+    bench.push_tile(2, bench.any_record(), 32 * a + 7);
+    after(20);
+    bench.push_tile(1, bench.any_record(), 32 * a + 8);
+    bench.push_tile(0, bench.any_record(), 32 * a);
+    wait_idle();
+    wait_metadata_quiet();
+    if (bench.md_count(mark, 1'b0, a) != 1 || bench.md_count(mark, 1'b1, a) != 0)
+      bench.fail($sformatf("line %h: %0d fills and %0d write-backs before the flush, expected 1 and 0",
+                           a, bench.md_count(mark, 1'b0, a), bench.md_count(mark, 1'b1, a)));
+    bench.trip_line.delete(longint'(a));
+    final_check();
+  endtask
+
+  // Four lines opened at once hold four fills outstanding
+  task automatic four_fills_case();
+    bench.sinks(100, 100, 100, 0, 200, 200);
+    bench.fills_peak = 0;
+    for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), 32 * (36'h0C0 + 36'(n)) + n);
+    wait_idle();
+    wait_metadata_quiet();
+    if (bench.fills_peak != 4) bench.fail($sformatf("%0d fills outstanding at most for four new lines, expected 4", bench.fills_peak));
     final_check();
   endtask
 
@@ -1538,6 +1933,30 @@ module csc_tb;
     bench.push_tile(2, bench.any_record(), 3000, 0, 12);
     bench.push_tile(0, bench.any_record(), 3001, 0, 25);
     bench.push_tile(3, bench.any_record(), 3002, 0, 9);
+    final_check();
+    code_spacing();
+  endtask
+
+  // A second code or a flush d cycles behind a first code, across the
+  // cycles in which the cache goes idle and its clock stops. Both tiles
+  // have one record, so their codes reach the cache d cycles apart.
+  task automatic code_spacing();
+    int record = code_record(2);
+    bench.sinks(100, 100, 100, 0, 4, 4);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int d = 0; d <= 24; d++) begin
+        bench.push_tile(0, record, (kind == 1) ? 8192 + 32 * d + kind : 4096 + d);
+        if (kind == 3) begin
+          after(30 + d);
+          bench.push_flush(1);
+        end else begin
+          after(d);
+          bench.push_tile(1, record, (kind == 2) ? 8192 + 32 * d : 4096 + d);
+        end
+        wait_idle();
+        wait_metadata_quiet(24);
+      end
+    end
     final_check();
   endtask
 
@@ -1708,7 +2127,7 @@ module csc_tb;
     if (ctrl !== {1'b0, 19'h2A5C3}) bench.fail($sformatf("BIST_CTRL reads %h", ctrl));
 
     bist_run(19'h00020);
-    bist_run(ALL_MACROS);
+    bist_run(ALL_MACROS, '0, 0, 1'b1, 19'h00020);
     tap_read_idcode();
 
     // The cache lost its lines, so memory may change underneath
@@ -1716,20 +2135,58 @@ module csc_tb;
     bench.configure_all();
     for (int n = 0; n < 4; n++) bench.stream_random(n, 60, 256);
     final_check();
+    cache_bist_refill();
   endtask
 
+  // A flushed line is filled again after a BIST run of the cache macros,
+  // with no write-back ahead of the fill, and the tile channels stay closed
+  // through the run and the 256 cycles of initialisation
+  task automatic cache_bist_refill();
+    logic [35:0] line = 36'h101;
+    int          mark;
+    int          fill;
+    int          least = 10 * 256 + 256;
+    bench.push_bases(0, bench.default_surface(0), 40'h0);
+    bench.push_tile(0, bench.any_record(), 32 * 36'h101 + 0);
+    bench.push_tile(0, bench.any_record(), 32 * 36'h101 + 9);
+    final_check();
+    bench.ready_low_longest = 0;
+    mark = bench.md_log_line.size();
+    bist_run(19'h70000, '0, 0, 1'b1, ALL_MACROS);
+    if (bench.ready_low_longest < least)
+      bench.fail($sformatf("tileN_ready low for %0d cycles over the cache BIST, at least %0d expected",
+                           bench.ready_low_longest, least));
+    bench.push_tile(0, bench.any_record(), 32 * 36'h101 + 1);
+    wait_idle();
+    wait_metadata_quiet();
+    fill = bench.md_find(mark, 1'b0, line);
+    if (fill < 0) bench.fail("no fill of line 101 after the cache BIST");
+    for (int k = mark; k < fill; k++)
+      if (bench.md_log_write[k]) bench.fail($sformatf("write-back of line %h before the fill after BIST", bench.md_log_line[k]));
+    final_check();
+  endtask
+
+  // With a second faulty word, at the same bit and stuck at the same value,
+  // the first failing read of March C- is in an up element at the lower of
+  // the two words, and a later one at the higher word
   task automatic test_bist_fault();
     int          word = -1;
+    int          word2 = -1;
     int          bit_index = -1;
+    int          first;
     logic [18:0] mask = 19'h70000 | 19'h0A429;
     logic [18:0] second = 19'h01186;
     if (!$value$plusargs("sram_fault_word=%d", word) || !$value$plusargs("sram_fault_bit=%d", bit_index))
       bench.fail("bist_fault needs +sram_fault_word and +sram_fault_bit");
+    if (!$value$plusargs("sram_fault_word2=%d", word2)) word2 = -1;
+    first = (word2 >= 0 && word2 < word) ? word2 : word;
+    if (word2 < 0) $display("bist_fault: one faulty word, the first of two failing words is not checked");
+    else $display("bist_fault: faulty words %0d and %0d, first failing %0d", word, word2, first);
     bench.sinks(100, 100, 100, 0, 20, 20);
     start_bench();
     tap_read_idcode();
-    bist_run(mask, mask & 19'h0FFFF, word);
-    bist_run(second, second, word);
+    bist_run(mask, mask & 19'h0FFFF, first, 1'b1, '0);
+    bist_run(second, second, first);
     final_check();
   endtask
 

@@ -85,6 +85,7 @@ module csc_md_cache (
   logic [3:0]   open_pending;
   logic [3:0]   open_closing;
   logic [1:0]   open_rank    [OPENS];
+  logic [1:0]   open_channel [OPENS];
   logic [35:0]  open_line    [OPENS];
   logic [3:0]   open_way;
   logic [127:0] open_data    [OPENS];
@@ -261,10 +262,18 @@ module csc_md_cache (
   assign op_set    = op_line[7:0] ^ op_line[15:8];
   assign op_tag    = op_line[35:8];
 
-  // slot for the new line: a free one, else the least recently used
+  // Slot for the new line: a free one, else the line that the code's own
+  // channel merged last, else the least recently used. A channel that moves on
+  // to its next line then gives up the line it has just left, and never the
+  // young line of another channel, whose fill may still be outstanding.
+  logic [1:0]   own_slot;
+  logic         own_found;
+
   always_comb begin
     free_slot = 2'd0;
     lru_slot  = 2'd0;
+    own_slot  = 2'd0;
+    own_found = 1'b0;
     for (int j = OPENS - 1; j >= 0; j--) begin
       if (!open_valid[j]) begin
         free_slot = 2'(j);
@@ -273,9 +282,15 @@ module csc_md_cache (
         lru_slot = 2'(j);
       end
     end
+    for (int j = 0; j < OPENS; j++) begin
+      if ((open_channel[j] == queue_channel[0]) && (!own_found || (open_rank[j] > open_rank[own_slot]))) begin
+        own_slot  = 2'(j);
+        own_found = 1'b1;
+      end
+    end
   end
 
-  assign choice = (&open_valid) ? lru_slot : free_slot;
+  assign choice = !(&open_valid) ? free_slot : (own_found ? own_slot : lru_slot);
 
   // An open line that waits for its fill or hit data is closed only once the
   // data is in.
@@ -541,6 +556,9 @@ module csc_md_cache (
         open_line[j] <= queue_line[0];
       end else if (merge_open[j]) begin
         open_mask[j] <= open_mask[j] | merge_slot;
+      end
+      if ((alloc && (alloc_slot == 2'(j))) || merge_open[j]) begin
+        open_channel[j] <= queue_channel[0];
       end
       if ((op_state == OP_DECIDE) && (op_open == 2'(j))) begin
         open_way[j] <= hit ? hit_way : lru_way;
