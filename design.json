@@ -77,6 +77,7 @@
   "spec": "doc/specification.rst",
   "model": "model/csc_model.py",
   "macros": [
+    "csc_lane",
     "fakeram7_64x256",
     "fakeram_256x128",
     "fakeram_256x64"

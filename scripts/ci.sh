@@ -44,30 +44,38 @@ check model_selftest python3 model/test_model.py
 check vectors_current python3 model/make_vectors.py --check
 
 # ----------------------------------------------------------------------------
-# Lane flow through placement, in the background
+# Lane flow through placement and top synthesis, in the background
 # ----------------------------------------------------------------------------
-( make place-lane > "$LOGS/flow_lane.log" 2>&1; echo $? > "$LOGS/flow_lane.status" ) &
-flow_job=$!
+( make place-lane lane-views > "$LOGS/flow_lane.log" 2>&1; echo $? > "$LOGS/flow_lane.status" ) &
+flow_lane_job=$!
+( make synth-top > "$LOGS/flow_top.log" 2>&1; echo $? > "$LOGS/flow_top.status" ) &
+flow_top_job=$!
 
 # ----------------------------------------------------------------------------
-# Function checks of both levels
+# Function checks of both levels: bench and mutants
 # ----------------------------------------------------------------------------
 check signoff_csc_function signoff_check "$LOGS/signoff_csc_function.out" \
-    signoff/csc.toml --only lock,design,bench --out build/signoff_ci/csc_function -j 8
+    signoff/csc.toml --only lock,design,bench,mutants --out build/signoff_ci/csc_function -j 8
 check signoff_lane_function signoff_check "$LOGS/signoff_lane_function.out" \
-    signoff/csc_lane.toml --only lock,design,bench --out build/signoff_ci/lane_function -j 8
-check signoff_csc_early signoff_check "$LOGS/signoff_csc_early.out" \
-    signoff/csc.toml --early build/csc/1_synth.v --out build/signoff_ci/csc_early -j 4
+    signoff/csc_lane.toml --only lock,design,bench,mutants --out build/signoff_ci/lane_function -j 8
 
 # ----------------------------------------------------------------------------
 # Placed lane: flow, early sign-off, floorplan and scan targets
 # ----------------------------------------------------------------------------
-wait $flow_job
+wait $flow_lane_job
 check flow_lane bash -c "cat $LOGS/flow_lane.log; exit \$(cat $LOGS/flow_lane.status)"
 check signoff_lane_early signoff_check "$LOGS/signoff_lane_early.out" \
     signoff/csc_lane.toml --early build/csc_lane/4_place.odb --out build/signoff_ci/lane_early -j 4
 check floorplan_lane make check-lane
 check floorplan_check_fails_on_bad_input make check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Synthesized top: early sign-off with the placed lane's views
+# ----------------------------------------------------------------------------
+wait $flow_top_job
+check flow_top bash -c "cat $LOGS/flow_top.log; exit \$(cat $LOGS/flow_top.status)"
+check signoff_csc_early signoff_check "$LOGS/signoff_csc_early.out" \
+    signoff/csc.toml --early build/csc/1_synth.v --out build/signoff_ci/csc_early -j 4
 
 # ----------------------------------------------------------------------------
 # Verdict
