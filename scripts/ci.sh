@@ -46,9 +46,13 @@ check vectors_current python3 model/make_vectors.py --check
 # ----------------------------------------------------------------------------
 # Lane flow through placement and top synthesis, in the background
 # ----------------------------------------------------------------------------
-( make place-lane lane-views > "$LOGS/flow_lane.log" 2>&1; echo $? > "$LOGS/flow_lane.status" ) &
+# One make a stage: a stage rule reaches the previous database through its
+# checksum, and make will not chain that rule twice in one search.
+lane_stages="synth-lane floorplan-lane pdn-lane scan-lane place-lane lane-views"
+( for stage in $lane_stages; do make $stage || exit 1; done > "$LOGS/flow_lane_run.log" 2>&1
+  echo $? > "$LOGS/flow_lane.status" ) &
 flow_lane_job=$!
-( make synth-top > "$LOGS/flow_top.log" 2>&1; echo $? > "$LOGS/flow_top.status" ) &
+( make synth-top > "$LOGS/flow_top_run.log" 2>&1; echo $? > "$LOGS/flow_top.status" ) &
 flow_top_job=$!
 
 # ----------------------------------------------------------------------------
@@ -63,7 +67,7 @@ check signoff_lane_function signoff_check "$LOGS/signoff_lane_function.out" \
 # Placed lane: flow, early sign-off, floorplan and scan targets
 # ----------------------------------------------------------------------------
 wait $flow_lane_job
-check flow_lane bash -c "cat $LOGS/flow_lane.log; exit \$(cat $LOGS/flow_lane.status)"
+check flow_lane bash -c "cat $LOGS/flow_lane_run.log; exit \$(cat $LOGS/flow_lane.status)"
 check signoff_lane_early signoff_check "$LOGS/signoff_lane_early.out" \
     signoff/csc_lane.toml --early build/csc_lane/4_place.odb --out build/signoff_ci/lane_early -j 4
 check floorplan_lane make check-lane
@@ -73,7 +77,7 @@ check floorplan_check_fails_on_bad_input make check-floorplan-selftest
 # Synthesized top: early sign-off with the placed lane's views
 # ----------------------------------------------------------------------------
 wait $flow_top_job
-check flow_top bash -c "cat $LOGS/flow_top.log; exit \$(cat $LOGS/flow_top.status)"
+check flow_top bash -c "cat $LOGS/flow_top_run.log; exit \$(cat $LOGS/flow_top.status)"
 check signoff_csc_early signoff_check "$LOGS/signoff_csc_early.out" \
     signoff/csc.toml --early build/csc/1_synth.v --out build/signoff_ci/csc_early -j 4
 
