@@ -124,9 +124,9 @@ R16  Other channels keep merging codes, so     high      The flush covers the li
      cycle, and a flush that waits until no              was merged, and codes of other
      line is dirty never completes.                      channels wait during its write-backs
                                                          (7.6).
-R17  Two tiles of one base are in one lane.    high      A last sector is not granted while a    +test=same_base
-     The earlier tile's last sector waits on             last sector of the same lane waits on
-     one write channel while the later tile's            the other write channel (6.2).
+R17  Two tiles of one base are in one lane.    high      A last sector is not granted while any  +test=same_base
+     The earlier tile's last sector waits on             sector of the same lane waits on the
+     one write channel while the later tile's            other write channel (6.2).
      last sector is accepted on the other, so
      the two codes reach the cache in reverse
      order.

@@ -278,9 +278,10 @@ round-robin priority among the lanes. A lane's sectors leave in the order the
 lane formed them; the sectors of one tile may use either write channel. A
 sector is not granted while a sector with the same address waits, valid and
 not yet accepted, on the other write channel, and two sectors with one address
-are never granted in one cycle. A last sector is not granted while a last
-sector of the same lane waits on the other write channel, so the codes of each
-lane leave in tile order.
+are never granted in one cycle. A last sector is not granted while any
+sector of the same lane waits on the other write channel, so a tile retires
+only once all its sectors are accepted, and the codes of each lane leave in
+tile order.
 
 6.3 Codes behind sectors
 ------------------------
@@ -521,8 +522,8 @@ top, a budget counts from the mean clock arrival at the lane's registers. Of
 the 888.8 ps cycle, the 27 ps of setup uncertainty leave 861.8 ps for the lane
 and the top together.
 
-Every lane input is driven by a top flop, with at most a two-level decode
-(sec_ready is the decode of the write arbiter's registered choice), so the
+Every lane input is driven by a top flop (sec_ready by one flop a lane in the
+write arbiter), so the
 top's side of an input holds its clock to output (about 60 ps), the decode and
 the spine wire of up to about 250 um. Every lane output comes from a lane flop
 and feeds the top's choice logic (the write arbiter, the steering and the clock
@@ -582,7 +583,8 @@ Each lane has a clock gate at the root of its tree, enabled by its clk_en. The
 top holds clk_en high while any of the following is true:
 
 * the reset is asserted, and for 4 cycles after it,
-* a beat was sent to the lane in the last 8 cycles,
+* a beat waits for the lane in the steering's beat buffer, or was sent to the
+  lane in the last 8 cycles,
 * the lane's busy was high in the last cycle,
 * the lane's BIST runs, and
 * test_mode is high.

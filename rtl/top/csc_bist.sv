@@ -99,8 +99,39 @@ module csc_bist (
     assign lane_selected[lane] = |mask_reg[4*lane +: 4];
   end
 
-  assign block_idle   = steer_idle && arbiter_idle && !(|lane_busy) && !cache_busy;
-  assign run_complete = (&(lane_bist_done | ~lane_selected)) && (march_done || !top_selected);
+  // Lane results are registered before use. They hold while the lane's done
+  // is high, so the registered copies agree with the registered done.
+  logic [3:0]  lane_done_reg;
+  logic [15:0] lane_fail_reg;
+  logic [95:0] lane_fail_addr_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_done_reg <= '0;
+    end else begin
+      lane_done_reg <= lane_bist_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_fail_reg      <= lane_bist_fail;
+    lane_fail_addr_reg <= lane_bist_fail_addr;
+  end
+
+  // Idle is registered, since lane busy arrives late from every lane. The
+  // idle wait below covers the extra cycle.
+  logic block_idle_reg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_idle_reg <= 1'b0;
+    end else begin
+      block_idle_reg <= steer_idle && arbiter_idle && !(|lane_busy) && !cache_busy;
+    end
+  end
+
+  assign block_idle   = block_idle_reg;
+  assign run_complete = (&(lane_done_reg | ~lane_selected)) && (march_done || !top_selected);
 
   // A start that arrives while the previous run is closing is kept
   always_ff @(posedge clk) begin
@@ -315,9 +346,14 @@ module csc_bist (
   logic [2:0] top_fail_reg;
   logic [7:0] top_fail_word_reg [3];
 
-  assign mismatch[0] = |(bist_rdata0 ^ {128{read_expect_reg[2]}});
-  assign mismatch[1] = |(bist_rdata1 ^ {128{read_expect_reg[2]}});
-  assign mismatch[2] = |(bist_rdata2 ^ {64{read_expect_reg[2]}});
+  // Each word is reduced to any-one and all-ones before the expected value
+  // selects, which keeps the expected value off a wide fan-out
+  logic [2:0] any_one;
+  logic [2:0] all_one;
+
+  assign any_one = {|bist_rdata2, |bist_rdata1, |bist_rdata0};
+  assign all_one = {&bist_rdata2, &bist_rdata1, &bist_rdata0};
+  assign mismatch = read_expect_reg[2] ? ~all_one : any_one;
 
   for (genvar macro = 0; macro < 3; macro++) begin : g_top_check
     always_ff @(posedge clk) begin
@@ -341,12 +377,12 @@ module csc_bist (
       result_done <= '0;
       result_fail <= '0;
       result_addr <= '0;
-    end else if (state_reg == BIST_RUN && run_complete) begin
+    end else if (state_reg == BIST_FINISH) begin
       result_done <= mask_reg;
-      result_fail <= {top_fail_reg, lane_bist_fail} & mask_reg;
+      result_fail <= {top_fail_reg, lane_fail_reg} & mask_reg;
       for (int macro = 0; macro < 16; macro++) begin
-        result_addr[8*macro +: 8] <= (lane_bist_fail[macro] && mask_reg[macro])
-                                   ? {2'b00, lane_bist_fail_addr[6*macro +: 6]}
+        result_addr[8*macro +: 8] <= (lane_fail_reg[macro] && mask_reg[macro])
+                                   ? {2'b00, lane_fail_addr_reg[6*macro +: 6]}
                                    : 8'd0;
       end
       for (int macro = 0; macro < 3; macro++) begin

@@ -86,6 +86,7 @@ module csc_md_cache (
   logic [3:0]   open_closing;
   logic [1:0]   open_rank    [OPENS];
   logic [1:0]   open_channel [OPENS];
+  logic [OPENS-1:0] open_owned;
   logic [35:0]  open_line    [OPENS];
   logic [3:0]   open_way;
   logic [127:0] open_data    [OPENS];
@@ -263,7 +264,7 @@ module csc_md_cache (
   assign op_tag    = op_line[35:8];
 
   // Slot for the new line: a free one, else the line that the code's own
-  // channel merged last, else the least recently used. A channel that moves on
+  // channel used last, else the least recently used. A channel that moves on
   // to its next line then gives up the line it has just left, and never the
   // young line of another channel, whose fill may still be outstanding.
   logic [1:0]   own_slot;
@@ -282,8 +283,8 @@ module csc_md_cache (
         lru_slot = 2'(j);
       end
     end
-    for (int j = 0; j < OPENS; j++) begin
-      if ((open_channel[j] == queue_channel[0]) && (!own_found || (open_rank[j] > open_rank[own_slot]))) begin
+    for (int j = OPENS - 1; j >= 0; j--) begin
+      if (open_owned[j] && (open_channel[j] == queue_channel[0])) begin
         own_slot  = 2'(j);
         own_found = 1'b1;
       end
@@ -534,6 +535,23 @@ module csc_md_cache (
           end else if (open_rank[j] < open_rank[touch_slot]) begin
             open_rank[j] <= open_rank[j] + 2'd1;
           end
+        end
+      end
+    end
+  end
+
+  // Each channel owns at most the open line it used last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_owned <= '0;
+    end else if (init_begin) begin
+      open_owned <= '0;
+    end else if (touch) begin
+      for (int j = 0; j < OPENS; j++) begin
+        if (touch_slot == 2'(j)) begin
+          open_owned[j] <= 1'b1;
+        end else if (open_channel[j] == queue_channel[0]) begin
+          open_owned[j] <= 1'b0;
         end
       end
     end

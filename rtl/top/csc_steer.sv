@@ -96,64 +96,203 @@ module csc_steer (
   // Per channel: acceptance, bases, beat buffer, flush, ready
   // ==========================================================================
 
+  // The port inputs have little of the cycle left, so each reaches a flop
+  // through at most a small gate. The beat is written into the buffer at
+  // once, its control bits are registered, and the counters follow a cycle
+  // later from those registers.
   logic [3:0] flush_wait_reg;
   logic [3:0] flush_req_reg;
 
   for (genvar ch = 0; ch < 4; ch++) begin : g_channel
     logic         accept;
-    logic         tile_beat;
-    logic         cfg_beat;
+    logic         accept_reg;
+    logic         cfg_reg;
+    logic         flush_bit_reg;
+    logic         tile_seen;
+    logic         cfg_seen;
+    logic         flush_seen;
     logic         pop;
     logic [2:0]   beat_count_reg;
-    logic [2:0]   beat_count_next;
+    logic         count_zero;
+    logic         count_last;
+    logic [23:0]  index_reg;
     logic [31:0]  surface_base_reg;
     logic [35:0]  meta_base_reg;
     logic [35:0]  tile_line_reg;
     logic [4:0]   tile_slot_reg;
-    logic [255:0] buffer_data_reg [2];
-    logic [1:0]   buffer_first_reg;
-    logic         buffer_wr_reg;
-    logic         buffer_rd_reg;
+    logic [255:0] buffer_data_reg [3];
+    logic [2:0]   buffer_first_reg;
+    logic [2:0]   buffer_cfg_reg;
+    logic [2:0]   buffer_wr_reg;
+    logic [2:0]   buffer_wr;
+    logic [2:0]   buffer_last;
+    logic [2:0]   buffer_rd_reg;
     logic [1:0]   buffer_occ_reg;
-    logic [1:0]   buffer_occ_next;
+    logic [1:0]   occ_after_pop;
     logic         head_valid;
     logic         head_first;
-    logic         flush_wait_next;
-    logic         first_seen_reg;
+    logic         head_cfg;
+    logic [255:0] head_data;
+    logic [1:0]   cfg_load;
+    logic [31:0]  cfg_surface;
+    logic [35:0]  cfg_meta;
+    logic         flush_hold;
     logic [6:0]   unmerged_reg;
     logic [3:0]   held_count_next;
+    logic         lane_full;
 
-    assign accept          = port_valid[ch] && ready_reg[ch];
-    assign tile_beat       = accept && !port_cfg[ch];
-    assign cfg_beat        = accept && port_cfg[ch];
-    assign first_beat[ch]  = tile_beat && beat_count_reg == 3'd0;
-    assign beat_count_next = beat_count_reg + 3'(tile_beat);
+    // Ready for each outcome at the port, kept as nets so that synthesis
+    // leaves only the port select in front of the ready flop
+    (* keep *) logic ready_idle;
+    (* keep *) logic ready_beat;
+    (* keep *) logic ready_cfg;
 
-    // Beat counter and configuration
+    assign accept = port_valid[ch] && ready_reg[ch];
+
+    // Port controls
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        beat_count_reg   <= 3'd0;
-        surface_base_reg <= '0;
-        meta_base_reg    <= '0;
+        accept_reg <= 1'b0;
       end else begin
-        beat_count_reg <= beat_count_next;
-        if (cfg_beat && port_data[ch][0]) begin
-          surface_base_reg <= port_data[ch][103:72];
-        end
-        if (cfg_beat && port_data[ch][1]) begin
-          meta_base_reg <= port_data[ch][167:132];
+        accept_reg <= accept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cfg_reg       <= port_cfg[ch];
+      flush_bit_reg <= port_data[ch][2];
+    end
+
+    assign tile_seen  = accept_reg && !cfg_reg;
+    assign cfg_seen   = accept_reg && cfg_reg;
+    assign flush_seen = cfg_seen && flush_bit_reg;
+
+    // Beat counter, one beat behind the port
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_count_reg <= 3'd0;
+      end else begin
+        beat_count_reg <= beat_count_reg + 3'(tile_seen);
+      end
+    end
+
+    assign first_beat[ch] = tile_seen && beat_count_reg == 3'd0;
+
+    // Beat count at the port is zero, or the port beat ends a tile
+    assign count_zero = (beat_count_reg == 3'd0 && !tile_seen) || (beat_count_reg == 3'd7 && tile_seen);
+    assign count_last = (beat_count_reg == 3'd6 && tile_seen) || (beat_count_reg == 3'd7 && !tile_seen);
+
+    // Tile index, loaded whenever the port is valid
+    logic index_clk;
+
+    clock_gate u_index_gate (
+      .clk         (clk),
+      .enable      (port_valid[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      index_reg <= port_index[ch];
+    end
+
+    // Three-entry beat buffer feeding the channel's own lane. Configuration
+    // packets take an entry too and are dropped at the head. The pointer and
+    // occupancy registers lag the port by one beat.
+    assign buffer_wr   = accept_reg ? {buffer_wr_reg[1:0], buffer_wr_reg[2]} : buffer_wr_reg;
+    assign buffer_last = buffer_wr_reg;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_wr_reg  <= 3'b001;
+        buffer_rd_reg  <= 3'b001;
+        buffer_occ_reg <= 2'd0;
+      end else begin
+        buffer_wr_reg  <= buffer_wr;
+        buffer_occ_reg <= buffer_occ_reg + 2'(accept_reg) - 2'(pop);
+        if (pop) begin
+          buffer_rd_reg <= {buffer_rd_reg[1:0], buffer_rd_reg[2]};
         end
       end
     end
 
-    // Tile base B[39:8] = SB[39:8] + i and line L = MB[39:4] + i div 32.
-    // The adders sit behind the index port, inside its 400 ps budget, so the
-    // tile fields reach the lane from flops with the first beat.
+    // Each entry is a gated bank, which saves a hold multiplexer per bit
+    for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (accept && buffer_wr[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [255:0] entry_data_reg;
+      logic         entry_first_reg;
+      logic         entry_cfg_reg;
+
+      always_ff @(posedge entry_clk) begin
+        entry_data_reg  <= port_data[ch];
+        entry_first_reg <= count_zero;
+        entry_cfg_reg   <= port_cfg[ch];
+      end
+
+      assign buffer_data_reg[entry]  = entry_data_reg;
+      assign buffer_first_reg[entry] = entry_first_reg;
+      assign buffer_cfg_reg[entry]   = entry_cfg_reg;
+    end
+
+    // Head and last entry, one-hot selects
+    always_comb begin
+      head_data   = '0;
+      cfg_load    = '0;
+      cfg_surface = '0;
+      cfg_meta    = '0;
+      for (int entry = 0; entry < 3; entry++) begin
+        head_data   = head_data   | ({256{buffer_rd_reg[entry]}} & buffer_data_reg[entry]);
+        cfg_load    = cfg_load    | ({2{buffer_last[entry]}}     & buffer_data_reg[entry][1:0]);
+        cfg_surface = cfg_surface | ({32{buffer_last[entry]}}    & buffer_data_reg[entry][103:72]);
+        cfg_meta    = cfg_meta    | ({36{buffer_last[entry]}}    & buffer_data_reg[entry][167:132]);
+      end
+    end
+
+    // A first beat waits a cycle in the buffer for its tile fields
+    assign head_valid    = buffer_occ_reg != 2'd0 || accept_reg;
+    assign head_first    = |(buffer_rd_reg & buffer_first_reg);
+    assign head_cfg      = |(buffer_rd_reg & buffer_cfg_reg);
+    assign pop           = head_valid
+                        && (head_cfg || !head_first || (lane_in_ready[ch] && !first_beat[ch]));
+    assign occ_after_pop = buffer_occ_reg + 2'(accept_reg) - 2'(pop);
+
+    assign lane_in_valid[ch]           = pop && !head_cfg;
+    assign lane_in_first[ch]           = head_first;
+    assign lane_in_data[256*ch +: 256] = head_data;
+
+    // A first beat leaves the buffer two cycles after its acceptance at the
+    // earliest, so a waiting beat raises the clock enable in time
+    assign lane_feed[ch] = head_valid;
+
+    // Bases from a configuration packet, read from its entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        surface_base_reg <= '0;
+        meta_base_reg    <= '0;
+      end else begin
+        if (cfg_seen && cfg_load[0]) begin
+          surface_base_reg <= cfg_surface;
+        end
+        if (cfg_seen && cfg_load[1]) begin
+          meta_base_reg <= cfg_meta;
+        end
+      end
+    end
+
+    // Tile base B[39:8] = SB[39:8] + i and line L = MB[39:4] + i div 32
     always_ff @(posedge clk) begin
       if (first_beat[ch]) begin
-        tile_base_reg[ch] <= surface_base_reg + {8'd0, port_index[ch]};
-        tile_line_reg     <= meta_base_reg + {17'd0, port_index[ch][23:5]};
-        tile_slot_reg     <= port_index[ch][4:0];
+        tile_base_reg[ch]  <= surface_base_reg + {8'd0, index_reg};
+        tile_line_reg      <= meta_base_reg + {17'd0, index_reg[23:5]};
+        tile_slot_reg      <= index_reg[4:0];
         alloc_slot_reg[ch] <= held_tail_reg[ch];
       end
     end
@@ -163,68 +302,21 @@ module csc_steer (
     assign lane_in_slot[5*ch +: 5]    = tile_slot_reg;
     assign lane_in_channel[2*ch +: 2] = 2'(ch);
 
-    // Two-entry beat buffer feeding the channel's own lane
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        buffer_wr_reg  <= 1'b0;
-        buffer_rd_reg  <= 1'b0;
-        buffer_occ_reg <= 2'd0;
-      end else begin
-        buffer_wr_reg  <= buffer_wr_reg ^ tile_beat;
-        buffer_rd_reg  <= buffer_rd_reg ^ pop;
-        buffer_occ_reg <= buffer_occ_next;
-      end
-    end
-
-    // Each entry is a gated bank, which saves a hold multiplexer per bit
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic entry_clk;
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (tile_beat && buffer_wr_reg == 1'(entry)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      logic [255:0] entry_data_reg;
-      logic         entry_first_reg;
-
-      always_ff @(posedge entry_clk) begin
-        entry_data_reg  <= port_data[ch];
-        entry_first_reg <= beat_count_reg == 3'd0;
-      end
-
-      assign buffer_data_reg[entry]  = entry_data_reg;
-      assign buffer_first_reg[entry] = entry_first_reg;
-    end
-
-    assign head_valid      = buffer_occ_reg != 2'd0;
-    assign head_first      = buffer_first_reg[buffer_rd_reg];
-    assign pop             = head_valid && (!head_first || lane_in_ready[ch]);
-    assign buffer_occ_next = buffer_occ_reg + 2'(tile_beat) - 2'(pop);
-
-    assign lane_in_valid[ch]            = pop;
-    assign lane_in_first[ch]            = head_first;
-    assign lane_in_data[256*ch +: 256]  = buffer_data_reg[buffer_rd_reg];
-    assign lane_feed[ch]                = buffer_occ_next != 2'd0;
-
     // Flush: the packet is taken, then the channel stays closed until every
     // earlier code is merged and the cache reports the dirty lines written
-    assign flush_wait_next = flush_wait_reg[ch] ? !(flush_req_reg[ch] && flush_ack[ch])
-                                                : (cfg_beat && port_data[ch][2]);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flush_wait_reg[ch] <= 1'b0;
         flush_req_reg[ch]  <= 1'b0;
-        first_seen_reg     <= 1'b0;
         unmerged_reg       <= 7'd0;
       end else begin
-        flush_wait_reg[ch] <= flush_wait_next;
-        first_seen_reg     <= first_beat[ch];
-        unmerged_reg       <= unmerged_reg + 7'(first_seen_reg)
-                            - 7'(merged_valid && merged_channel == 2'(ch));
+        if (flush_wait_reg[ch]) begin
+          flush_wait_reg[ch] <= !(flush_req_reg[ch] && flush_ack[ch]);
+        end else begin
+          flush_wait_reg[ch] <= flush_seen;
+        end
+        unmerged_reg <= unmerged_reg + 7'(first_beat[ch])
+                      - 7'(merged_valid && merged_channel == 2'(ch));
         if (flush_req_reg[ch]) begin
           flush_req_reg[ch] <= !flush_ack[ch];
         end else begin
@@ -233,7 +325,9 @@ module csc_steer (
       end
     end
 
-    // Held tiles of the lane, counted from first-beat acceptance
+    assign flush_hold = (flush_wait_reg[ch] && !(flush_req_reg[ch] && flush_ack[ch])) || flush_seen;
+
+    // Held tiles of the lane, counted from the first beat
     assign held_count_next = held_count_reg[ch] + 4'(first_beat[ch]) - 4'(lane_retire[ch]);
 
     always_ff @(posedge clk) begin
@@ -250,14 +344,25 @@ module csc_steer (
 
     // tileN_ready from a flop. Between tiles the channel also closes for a
     // full lane and for a BIST request; a tile already begun still drains.
+    // A beat at the port takes an entry, ends a tile after its seventh beat,
+    // and closes the channel if it is a flush.
+    assign lane_full  = bist_hold || held_count_next == 4'd8;
+    assign ready_idle = cache_ready && occ_after_pop != 2'd3 && !flush_hold
+                     && !(count_zero && lane_full);
+    assign ready_beat = cache_ready && occ_after_pop <= 2'd1 && !flush_hold
+                     && !(count_last && lane_full);
+    assign ready_cfg  = cache_ready && occ_after_pop <= 2'd1 && !flush_hold
+                     && !(count_zero && lane_full);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_reg[ch] <= 1'b0;
+      end else if (!accept) begin
+        ready_reg[ch] <= ready_idle;
+      end else if (!port_cfg[ch]) begin
+        ready_reg[ch] <= ready_beat;
       end else begin
-        ready_reg[ch] <= cache_ready
-                      && buffer_occ_next != 2'd2
-                      && !flush_wait_next
-                      && !(beat_count_next == 3'd0 && (bist_hold || held_count_next == 4'd8));
+        ready_reg[ch] <= ready_cfg && !port_data[ch][2];
       end
     end
 

@@ -78,15 +78,14 @@ module csc_write_arbiter (
   // sec_ready must come from flops, so the lanes to take from are chosen a
   // cycle ahead. Each write channel has a two-entry queue, and a lane is
   // taken into a queue only if that queue has room whatever wrN_ready does.
+  // sec_ready has its own flop per lane, equal to the decode of the take.
   logic [1:0] take_valid_reg;
   logic [1:0] take_lane_reg [2];
+  logic [3:0] sec_ready_reg;
   logic [1:0] push;
   sector_t    push_rec [2];
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_sec_ready
-    assign lane_sec_ready[lane] = (take_valid_reg[0] && take_lane_reg[0] == 2'(lane))
-                               || (take_valid_reg[1] && take_lane_reg[1] == 2'(lane));
-  end
+  assign lane_sec_ready = sec_ready_reg;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_push
     assign push[queue]     = take_valid_reg[queue] && lane_sec_valid[take_lane_reg[queue]];
@@ -158,7 +157,9 @@ module csc_write_arbiter (
 
     // Sector waiting on the other write channel
     assign out_same_addr = out_rec_reg[OTHER].addr == head_rec[queue].addr;
-    assign out_same_last = head_rec[queue].last && out_rec_reg[OTHER].last
+    // A last sector also waits for every earlier sector of its lane, so a
+    // tile retires and passes its code only once all its sectors are out
+    assign out_same_last = head_rec[queue].last
                         && out_rec_reg[OTHER].lane == head_rec[queue].lane;
 
     assign block_out[queue] = out_valid_reg[OTHER] && !wr_ready[OTHER]
@@ -271,13 +272,12 @@ module csc_write_arbiter (
   logic [1:0] occ_next [2];
   logic [1:0] room;
   logic [1:0] rr_ptr_reg;
-  logic [3:0] hint_rotated;
   logic       first_found;
   logic       second_found;
-  logic [1:0] first_offset;
-  logic [1:0] second_offset;
   logic [1:0] first_lane;
   logic [1:0] second_lane;
+  logic [1:0] first_after;
+  logic [1:0] second_after;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_room
     assign occ_next[queue] = fifo_occ_reg[queue] + 2'(push[queue]) - 2'(move[queue]);
@@ -310,31 +310,43 @@ module csc_write_arbiter (
     end
   end
 
-  // A lane offering a sector now is likely to offer one next cycle
-  always_comb begin
-    hint_rotated = 4'(({lane_want, lane_want} >> rr_ptr_reg));
+  // A lane offering a sector now is likely to offer one next cycle. Each
+  // lane finds whether it is the first or second wanting lane in round-robin
+  // order, so the choice stays one-hot and needs no adders.
+  logic [3:0] first_pick;
+  logic [3:0] second_pick;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pick
+    logic [3:0] ahead_want;
+
+    for (genvar other = 0; other < 4; other++) begin : g_ahead
+      assign ahead_want[other] = lane_want[other]
+                              && (2'(other) - rr_ptr_reg) < (2'(lane) - rr_ptr_reg);
+    end
+
+    assign first_pick[lane]  = lane_want[lane] && ahead_want == 4'd0;
+    assign second_pick[lane] = lane_want[lane] && ahead_want != 4'd0
+                            && (ahead_want & (ahead_want - 4'd1)) == 4'd0;
   end
 
-  always_comb begin
-    first_found   = 1'b0;
-    second_found  = 1'b0;
-    first_offset  = 2'd0;
-    second_offset = 2'd0;
-    for (int position = 0; position < 4; position++) begin
-      if (hint_rotated[position]) begin
-        if (!first_found) begin
-          first_found  = 1'b1;
-          first_offset = 2'(position);
-        end else if (!second_found) begin
-          second_found  = 1'b1;
-          second_offset = 2'(position);
-        end
-      end
+  assign first_found  = |first_pick;
+  assign second_found = |second_pick;
+  assign first_lane   = {first_pick[3] | first_pick[2], first_pick[3] | first_pick[1]};
+  assign second_lane  = {second_pick[3] | second_pick[2], second_pick[3] | second_pick[1]};
+  assign first_after  = {first_pick[2] | first_pick[1], first_pick[2] | first_pick[0]};
+  assign second_after = {second_pick[2] | second_pick[1], second_pick[2] | second_pick[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sec_ready_reg <= 4'b0000;
+    end else if (room[0] && room[1]) begin
+      sec_ready_reg <= first_pick | second_pick;
+    end else if (room[0] || room[1]) begin
+      sec_ready_reg <= first_pick;
+    end else begin
+      sec_ready_reg <= 4'b0000;
     end
   end
-
-  assign first_lane  = rr_ptr_reg + first_offset;
-  assign second_lane = rr_ptr_reg + second_offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,16 +359,16 @@ module csc_write_arbiter (
         take_lane_reg[0] <= first_lane;
         take_lane_reg[1] <= second_lane;
         if (second_found) begin
-          rr_ptr_reg <= second_lane + 2'd1;
+          rr_ptr_reg <= second_after;
         end else if (first_found) begin
-          rr_ptr_reg <= first_lane + 2'd1;
+          rr_ptr_reg <= first_after;
         end
       end else if (room[0] || room[1]) begin
         take_valid_reg   <= {room[1] && first_found, room[0] && first_found};
         take_lane_reg[0] <= first_lane;
         take_lane_reg[1] <= first_lane;
         if (first_found) begin
-          rr_ptr_reg <= first_lane + 2'd1;
+          rr_ptr_reg <= first_after;
         end
       end
     end
