@@ -28,8 +28,7 @@ sums = $(addprefix $(SUM)/,$(addsuffix .md5,$(1)))
 
 $(SUM)/%.md5: %
 	@mkdir -p $(@D)
-	@md5sum $< > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@new=$@.$$$$; md5sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ============================================================================
 # Levels
