@@ -43,7 +43,7 @@ scan-stitch-lane: $(BUILD)/csc_lane/4_2_stitch.odb
 cts-lane:       $(BUILD)/csc_lane/5_cts.odb
 global-route-lane: $(BUILD)/csc_lane/6_1_grt.odb
 route-lane:     $(BUILD)/csc_lane/6_2_route.odb
-final-lane:     $(BUILD)/csc_lane/6_final.gds
+final-lane:     $(BUILD)/csc_lane/6_final.odb $(BUILD)/csc_lane/6_final.gds
 views-lane:     $(foreach corner,slow typical fast,$(BUILD)/csc_lane/views/csc_lane_$(corner).lib)
 images-lane:    runs/images/csc_lane_place.png runs/images/csc_lane_final.png
 
@@ -154,7 +154,7 @@ $(BUILD)/csc_lane/4_place.def: $(call sums,$(BUILD)/csc_lane/4_place.odb flow/wr
 
 runs/images/csc_lane_place.png: $(BUILD)/csc_lane/4_place.def flow/image.py
 	@mkdir -p $(@D)
-	FLOW_CONFIG=flow/csc_lane.mk IMAGE_SOURCE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py
+	FLOW_CONFIG=flow/csc_lane.mk IMAGE_SOURCE=$< IMAGE_FILE=$@ IMAGE_LAYERS="1000 1001" klayout -zz -r flow/image.py
 
 runs/images/csc_lane_final.png: $(BUILD)/csc_lane/6_final.gds flow/image.py
 	@mkdir -p $(@D)

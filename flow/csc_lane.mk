@@ -54,3 +54,10 @@ SUPPLY_PIN_LAYER  = M6
 PLACE_DENSITY     = 0.62
 UTIL_TARGET_PCT   = 54
 UTIL_LIMIT_PCT    = 70
+
+# Scan chains: bands in y, serpentine strips in each, latch at scan_out
+SCAN_CHAINS       = 10
+SCAN_STRIPS       = 4
+SCAN_IN           = scan_in
+SCAN_OUT          = scan_out
+LOCKUP_CELL       = DLLx1_ASAP7_75t_L

@@ -59,6 +59,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the scan chains, open while clk is low, so that each scan_out holds through the first half of the next cycle"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1,0 +1,42 @@
+.. ======================================================================
+.. runs.rst : table of implementation and bench runs
+.. ======================================================================
+
+=================
+Marbach-CSC runs
+=================
+
+1 Table
+=======
+
+Every run that decided something is listed in the following table. Timing is
+at SS (0.63 V, 100 C) in func mode with derates and uncertainty, clocks ideal
+before the clock tree. A dash marks a figure that the stage does not have.
+
+=====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
+Run    Level     Stage reached           Commit   WNS (ps)    TNS (ps)  Hold      Overflow  DRC    Area um2   Record
+=====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
+L1     csc_lane  synthesis               6c923b2  -           -         -         -         -      6,566      lane_synthesis_width
+L2     csc_lane  floorplan               6c923b2  -           -         -         -         -      -          lane_outline
+L3     csc_lane  detailed placement      6c923b2  -217.8      -509,700  -5.9      -         -      7,468      lane_port_budgets
+L4     csc_lane  detailed placement      6c923b2  -0.73       -2.3      -6.1      -         -      7,468      lane_port_budgets
+L5     csc_lane  detailed placement      2cf1802  -28.4       -2,931    -4.4      -         -      7,439      (this table)
+T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
+T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
+B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
+B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
+B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
+=====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
+
+Area is the standard-cell area with taps and repair buffers, without macros.
+Run L5 is the lane as CI places it, after the BIST compare was registered and
+the register slices were rewritten; its worst path is the packer's push into
+the sector FIFO, left for timing repair after the clock tree. Runs L1 to L4
+used the flow scripts as committed in bb37e23.
+
+2 Records
+=========
+
+The records are kept beside this table, one for each run or pair of runs, and
+give the tool's own lines, the cause, the fix and the figures before and after.
+Pictures of the layouts are in images/.
