@@ -10,7 +10,7 @@ Run B1 (aliased, metadata bases 4 KB apart, 100-cycle fill round trip) measured
 2.017 cycles a tile against the limit of 2.0 (commit 08a91aa with a 16-entry
 code queue).
 
-.. code-block:: none
+::
 
    aliased: 2.02 cycles a tile with metadata bases 4 KB apart
    ERROR cycle 4537: aliased bases take 2.017202 cycles a tile, limit 2.0

@@ -10,7 +10,7 @@ The first placed lane (run L3) gave every port a budget of 600 ps and left the
 lane 261.8 ps. Register-to-register paths met, but three inputs that feed logic
 before their flop missed, as the report lines show.
 
-.. code-block:: none
+::
 
    max_delay/setup group inputs
    sec_ready -> u_output.entry[0][1293]_reg/D   slack -217.8 (VIOLATED)

@@ -21,6 +21,7 @@ L2     csc_lane  floorplan               6c923b2  -           -         -       
 L3     csc_lane  detailed placement      6c923b2  -217.8      -509,700  -5.9      -         -      7,468      lane_port_budgets
 L4     csc_lane  detailed placement      6c923b2  -0.73       -2.3      -6.1      -         -      7,468      lane_port_budgets
 L5     csc_lane  detailed placement      2cf1802  -28.4       -2,931    -4.4      -         -      7,439      (this table)
+L6     csc_lane  GDS, whole sign-off     f45be7a  -65.4       -28,000   -5.4      0         0      7,704      lane_first_route
 T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput

@@ -10,7 +10,7 @@ Run T1 placed the top (commit 21b8d1e, lanes timed by the placed lane's
 Liberty model) on the die of 285.12 x 457.92 um. Its worst paths started at
 the tile ports, as the report lines show.
 
-.. code-block:: none
+::
 
    tile1_index -> lane_in_line[*]_reg        slack -388.5 (VIOLATED)
    tile3_index -> lane_in_base[*]_reg        slack -354   (VIOLATED)

@@ -2,14 +2,14 @@
 .. yosys_reading.rst : bench failure on the design as Yosys reads it
 .. ======================================================================
 
-===============================================
+===================================================
 Run B2: bench on the RTL as the mutant run reads it
-===============================================
+===================================================
 
 The first mutant run of the top (commit 692498c) stopped before drawing a
 mutant, because the workload failed with no mutant on the RTL as Yosys reads it.
 
-.. code-block:: none
+::
 
    ERROR mutants  with no mutant on, run test=workload of csc_tb does not pass
                   on the RTL as Yosys reads it: BENCH FAIL, after: ERROR cycle

@@ -1,81 +1,81 @@
 # Marbach-CSC
 
-Marbach-CSC compresses 8x8 RGBA8 color tiles losslessly in one render backend of a desktop GPU, steering four tile channels to four lanes that write 32-byte sectors on two write channels and keep a 4-bit code per tile in a 2-way metadata cache.
-It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, csc_lane and csc, with full scan, March C- BIST of its 19 SRAMs and an IEEE 1149.1 TAP.
+Marbach-CSC compresses 8x8 RGBA8 color tiles losslessly in one render backend of a desktop GPU. Four tile channels feed four lanes, which fit a plane per color channel, code the residuals and write 32-byte sectors on two write channels, while a 2-way metadata cache keeps a 4-bit code per tile.
+It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the lane (csc_lane, hardened once and placed four times) and the top (csc), with full scan, March C- BIST of its 19 SRAMs and an IEEE 1149.1 TAP.
 
-![Placed csc_lane](runs/images/csc_lane_place.png)
+![Routed csc_lane](runs/images/csc_lane_final.png)
+
+The picture shows the routed lane (run L6), with the staging SRAMs at the north end and the residual SRAMs at the south end.
 
 ## Targets
 
-The specification's targets are listed below against the measured results.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst.
 
-| Target                                                        | Measured          | Run               | Commit            |
-|---------------------------------------------------------------|-------------------|-------------------|-------------------|
-| Lane utilization 54% (cells over core less macros and halos)  | not yet measured  | not yet measured  | not yet measured  |
-| Channel between stacked lanes at most 12 um                   | not yet measured  | not yet measured  | not yet measured  |
-| Routing layers M1 to M6 in the lane, M1 to M7 at the top      | not yet measured  | not yet measured  | not yet measured  |
-| SLVT cells at most 25% of cells                               | not yet measured  | not yet measured  | not yet measured  |
-| Tile channels 400 ps input delay, tileN_ready 400 ps          | not yet measured  | not yet measured  | not yet measured  |
-| Write channels 355 ps output delay, wrN_ready 355 ps          | not yet measured  | not yet measured  | not yet measured  |
-| Metadata channel 445 ps both ways                             | not yet measured  | not yet measured  | not yet measured  |
-| Test ports 40% of the period                                  | not yet measured  | not yet measured  | not yet measured  |
-| Static IR drop in the lane at most 0.3% at peak               | not yet measured  | not yet measured  | not yet measured  |
-| Static IR drop at the top at most 2.1% at peak                | not yet measured  | not yet measured  | not yet measured  |
-| Idle standard-cell power at most 15% of full load             | not yet measured  | not yet measured  | not yet measured  |
-| Every scan chain within 2% of the longest                     | not yet measured  | not yet measured  | not yet measured  |
-| Scan wiring at most 5% of routed wirelength                   | not yet measured  | not yet measured  | not yet measured  |
-| Sector latency at most 40 cycles                              | not yet measured  | not yet measured  | not yet measured  |
-| Cycles per tile at most 2.0 at 2:1                            | not yet measured  | not yet measured  | not yet measured  |
-| Cells: lane at most 52,000, top at most 34,000                | not yet measured  | not yet measured  | not yet measured  |
-
-The two IR drop rows are the shares of the limit of 3% per rail at 1.25 times peak.
-The cell ceilings are twice the estimates of 26,000 cells for the lane and 17,000 for the top.
+| Target | Measured | Run | Commit |
+|---|---|---|---|
+| Lane utilization 54% (cells over core less macros and halos) | 51.1% on the routed lane | L6 | f45be7a |
+| Channel between stacked lanes at most 12 um | 8.64 um | T2 | 9c35ed6 |
+| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane routed on M1 to M6 (sign-off routing check passes); top not routed | L6 | f45be7a |
+| SLVT at most 25% of cells | lane 20.0% | L6 | f45be7a |
+| Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; early sign-off sdc check passes | T2 | 9c35ed6 |
+| Setup and hold in every mode, slow and fast | lane setup -65.4 ps at SS, hold -5.4 ps at FF; top -14.8 ps placed, ideal clocks | L6, T2 | f45be7a, 9c35ed6 |
+| Static IR drop, lane share 0.3% | VDD 2.70%, VSS 0.50% | L6 | f45be7a |
+| Static IR drop, top share 2.1% | not measured | | |
+| Idle standard-cell power at most 15% of full load | not measured | | |
+| Chains within 2% of the longest | lane segments 753 to 754 flops; top not stitched | L6 | f45be7a |
+| Scan wiring at most 5% of routed wirelength | not measured | | |
+| Sector latency at most 40 cycles | 31 cycles | bench latency | 9c35ed6 |
+| A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 9c35ed6 |
+| Cells: lane estimate 26,000, top 17,000 | lane 54,220, top 51,236 synthesized | L6, T2 | f45be7a, 9c35ed6 |
 
 ## Status
 
-The design is not signed off, and no target above has been measured.
-The specification, the interface, the design review and the floorplan and power plan are written.
-The RTL, the testbench, the reference model, the protocol models, the constraints and the flow are still open, and no level has been synthesized or placed.
+The design is not signed off. What is closed and what is open:
+
+- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the full RTL at PREDICTOR_WIDTH 32; the self-checking testbench with twelve runs, which passes on the RTL with coverage and mutants passing at both levels; both levels placed within 5% of the period at SS (lane -28.4 ps in run L5, top -14.8 ps in run T2).
+- The lane has been taken to a routed GDS with its views, and one whole `signoff run` of it gave SIGNOFF FAIL with 23 checks passing (gatesim, equiv, structure, crossings, clocks, routing, DRC and LVS among them) and slack, electrical, ir, rtl and record open. Each miss stands in signoff/pending with its figure.
+- Open: the lane's setup miss (the shift-register sector FIFO behind sec_ready and the packer push), its hold after extraction, slew and IR drop; the top's scan stitching, clock tree, routing and whole sign-off run; the project's own scripts for idle power, scan wiring, the scan shift and four-state reset simulations, flat timing and peak power; `make signoff`, which is to rebuild both levels from a clean checkout and run all of these; RTL freeze.
+- Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
+
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
 ## Tools
 
 The project needs the following tools.
 
-| Tool                         | Use                                                              |
-|------------------------------|------------------------------------------------------------------|
-| `signoff`                    | the machine's sign-off command, configured in signoff/           |
-| OpenROAD                     | floorplan, power grid, placement, clock tree, routing, ECO       |
-| Yosys 0.69 (read_slang)      | synthesis                                                        |
-| SymbiYosys and EQY           | proofs and equivalence runs in formal/                           |
-| Verilator 5.046              | lint and the top-level testbench                                 |
-| Icarus Verilog 13            | four-state reset simulation and scan shift simulation            |
-| KLayout                      | GDS and layout pictures                                          |
-| Python 3                     | reference model and scripts on OpenDB                            |
-| rumur (Debian package)       | Murphi model checking of the metadata protocol (`make model`)    |
-| ASAP7 platform               | cells, fakeram macros and technology files of OpenROAD-flow-scripts, at `$FLOW_HOME/platforms/asap7` |
+| Tool | Use |
+|---|---|
+| `signoff` | the machine's sign-off command, configured in signoff/; only SIGNOFF PASS is signed off |
+| OpenROAD | floorplan, power grid, placement, clock tree, routing, views |
+| Yosys 0.69 (read_slang) | synthesis |
+| Verilator 5.046 | lint and the top-level testbench |
+| Icarus Verilog 13 | four-state reset simulation (not yet running) |
+| KLayout | GDS and layout pictures |
+| Python 3 | reference model, vectors and scripts on OpenDB |
+| rumur (Debian package) | Murphi model checking of the metadata protocol (`make model`) |
+| ASAP7 platform | cells, fakeram macros and technology files of OpenROAD-flow-scripts, at `$FLOW_HOME/platforms/asap7` |
 
 ## Layout of the repository
 
 The folders hold the following.
 
-| Folder       | Contents                                                          |
-|--------------|-------------------------------------------------------------------|
-| rtl          | SystemVerilog of the lane (rtl/lane), the top (rtl/top) and common wrappers (rtl/common) |
-| macros       | the project's model of fakeram7_64x256                            |
-| tb           | self-checking top-level testbench                                 |
-| model        | reference model and Murphi models                                 |
-| tests/cases  | test inputs written by the project                                |
-| formal       | proofs and equivalence checks                                     |
-| constraints  | SDC by level and mode                                             |
-| flow         | OpenROAD Tcl stages and their settings, by level                  |
-| scripts      | Python on OpenDB and the project's own target checks              |
-| signoff      | sign-off configurations and limits of csc_lane and csc, pending list |
-| designs      | design settings of the two levels                                 |
-| doc          | specification, interface, floorplan and power, design review      |
-| runs         | table of runs, run records and layout pictures                    |
+| Folder | Contents |
+|---|---|
+| rtl | SystemVerilog of the lane (rtl/lane), the top (rtl/top) and common wrappers (rtl/common) |
+| macros | the project's model of fakeram7_64x256 |
+| tb | self-checking top-level testbench |
+| model | reference model and vector generator |
+| tests/cases | tile vectors generated by the model, and the floorplan check's bad input |
+| formal | Murphi models of the metadata channel and cache pipeline |
+| constraints | SDC by level and mode |
+| flow | Yosys and OpenROAD stages and their settings; flow/top for the top level |
+| scripts | floorplan check, CI driver, lane views |
+| signoff | sign-off configurations, locked limits and the pending list |
+| designs | design description of the lane as tested where it stands |
+| doc | specification, interface, design review |
+| runs | table of runs, run records and layout pictures |
 
-## Test
+## Build and test
 
 The test command is
 
@@ -83,6 +83,6 @@ The test command is
 make ci
 ```
 
-CI runs `.ci/run`, which runs `make ci`.
-It runs the sign-off command on the lock, the design and the testbench, the early checks on every level, and the flow through global placement with the floorplan and scan checks.
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the full sign-off outside CI, and `make model` runs the Murphi models.
+CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid), the early sign-off on the placed lane and on the synthesized top, in about 15 minutes.
+
+The lane is built to GDS by `make final-lane views-lane`, the top through placement by `make place-top`, each stage from a database of its own in build/ (a link to a folder outside the checkout). `make model` runs the Murphi models, outside CI.
