@@ -27,6 +27,8 @@ T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3   
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
+M1     csc       mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
+M2     csc_lane  mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 =====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
 
 Area is the standard-cell area with taps and repair buffers, without macros.
