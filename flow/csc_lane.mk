@@ -32,6 +32,8 @@ MACRO_STAGING_1   = *stage1*  65.664 172.80  R0
 MACRO_RESIDUAL_0  = *resid0*  0.000  0.000   MY
 MACRO_RESIDUAL_1  = *resid1*  65.664 0.000   R0
 MACRO_HALO        = 2.16
+PDN_MACRO_HALO    = 1.08
+M5_PITCH          = 2.7
 TAP_DISTANCE      = 25
 
 # Pins: west edge, middle band, top to bottom
@@ -52,6 +54,7 @@ SUPPLY_PIN_LAYER  = M6
 
 # Placement
 PLACE_DENSITY     = 0.62
+HOLD_MARGIN_PS    = 15
 UTIL_TARGET_PCT   = 54
 UTIL_LIMIT_PCT    = 70
 

@@ -76,8 +76,13 @@ report_worst_slack -min
 # Setup, then hold with a few ps kept for the top's flat timing. A wider
 # setup margin for the routes (40 ps) left the repair on its first pass
 # after 8 minutes, the sec_ready fan-out being most of the endpoints.
+# Slew with a margin first: without it, routing took 6 pins past the
+# 320 ps limit at SS (run L6). Hold at 15 ps: extraction moved the SRAM
+# clocks 5 to 10 ps later than this stage estimates, and flat timing at the
+# top reads hold inside a block a few ps worse than the block alone.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)
 
 detailed_placement
 check_placement -verbose

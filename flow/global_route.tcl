@@ -12,12 +12,24 @@ global_route \
     -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion.rpt \
     -verbose
 
-# Antennas; the kit's technology LEF has no antenna rules
+# Repair on the routed estimate, rerouting only what moved. Setup read
+# 20 to 70 ps worse here than after the tree (run L7), mostly on small
+# input-side cells driving long wires, so resizing serves and the passes
+# are capped. Hold is repaired again for the same reason.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_passes 10 -skip_last_gasp
+repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion_repair.rpt
+
+# Antennas after the timing repair, whose moves reroute nets. The kit's
+# technology LEF has no antenna rules.
 check_antennas
 repair_antennas -iterations 3
 
-# Timing on the routed estimate. Repair here moved too slowly (each move
-# reroutes), so the tree stage repairs with a margin for the routes instead.
 estimate_parasitics -global_routing
 group_path -name inputs  -from [all_inputs]
 group_path -name outputs -to   [all_outputs]
