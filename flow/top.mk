@@ -102,3 +102,69 @@ $(TOP)/4_place.odb: $$(call sums,$(TOP)/4_3_repair.odb flow/top/detail_place.tcl
 $(TOP)/reports/4_place_timing.txt: $$(call sums,$(TOP)/4_place.odb flow/top/report_place.tcl \
                                    $(TOP_PLACE_COMMON))
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_place_report.log flow/top/report_place.tcl
+
+# ============================================================================
+# After placement: the lanes by the routed lane's views
+# ============================================================================
+
+# The routed lane and its views (flow/views.tcl, one corner a session). CI's
+# early path keeps LANE_DB, the placed lane, for the stages above.
+LANE_FINAL_DB ?= $(BUILD)/csc_lane/6_final.odb
+LANE_FINAL_GDS ?= $(BUILD)/csc_lane/6_final.gds
+LANE_TIMING   ?= $(BUILD)/csc_lane/views
+LANE_LIBS      = $(foreach corner,slow typical fast,$(LANE_TIMING)/csc_lane_$(corner).lib)
+
+TOP_LATE_ENV    = $(TOP_ENV) LANE_TIMING=$(LANE_TIMING)
+TOP_LATE_COMMON = flow/top/corners.tcl flow/corners.tcl $(TOP_PLACE_COMMON) $(LANE_LIBS)
+
+.PHONY: scan-stitch-top cts-top global-route-top route-top final-top gds-top views-top
+
+scan-stitch-top:  $(TOP)/4_4_stitch.odb
+cts-top:          $(TOP)/5_cts.odb
+global-route-top: $(TOP)/6_1_grt.odb
+route-top:        $(TOP)/6_2_route.odb
+final-top:        $(TOP)/6_final.odb
+gds-top:          $(TOP)/6_final.gds
+views-top:        $(foreach corner,slow typical fast,$(TOP)/views/csc_$(corner).spef)
+
+# ============================================================================
+# Scan chains through the lanes
+# ============================================================================
+
+$(TOP)/4_4_stitch.odb: $$(call sums,$(TOP)/4_place.odb $(LANE_FINAL_DB) flow/top/scan_stitch.py \
+                       flow/settings.py $(TOP_CONFIG))
+	$(TOP_ENV) LANE_FINAL_DB=$(LANE_FINAL_DB) $(OPENROAD_PYTHON) -log $(TOP)/logs/4_4_stitch.log \
+	    flow/top/scan_stitch.py
+
+# ============================================================================
+# Clock tree, repair at both corners
+# ============================================================================
+
+$(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/top/cts.tcl
+
+# ============================================================================
+# Routing: global with repair and antennas, then detailed
+# ============================================================================
+
+$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/top/global_route.tcl
+
+$(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/detail_route.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_2_route.log flow/detail_route.tcl
+
+# ============================================================================
+# Fill, final database, GDS with the lanes, views
+# ============================================================================
+
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_2_route.odb flow/top/final.tcl $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
+
+$(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/gds.py flow/settings.py \
+                    $(TOP_CONFIG))
+	$(TOP_ENV) LANE_GDS=$(LANE_FINAL_GDS) klayout -zz -r flow/top/gds.py > $(TOP)/logs/6_final_gds.log 2>&1 \
+	    || (tail $(TOP)/logs/6_final_gds.log; exit 1)
+
+$(TOP)/views/csc_%.spef: $$(call sums,$(TOP)/6_final.odb flow/top/views.tcl $(TOP_LATE_COMMON))
+	@mkdir -p $(@D)
+	$(TOP_LATE_ENV) CORNER=$* $(OPENROAD) -log $(@D)/csc_$*.log flow/top/views.tcl

@@ -1,0 +1,35 @@
+# ============================================================================
+# global_route.tcl : top global routing, repair and antennas
+# ============================================================================
+
+source flow/top/corners.tcl
+set ::clock_tree_built 1
+load_top_corners 5_cts.odb
+
+# Global route on the signal layers, a quarter of each held back
+set_global_routing_layer_adjustment [join $::cfg(SIGNAL_LAYERS) -] 0.25
+global_route \
+    -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion.rpt \
+    -verbose
+
+# Repair on the routed estimate, rerouting only what moved, passes capped
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_passes 10 -skip_last_gasp
+repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion_repair.rpt
+
+# Antennas after the timing repair, whose moves reroute nets. The kit's
+# technology LEF has no antenna rules.
+check_antennas
+repair_antennas -iterations 3
+
+estimate_parasitics -global_routing
+group_path -name inputs  -from [all_inputs]
+group_path -name outputs -to   [all_outputs]
+report_corners $::env(OUT_DIR)/reports/6_1_grt_timing.txt
+
+write_db $::env(OUT_DIR)/6_1_grt.odb
