@@ -257,6 +257,8 @@ module lane_packer #(
 
   logic [127:0] quad [2];
   logic         row_valid;
+  logic         row_first;
+  logic         row_later;
   logic [2:0]   row_index;
   logic [3:0]   row_tile;
   logic [255:0] row_bits;
@@ -275,8 +277,12 @@ module lane_packer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
+      row_first <= 1'b0;
+      row_later <= 1'b0;
     end else begin
       row_valid <= pair_valid;
+      row_first <= pair_valid & (pair_row == 3'd0);
+      row_later <= pair_valid & (pair_row != 3'd0);
     end
   end
 
@@ -327,8 +333,10 @@ module lane_packer #(
   logic [74:0]  row_descriptor;
   logic         row_raw;
 
-  assign first_row = row_valid & (row_index == 3'd0);
-  assign later_row = row_valid & (row_index != 3'd0) & ~back_raw;
+  // The row's position is decoded a stage early, since it selects the fill
+  // level ahead of the rotator on the lane's longest path
+  assign first_row = row_first;
+  assign later_row = row_later & ~back_raw;
   assign row_slot  = row_tile[1:0];
 
   assign header = {96'd0,
