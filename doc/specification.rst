@@ -656,6 +656,34 @@ branch to another. TCK-domain flops and the first stages of synchronizers are
 not scanned. The scan ports stand in the RTL with their outputs tied low, and
 the chains are stitched in the flow.
 
+The chains are built as the following table gives. Each scan flop takes the
+previous flop's inverted output (SDFHx1 has only QN), so a chain inverts at
+every stage.
+
+===========================  ================================================================
+Part of chain i              Contents
+===========================  ================================================================
+scan_in[i]                   top port, wired to lane i div 10, scan_in[i mod 10]
+lane segment                 lane chain i mod 10: 753 or 754 flops in placement order, ending
+                             on the lane's latch scan_lockup_(i mod 10)
+top segment                  the i-th fortieth of the top's scan flops, grouped by clock
+                             branch (branches west to east), in 5.4 um rows within a branch
+lockup latches               one where the segment moves to another clock branch, one at the
+                             end, each clocked by the launching flop's branch
+scan_out[i]                  top port
+===========================  ================================================================
+
+The chains are balanced within 2% of the longest (1,024 to 1,026 flops in the
+first stitched top). The unscanned flops are listed in the following table.
+
+============================================  =====================================
+Flops                                         Reason
+============================================  =====================================
+u_tap.* and the TCK-domain control registers  clocked by tck, outside the scan clock
+u_bist.u_start_sync, u_bist.u_done_sync,      first synchronizer stages
+u_clock_reset.u_reset_sync (stage1)
+============================================  =====================================
+
 10.2 Memory BIST
 ----------------
 

@@ -22,8 +22,11 @@ L3     csc_lane  detailed placement      6c923b2  -217.8      -509,700  -5.9    
 L4     csc_lane  detailed placement      6c923b2  -0.73       -2.3      -6.1      -         -      7,468      lane_port_budgets
 L5     csc_lane  detailed placement      2cf1802  -28.4       -2,931    -4.4      -         -      7,439      (this table)
 L6     csc_lane  GDS, whole sign-off     f45be7a  -65.4       -28,000   -5.4      0         0      7,704      lane_first_route
+L7     csc_lane  routed, part sign-off   e2c62c1  -59.1       -19,580   -7.8      0         -      14,234     lane_second_route
+L8     csc_lane  global route            5a149d6  +5.3        0         +12.4     0         -      14,414     lane_second_route
 T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
+T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6      -         -      103,178    top_scan_clock
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -31,7 +34,9 @@ M1     csc       mutants                 d83d5ed  -           -         -       
 M2     csc_lane  mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 =====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
 
-Area is the standard-cell area with taps and repair buffers, without macros.
+Area is the standard-cell area with taps and repair buffers, without macros,
+up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
+reports, macros included.
 Run L5 is the lane as CI places it, after the BIST compare was registered and
 the register slices were rewritten; its worst path is the packer's push into
 the sector FIFO, left for timing repair after the clock tree. Runs L1 to L4

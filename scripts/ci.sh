@@ -59,9 +59,9 @@ flow_top_job=$!
 # Function checks of both levels: bench and mutants
 # ----------------------------------------------------------------------------
 check signoff_csc_function signoff_check "$LOGS/signoff_csc_function.out" \
-    signoff/csc.toml --only lock,design,bench,mutants --out build/signoff_ci/csc_function -j 8
+    signoff/csc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/csc_function -j 8
 check signoff_lane_function signoff_check "$LOGS/signoff_lane_function.out" \
-    signoff/csc_lane.toml --only lock,design,bench,mutants --out build/signoff_ci/lane_function -j 8
+    signoff/csc_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/lane_function -j 8
 
 # ----------------------------------------------------------------------------
 # Placed lane: flow, early sign-off, floorplan and scan targets
@@ -72,6 +72,8 @@ check signoff_lane_early signoff_check "$LOGS/signoff_lane_early.out" \
     signoff/csc_lane.toml --early build/csc_lane/4_place.odb --out build/signoff_ci/lane_early -j 4
 check floorplan_lane make check-lane
 check floorplan_check_fails_on_bad_input make check-floorplan-selftest
+check own_checks_fail_on_bad_input make check-chain_balance-selftest check-utilization-selftest \
+    check-clock_slew-selftest LANE_ODB=build/csc_lane/4_place.odb
 
 # ----------------------------------------------------------------------------
 # Synthesized top: early sign-off with the placed lane's views
