@@ -23,8 +23,8 @@ sums = $(addprefix $(SUM)/,$(addsuffix .md5,$(1)))
 .DELETE_ON_ERROR:
 .PRECIOUS: $(SUM)/%.md5
 .PHONY: synth-lane floorplan-lane pdn-lane scan-lane place-lane scan-stitch-lane cts-lane \
-        global-route-lane route-lane final-lane views-lane images-lane check-lane clean-lane \
-        check-floorplan-selftest vectors check-vectors check-model model ci
+        global-route-lane route-lane eco-lane eco-route-lane final-lane views-lane images-lane check-lane clean-lane \
+        check-floorplan-selftest vectors check-vectors check-model model ci signoff
 
 $(SUM)/%.md5: %
 	@mkdir -p $(@D)
@@ -43,6 +43,8 @@ scan-stitch-lane: $(BUILD)/csc_lane/4_2_stitch.odb
 cts-lane:       $(BUILD)/csc_lane/5_cts.odb
 global-route-lane: $(BUILD)/csc_lane/6_1_grt.odb
 route-lane:     $(BUILD)/csc_lane/6_2_route.odb
+eco-lane:       $(BUILD)/csc_lane/6_3_eco_grt.odb
+eco-route-lane: $(BUILD)/csc_lane/6_3_eco.odb
 final-lane:     $(BUILD)/csc_lane/6_final.odb $(BUILD)/csc_lane/6_final.gds
 views-lane:     $(foreach corner,slow typical fast,$(BUILD)/csc_lane/views/csc_lane_$(corner).lib)
 images-lane:    runs/images/csc_lane_place.png runs/images/csc_lane_final.png
@@ -127,10 +129,20 @@ $(BUILD)/%/6_2_route.odb: $$(call sums,$(BUILD)/$$*/6_1_grt.odb flow/detail_rout
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_2_route.log flow/detail_route.tcl
 
 # ============================================================================
+# ECO on the routed database: port buffers, slew, setup and hold
+# ============================================================================
+
+$(BUILD)/%/6_3_eco_grt.odb: $$(call sums,$(BUILD)/$$*/6_2_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_3_eco_grt.log flow/eco.tcl
+
+$(BUILD)/%/6_3_eco.odb: $$(call sums,$(BUILD)/$$*/6_3_eco_grt.odb flow/eco_route.tcl flow/settings.tcl flow/$$*.mk)
+	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_3_eco.log flow/eco_route.tcl
+
+# ============================================================================
 # Fill, final database and DEF, GDS
 # ============================================================================
 
-$(BUILD)/%/6_final.odb: $$(call sums,$(BUILD)/$$*/6_2_route.odb flow/final.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
+$(BUILD)/%/6_final.odb: $$(call sums,$(BUILD)/$$*/6_3_eco.odb flow/final.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl flow/$$*.mk $$(SDC_$$*))
 	$(STAGE_ENV) $(OPENROAD) -log $(@D)/logs/6_final.log flow/final.tcl
 
 $(BUILD)/%/6_final.gds: $$(call sums,$(BUILD)/$$*/6_final.odb flow/gds.py flow/settings.py)
@@ -140,7 +152,7 @@ $(BUILD)/%/6_final.gds: $$(call sums,$(BUILD)/$$*/6_final.odb flow/gds.py flow/s
 # Views for the top: abstract, timing models a corner each, netlist, SPEF
 # ============================================================================
 
-$(BUILD)/csc_lane/views/csc_lane_%.lib: $(call sums,$(BUILD)/csc_lane/6_final.odb flow/views.tcl flow/settings.tcl flow/csc_lane.mk $(SDC_csc_lane))
+$(BUILD)/csc_lane/views/csc_lane_%.lib: $(call sums,$(BUILD)/csc_lane/6_final.odb flow/views.tcl flow/extract.tcl flow/settings.tcl flow/csc_lane.mk $(SDC_csc_lane))
 	@mkdir -p $(@D)
 	FLOW_CONFIG=flow/csc_lane.mk OUT_DIR=$(BUILD)/csc_lane NUM_THREADS=$(NUM_THREADS) CORNER=$* \
 	    $(OPENROAD) -log $(@D)/csc_lane_$*.log flow/views.tcl
@@ -191,3 +203,7 @@ check-vectors:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, the sign-off runs and own checks
+signoff:
+	bash scripts/signoff.sh

@@ -4,7 +4,7 @@
 
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corners 6_2_route.odb
+load_corners 6_3_eco.odb
 
 # Every free site filled; the placer takes the filler of each neighbour's Vt
 set fillers {}
@@ -21,7 +21,8 @@ write_db  $::env(OUT_DIR)/6_final.odb
 write_def $::env(OUT_DIR)/6_final.def
 
 # Extracted timing of the flow's constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_spef $::env(OUT_DIR)/6_final.spef $::corners
 group_path -name inputs  -from [all_inputs]
 group_path -name outputs -to   [all_outputs]
 report_corners $::env(OUT_DIR)/reports/6_final_timing.txt

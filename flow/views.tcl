@@ -5,6 +5,7 @@
 # One corner a session: with several loaded, every model gets the slow
 # corner's clock to output, which hides hold at the top
 source flow/settings.tcl
+source flow/extract.tcl
 set corner $::env(CORNER)
 set view_dir $::env(OUT_DIR)/views
 file mkdir $view_dir
@@ -19,8 +20,7 @@ foreach lib $macro_libs {
 read_db $::env(OUT_DIR)/6_final.odb
 
 # Parasitics; the kit has one extraction rule set for every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/csc_lane_$corner.spef
+extract_spef $view_dir/csc_lane_$corner.spef
 
 # The functional SDC without port drivers, since write_timing_model adds an
 # input's driving cell into every arc (25 ps at the clock port), and without

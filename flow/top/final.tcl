@@ -21,7 +21,8 @@ write_db  $::env(OUT_DIR)/6_final.odb
 write_def $::env(OUT_DIR)/6_final.def
 
 # Extracted timing of the flow's constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_spef $::env(OUT_DIR)/6_final.spef $::corners
 group_path -name inputs  -from [all_inputs]
 group_path -name outputs -to   [all_outputs]
 report_corners $::env(OUT_DIR)/reports/6_final_timing.txt

@@ -4,6 +4,7 @@
 
 # One corner a session, as for the lane's views
 source flow/settings.tcl
+source flow/extract.tcl
 set corner   $::env(CORNER)
 set view_dir $::env(OUT_DIR)/views
 file mkdir $view_dir
@@ -18,8 +19,7 @@ foreach lib $macro_libs {
 read_liberty $::env(LANE_TIMING)/csc_lane_$corner.lib
 read_db $::env(OUT_DIR)/6_final.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/csc_$corner.spef
+extract_spef $view_dir/csc_$corner.spef
 
 # Corner-free views, once
 if {$corner eq "slow"} {
