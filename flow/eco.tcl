@@ -74,6 +74,83 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: port buffers added at [llength $added_ports] ports: $added_ports"
 
+# Wide nets on failing paths split by place. The packer's fill level and
+# the FIFO's pointers reach 80 to 120 loads across the lane from one buffer,
+# and the far loads took 150 ps of wire (run L8), which the repair below
+# does not take apart. Each half of the loads, cut across the longer side of
+# their box, gets a buffer at its centre, twice over.
+set wide_limit 32
+set wide {}
+sta::with_output_to_variable report {
+    report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 \
+        -fields {slew cap fanout} -format full
+}
+foreach line [split $report "\n"] {
+    if {[regexp {^\s+(\d+)\s+\S+\s+\S+\s+\S+\s+\S+\s+[\^v]\s+(\S+/\S+)\s+\(} $line -> fanout pin]
+        && $fanout > $wide_limit} {
+        dict set wide $pin $fanout
+    }
+}
+
+proc load_halves {loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$span_x >= $span_y ? 1 : 2}]
+    set placed {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend placed [list $load $x $y]
+    }
+    set placed [lsort -real -index $index $placed]
+    set middle [expr {[llength $placed] / 2}]
+    return [list [lmap entry [lrange $placed 0 $middle-1] {lindex $entry 0}] \
+                 [lmap entry [lrange $placed $middle end] {lindex $entry 0}]]
+}
+
+proc split_loads {net loads depth} {
+    global split_count dbu first_tag
+    foreach half [load_halves $loads] {
+        if {$depth > 1 && [llength $half] > 2 * $::wide_limit / 3} {
+            split_loads $net $half [expr {$depth - 1}]
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach load $half {
+            lassign [$load getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        set count [llength $half]
+        incr split_count
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$first_tag -net [get_nets [$net getName]] \
+            -load_pins $pins -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+            -buffer_name split_buffer_$split_count
+    }
+}
+
+set split_count 0
+dict for {pin fanout} $wide {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    split_loads $net $loads 2
+}
+puts "eco: [dict size $wide] nets over $wide_limit loads on failing paths split with $split_count buffers"
+
 # Slew and capacitance, setup without removing buffers, then hold with
 # a margin for the top's flat timing, which reads hold inside a block a few
 # ps worse than the block alone
