@@ -8,17 +8,27 @@ TOP_ODB       ?= $(firstword $(wildcard $(BUILD)/csc/6_final.odb) $(BUILD)/csc/4
 TOP_CHAINS    ?= $(BUILD)/csc/reports/scan_chains.txt
 LANE_SPEF     ?= $(BUILD)/signoff/csc_lane/parasitics/TT.spef
 LANE_WORKLOAD ?= $(BUILD)/signoff/csc_lane/activity/activity.tcl
-LANE_IDLE     ?=
-LANE_BIST     ?=
+LANE_IDLE     ?= $(BUILD)/power/csc_lane/idle.tcl
+LANE_BIST     ?= $(BUILD)/power/csc_lane/bist.tcl
+TOP_SPEF      ?= $(BUILD)/signoff/csc/parasitics/TT.spef
+TOP_WORKLOAD  ?= $(BUILD)/signoff/csc/activity/activity.tcl
+TOP_IDLE      ?= $(BUILD)/power/csc/idle.tcl
+TOP_BIST      ?= $(BUILD)/power/csc/bist.tcl
+TOP_FINAL      = $(filter %6_final.odb,$(TOP_ODB))
 CHECK_SCRATCH ?= $(BUILD)/selftest/checks
 
 CHECK_TCL = FLOW_CONFIG=$(1) CHECK_ARGS="$(2)" $(OPENROAD)
+
+# generated(file, target): the target that makes the file, if it is one of ours
+generated = $(if $(filter $(BUILD)/power/%,$(1)),$(2))
 
 OWN_CHECKS := chain_balance scan_wiring utilization channel slvt_share idle_power peak_power clock_slew
 
 .PHONY: own-checks own-checks-selftest $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-selftest) \
         check-chain_balance-lane check-chain_balance-top check-scan_wiring-lane check-scan_wiring-top \
-        check-clock_slew-lane check-clock_slew-top
+        check-clock_slew-lane check-clock_slew-top check-idle_power-lane check-idle_power-top \
+        check-peak_power-lane check-peak_power-top activity-idle-lane activity-bist-lane activity-idle-top \
+        activity-bist-top
 
 # ============================================================================
 # Checks, each level
@@ -52,13 +62,33 @@ check-channel:
 check-slvt_share:
 	$(OPENROAD_PYTHON) scripts/checks/slvt_share.py $(LANE_ODB) $(TOP_ODB)
 
-check-idle_power:
-	$(call CHECK_TCL,flow/csc_lane.mk,idle_power $(LANE_ODB) $(LANE_SPEF) constraints/csc_lane/func.sdc \
-	    $(LANE_WORKLOAD) $(LANE_IDLE)) scripts/checks/power.tcl
+# The top adds the standard-cell power of its four lanes, measured in the
+# lane's own check, to both of its figures. Its activity is simulated here
+# only once the final database exists, because the synthesized netlist has
+# other names.
+check-idle_power: check-idle_power-lane check-idle_power-top
 
-check-peak_power:
-	$(call CHECK_TCL,flow/csc_lane.mk,peak_power $(LANE_ODB) $(LANE_SPEF) constraints/csc_lane/func.sdc \
-	    $(LANE_WORKLOAD) $(LANE_BIST)) scripts/checks/power.tcl
+check-idle_power-lane: $(call generated,$(LANE_IDLE),activity-idle-lane)
+	@mkdir -p $(CHECK_SCRATCH)
+	@rm -f $(CHECK_SCRATCH)/idle_power_lane.txt
+	POWER_FIGURES=$(CHECK_SCRATCH)/idle_power_lane.txt $(call CHECK_TCL,flow/csc_lane.mk,idle_power $(LANE_ODB) \
+	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) $(LANE_IDLE)) scripts/checks/power.tcl
+
+check-idle_power-top: check-idle_power-lane $(if $(TOP_FINAL),$(call generated,$(TOP_IDLE),activity-idle-top))
+	$(call CHECK_TCL,flow/top/csc.mk,idle_power $(TOP_ODB) $(TOP_SPEF) constraints/csc/func.sdc \
+	    $(TOP_WORKLOAD) $(TOP_IDLE) $(CHECK_SCRATCH)/idle_power_lane.txt 4) scripts/checks/power.tcl
+
+check-peak_power: check-peak_power-lane check-peak_power-top
+
+check-peak_power-lane: $(call generated,$(LANE_BIST),activity-bist-lane)
+	@mkdir -p $(CHECK_SCRATCH)
+	@rm -f $(CHECK_SCRATCH)/peak_power_lane.txt
+	POWER_FIGURES=$(CHECK_SCRATCH)/peak_power_lane.txt $(call CHECK_TCL,flow/csc_lane.mk,peak_power $(LANE_ODB) \
+	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) $(LANE_BIST)) scripts/checks/power.tcl
+
+check-peak_power-top: check-peak_power-lane $(if $(TOP_FINAL),$(call generated,$(TOP_BIST),activity-bist-top))
+	MACRO_MW="64 74.5" $(call CHECK_TCL,flow/top/csc.mk,peak_power $(TOP_ODB) $(TOP_SPEF) constraints/csc/func.sdc \
+	    $(TOP_WORKLOAD) $(TOP_BIST) $(CHECK_SCRATCH)/peak_power_lane.txt 4) scripts/checks/power.tcl
 
 check-clock_slew: check-clock_slew-lane check-clock_slew-top
 
@@ -67,6 +97,83 @@ check-clock_slew-lane:
 
 check-clock_slew-top:
 	$(call CHECK_TCL,flow/top/csc.mk,$(TOP_ODB) constraints/csc/func.sdc) scripts/checks/clock_slew.tcl
+
+# ============================================================================
+# Idle and BIST activity of the final netlists
+# ============================================================================
+
+# Until its final database exists the top is simulated from its synthesized
+# netlist, which checks the bench but gives names that no power run can use
+TOP_ACTIVITY_SOURCE ?= $(if $(TOP_FINAL),$(TOP_ODB),$(BUILD)/csc/1_synth.v)
+
+ACTIVITY_SOURCE_csc_lane := $(LANE_ODB)
+ACTIVITY_CONFIG_csc_lane := flow/csc_lane.mk
+ACTIVITY_VIEWS_csc_lane  :=
+ACTIVITY_SRAMS_csc_lane  :=
+ACTIVITY_BENCH_csc_lane  := activity_tb
+ACTIVITY_SIM_csc_lane    := tb/activity_tb.sv macros/fakeram7_64x256.sv
+
+ACTIVITY_SOURCE_csc := $(TOP_ACTIVITY_SOURCE)
+ACTIVITY_CONFIG_csc := flow/top/csc.mk
+ACTIVITY_VIEWS_csc  := $(LANE_VIEWS)/csc_lane.lef $(LANE_VIEWS)/csc_lane_typical.lib
+ACTIVITY_SRAMS_csc  := fakeram_256x128 fakeram_256x64
+ACTIVITY_BENCH_csc  := activity_top_tb
+ACTIVITY_SIM_csc    := tb/activity_top_tb.sv $(BUILD)/power/csc_lane/netlist.v macros/fakeram7_64x256.sv
+
+ACTIVITY_LIBS := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT, \
+                   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_*)))
+
+.PRECIOUS: $(foreach file,source.md5 netlist.v pins.txt cells.v bench.vvp,$(BUILD)/power/%/$(file))
+
+# A level's database is followed by content through a sum of its own, kept
+# by a make of its own first: a rule for it in this make would rebuild the
+# level through the flow's rules, or rerun everything behind it
+ACTIVITY_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+activity-idle-lane:
+	@$(ACTIVITY_MAKE) activity-sum-csc_lane
+	@$(ACTIVITY_MAKE) $(BUILD)/power/csc_lane/idle.tcl
+
+activity-bist-lane:
+	@$(ACTIVITY_MAKE) activity-sum-csc_lane
+	@$(ACTIVITY_MAKE) $(BUILD)/power/csc_lane/bist.tcl
+
+activity-idle-top:
+	@$(ACTIVITY_MAKE) activity-sum-csc_lane activity-sum-csc
+	@$(ACTIVITY_MAKE) $(BUILD)/power/csc/idle.tcl
+
+activity-bist-top:
+	@$(ACTIVITY_MAKE) activity-sum-csc_lane activity-sum-csc
+	@$(ACTIVITY_MAKE) $(BUILD)/power/csc/bist.tcl
+
+activity-sum-%:
+	@mkdir -p $(BUILD)/power/$*
+	@md5sum $(ACTIVITY_SOURCE_$*) > $(BUILD)/power/$*/source.md5.new || (rm $(BUILD)/power/$*/source.md5.new; exit 1)
+	@cd $(BUILD)/power/$* && if cmp -s source.md5.new source.md5; then rm source.md5.new; \
+	else mv source.md5.new source.md5; fi
+
+$(BUILD)/power/%/netlist.v $(BUILD)/power/%/pins.txt: $(BUILD)/power/%/source.md5 scripts/power/netlist.tcl
+	FLOW_CONFIG=$(ACTIVITY_CONFIG_$*) \
+	ACTIVITY_ARGS="$(ACTIVITY_SOURCE_$*) $(@D)/netlist.v $(@D)/pins.txt $(ACTIVITY_VIEWS_$*)" \
+	    $(OPENROAD) -log $(@D)/netlist.log scripts/power/netlist.tcl > /dev/null
+
+# Cell models from the Liberty functions; the clock gates have none there
+$(BUILD)/power/%/cells.v: scripts/power/activity.py
+	@mkdir -p $(@D)
+	$(YOSYS) -l $(@D)/cells.log \
+	    -p "read_liberty -ignore_miss_func $(ACTIVITY_LIBS); write_verilog -noattr $(@D)/liberty_cells.v" > /dev/null
+	python3 scripts/power/activity.py models $(@D)/liberty_cells.v $@ $(ACTIVITY_LIBS) --sram $(ACTIVITY_SRAMS_$*)
+
+$(BUILD)/power/%/bench.vvp: $(BUILD)/power/%/netlist.v $(BUILD)/power/%/cells.v $$(ACTIVITY_SIM_$$*)
+	iverilog -g2012 -s $(ACTIVITY_BENCH_$*) -o $@ $(ACTIVITY_SIM_$*) $(@D)/netlist.v $(@D)/cells.v \
+	    > $(@D)/compile.log 2>&1 || (tail -5 $(@D)/compile.log; exit 1)
+
+$(BUILD)/power/%.vcd: $$(@D)/bench.vvp
+	vvp -n $< +test=$(notdir $*) +dump=$@ > $(BUILD)/power/$*.log 2>&1
+	@grep -q "ACTIVITY PASS $(notdir $*)" $(BUILD)/power/$*.log || (tail -3 $(BUILD)/power/$*.log; exit 1)
+
+$(BUILD)/power/%.tcl: $(BUILD)/power/%.vcd $$(@D)/pins.txt scripts/power/activity.py
+	python3 scripts/power/activity.py annotate $< $(@D)/pins.txt $@
 
 # ============================================================================
 # Self-tests: each check must fail on its bad case with the expected line
@@ -110,16 +217,23 @@ check-slvt_share-selftest:
 	$(call expect_fail,slvt_share,slvt_heavy,$(OPENROAD_PYTHON) scripts/checks/slvt_share.py \
 	    $(LANE_ODB) $(CHECK_SCRATCH)/slvt_heavy.odb,top 100.00%)
 
-# The power checks must refuse to judge without the activity they compare
+# The power checks must refuse to judge without the activity they compare,
+# or with one whose names miss the netlist (hierarchy written with slashes)
 check-idle_power-selftest:
 	$(call expect_fail,idle_power,idle_missing,$(call CHECK_TCL,flow/csc_lane.mk,idle_power $(LANE_ODB) \
 	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) $(CHECK_SCRATCH)/none.tcl) \
 	    scripts/checks/power.tcl,power not measured)
+	$(call expect_fail,idle_power,idle_foreign,$(call CHECK_TCL,flow/csc_lane.mk,idle_power $(LANE_ODB) \
+	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) tests/cases/activity_foreign.tcl) \
+	    scripts/checks/power.tcl,annotates 0.00% of the pins)
 
 check-peak_power-selftest:
 	$(call expect_fail,peak_power,bist_missing,$(call CHECK_TCL,flow/csc_lane.mk,peak_power $(LANE_ODB) \
 	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) $(CHECK_SCRATCH)/none.tcl) \
 	    scripts/checks/power.tcl,power not measured)
+	$(call expect_fail,peak_power,bist_foreign,$(call CHECK_TCL,flow/csc_lane.mk,peak_power $(LANE_ODB) \
+	    $(LANE_SPEF) constraints/csc_lane/func.sdc $(LANE_WORKLOAD) tests/cases/activity_foreign.tcl) \
+	    scripts/checks/power.tcl,annotates 0.00% of the pins)
 
 check-clock_slew-selftest:
 	$(call expect_fail,clock_slew,clock_slew_tight,$(call CHECK_TCL,flow/csc_lane.mk,$(LANE_ODB) \
