@@ -19,3 +19,8 @@ detailed_route \
     -verbose    1
 
 write_db $::env(OUT_DIR)/6_3_eco.odb
+
+# Parasitics for the final stage's Vt swap, after the database is written,
+# since extraction drops the router's patches
+source flow/extract.tcl
+write_extracted $::env(OUT_DIR)/6_3_eco.spef

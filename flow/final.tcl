@@ -5,6 +5,46 @@
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners 6_3_eco.odb
+foreach corner $::corners {
+    read_spef -corner $corner $::env(OUT_DIR)/6_3_eco.spef
+}
+
+# Setup paths within 10 ps at SS move to SLVT, whose cells share the other
+# flavours' layout, so no wire changes. Sign-off drives the ports with its
+# own buffer and read 9.6 ps worse than the flow at one input (run L8).
+# Hold buffers keep their flavour.
+proc slow_paths {margin} {
+    sta::with_output_to_variable report [list report_checks -path_delay max -scenes slow \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format full]
+    return $report
+}
+
+set swapped 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set count 0
+    foreach line [split [slow_paths 10] "\n"] {
+        if {![regexp {\s[\^v]\s+(\S+)/(Y|QN|Q)\s+\((\S+)_ASAP7_75t_(R|L)\)\s*$} $line -> inst pin base flavour]} {
+            continue
+        }
+        if {[string match hold* $inst] || [string match ICG* $base] || [string match DLL* $base]} {
+            continue
+        }
+        set twin ${base}_ASAP7_75t_SL
+        if {![llength [get_lib_cells -quiet */$twin]]} {
+            continue
+        }
+        replace_cell [get_cells $inst] $twin
+        incr count
+    }
+    puts "final: pass $pass moved $count cells to SLVT"
+    incr swapped $count
+    if {!$count} {
+        break
+    }
+}
+puts "final: $swapped cells moved to SLVT"
+report_worst_slack -max
+report_worst_slack -min
 
 # Every free site filled; the placer takes the filler of each neighbour's Vt
 set fillers {}
