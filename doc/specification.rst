@@ -664,7 +664,7 @@ every stage.
 Part of chain i              Contents
 ===========================  ================================================================
 scan_in[i]                   top port, wired to lane i div 10, scan_in[i mod 10]
-lane segment                 lane chain i mod 10: 753 or 754 flops in placement order, ending
+lane segment                 lane chain i mod 10: 787 or 788 flops in placement order, ending
                              on the lane's latch scan_lockup_(i mod 10)
 top segment                  the i-th fortieth of the top's scan flops, grouped by clock
                              branch (branches west to east), in 5.4 um rows within a branch

@@ -23,7 +23,9 @@ L4     csc_lane  detailed placement      6c923b2  -0.73       -2.3      -6.1    
 L5     csc_lane  detailed placement      2cf1802  -28.4       -2,931    -4.4      -         -      7,439      (this table)
 L6     csc_lane  GDS, whole sign-off     f45be7a  -65.4       -28,000   -5.4      0         0      7,704      lane_first_route
 L7     csc_lane  routed, part sign-off   e2c62c1  -59.1       -19,580   -7.8      0         -      14,234     lane_second_route
-L8     csc_lane  global route            5a149d6  +5.3        0         +12.4     0         -      14,414     lane_second_route
+L8     csc_lane  GDS, whole sign-off     aa0a118  -2.3        -2.3      +10.8     0         0      14,421     lane_eco_route
+L9     csc_lane  detailed placement      (none)   -287.9      -323,232  -2.1      -         -      -          lane_eco_route
+L10    csc_lane  GDS, whole sign-off     ce0bcb6  +6.8        0         +10.5     0         0      14,421     lane_eco_route
 T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
 T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6      -         -      103,178    top_scan_clock
@@ -33,6 +35,12 @@ B3     csc       bench, aliased          fd93546  -           -         -       
 M1     csc       mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 M2     csc_lane  mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 =====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
+
+Run L8 took the lane of the RTL of commit 5a149d6 through detailed routing
+with the flow of commit e2c62c1, and then through the ECO stage of commit
+aa0a118; its figures are sign-off's. Run L10 is run L8's ECO database through
+the final stage of commit ce0bcb6, which moves the paths within 10 ps to SLVT.
+Run L9 placed the lane with a fanout limit that was not kept.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
