@@ -184,7 +184,9 @@ expect_fail = @mkdir -p $(CHECK_SCRATCH); \
 	if $(3) > $(CHECK_SCRATCH)/$(2).log 2>&1; then \
 	    echo "$(1) passed its bad case $(2)"; exit 1; \
 	fi; \
-	grep -q "CHECK $(1) FAIL.*$(4)" $(CHECK_SCRATCH)/$(2).log || (tail -3 $(CHECK_SCRATCH)/$(2).log; exit 1); \
+	if ! grep -q "CHECK $(1) FAIL.*$(4)" $(CHECK_SCRATCH)/$(2).log; then \
+	    tail -3 $(CHECK_SCRATCH)/$(2).log; echo "$(1) failed its bad case $(2) for another reason"; exit 1; \
+	fi; \
 	echo "$(1) rejects $(2)"
 
 own-checks-selftest: $(foreach check,$(OWN_CHECKS),check-$(check)-selftest)

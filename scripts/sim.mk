@@ -1,0 +1,114 @@
+# ============================================================================
+# sim.mk : scan shift and reset simulations of the netlists
+# ============================================================================
+
+BUILD ?= build
+
+SIM_DIR         ?= $(BUILD)/sim
+SIM_LANE_ODB    ?= $(BUILD)/csc_lane/6_final.odb
+SIM_LANE_CHAINS ?= $(BUILD)/csc_lane/reports/scan_chains.txt
+SIM_TOP_ODB     ?= $(BUILD)/csc/6_final.odb
+SIM_TOP_CHAINS  ?= $(BUILD)/csc/reports/scan_chains.txt
+RESET_TOP       ?= $(BUILD)/csc/1_synth.v
+RESET_LANE      ?= $(BUILD)/csc_lane/1_synth.v
+SIM_SELFTEST    ?= $(BUILD)/selftest/sim
+
+SIM_CELLS       := $(SIM_DIR)/cells.v
+SIM_LANE_MODELS := --model $(SIM_CELLS) --model macros/fakeram7_64x256.sv
+SIM_TOP_MODELS  := $(SIM_LANE_MODELS) --model scripts/sim/fakeram_top.v
+SIM_NETLIST      = SIM_ODB=$(1) SIM_NETLIST=$(2) openroad -no_init -no_splash -exit -threads 4 scripts/sim/netlist.tcl
+
+.PHONY: scan-shift-lane scan-shift-top reset-xcheck \
+        scan-shift-lane-selftest scan-shift-top-selftest reset-xcheck-selftest
+
+# ============================================================================
+# Models and netlists
+# ============================================================================
+
+$(SIM_CELLS): scripts/sim/cells.py scripts/sim/asap7_seq.v
+	@mkdir -p $(@D)
+	python3 scripts/sim/cells.py --sequential scripts/sim/asap7_seq.v $@
+
+# Netlists are written on every run, since a variable may point at another
+# layout. The database is no prerequisite: in the main Makefile it would
+# rebuild the level through the flow's rules.
+$(SIM_DIR)/csc_lane.v: scripts/sim/netlist.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f $(SIM_LANE_ODB) || { echo "no lane database $(SIM_LANE_ODB)"; exit 1; }
+	$(call SIM_NETLIST,$(SIM_LANE_ODB),$@) > $(SIM_DIR)/csc_lane_netlist.log 2>&1
+
+$(SIM_DIR)/csc.v: scripts/sim/netlist.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f $(SIM_TOP_ODB) || { echo "no top database $(SIM_TOP_ODB)"; exit 1; }
+	$(call SIM_NETLIST,$(SIM_TOP_ODB),$@) > $(SIM_DIR)/csc_netlist.log 2>&1
+
+FORCE:
+
+# ============================================================================
+# Scan shift: every chain of the final netlists
+# ============================================================================
+
+scan-shift-lane: $(SIM_CELLS) $(SIM_DIR)/csc_lane.v
+	python3 scripts/sim/scan_shift.py --level lane --report $(SIM_LANE_CHAINS) --work $(SIM_DIR)/lane \
+	    --netlist $(SIM_DIR)/csc_lane.v $(SIM_LANE_MODELS)
+
+# The lanes inside the top are the lane netlist
+scan-shift-top: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
+	python3 scripts/sim/scan_shift.py --level top --report $(SIM_TOP_CHAINS) --work $(SIM_DIR)/top \
+	    --netlist $(SIM_DIR)/csc.v --netlist $(SIM_DIR)/csc_lane.v $(SIM_TOP_MODELS)
+
+# ============================================================================
+# Reset: control outputs of the synthesized top known after reset
+# ============================================================================
+
+# reset_xcheck(top netlist, work folder)
+reset_xcheck = mkdir -p $(2) && rm -f $(2)/reset_xcheck.log && \
+	iverilog -g2012 -s reset_xcheck_tb -o $(2)/reset_xcheck.vvp tb/reset_xcheck_tb.sv $(1) $(RESET_LANE) \
+	    $(SIM_CELLS) macros/fakeram7_64x256.sv scripts/sim/fakeram_top.v && \
+	vvp -n $(2)/reset_xcheck.vvp > $(2)/reset_xcheck.log 2>&1; \
+	status=$$?; cat $(2)/reset_xcheck.log; \
+	test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(2)/reset_xcheck.log && \
+	! grep -q "RESET XCHECK FAIL" $(2)/reset_xcheck.log
+
+reset-xcheck: $(SIM_CELLS)
+	@$(call reset_xcheck,$(RESET_TOP),$(SIM_DIR)/reset)
+
+# ============================================================================
+# Self-tests: each check must fail on its bad netlist with the expected line
+# ============================================================================
+
+# sim_expect_fail(check, bad input, log, command, pattern)
+sim_expect_fail = @mkdir -p $(SIM_SELFTEST); \
+	if ( $(4) ) > $(3) 2>&1; then \
+	    echo "$(1) passed $(2)"; exit 1; \
+	fi; \
+	if ! grep -q "$(5)" $(3); then \
+	    tail -5 $(3); echo "$(1) failed $(2) without the expected line"; exit 1; \
+	fi; \
+	echo "$(1) rejects $(2)"
+
+scan-shift-lane-selftest: $(SIM_CELLS) $(SIM_DIR)/csc_lane.v
+	@mkdir -p $(SIM_SELFTEST)
+	python3 tests/cases/scan_chain_broken.py $(SIM_DIR)/csc_lane.v $(SIM_LANE_CHAINS) \
+	    $(SIM_SELFTEST)/lane_open.v --open 3
+	$(call sim_expect_fail,scan-shift-lane,lane_open.v,$(SIM_SELFTEST)/lane_open.log,python3 scripts/sim/scan_shift.py \
+	    --level lane --report $(SIM_LANE_CHAINS) --work $(SIM_SELFTEST)/lane_open \
+	    --netlist $(SIM_SELFTEST)/lane_open.v $(SIM_LANE_MODELS),SCAN SHIFT FAIL: chain 3 has X at scan_out\[3\])
+	python3 tests/cases/scan_chain_broken.py $(SIM_DIR)/csc_lane.v $(SIM_LANE_CHAINS) \
+	    $(SIM_SELFTEST)/lane_swap.v --swap 5
+	$(call sim_expect_fail,scan-shift-lane,lane_swap.v,$(SIM_SELFTEST)/lane_swap.log,python3 scripts/sim/scan_shift.py \
+	    --level lane --report $(SIM_LANE_CHAINS) --work $(SIM_SELFTEST)/lane_swap \
+	    --netlist $(SIM_SELFTEST)/lane_swap.v $(SIM_LANE_MODELS),SCAN SHIFT FAIL: chain 5 wrong length)
+
+scan-shift-top-selftest: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
+	@mkdir -p $(SIM_SELFTEST)
+	python3 tests/cases/scan_chain_broken.py $(SIM_DIR)/csc.v $(SIM_TOP_CHAINS) $(SIM_SELFTEST)/top_open.v --open 17
+	$(call sim_expect_fail,scan-shift-top,top_open.v,$(SIM_SELFTEST)/top_open.log,python3 scripts/sim/scan_shift.py \
+	    --level top --report $(SIM_TOP_CHAINS) --work $(SIM_SELFTEST)/top_open \
+	    --netlist $(SIM_SELFTEST)/top_open.v --netlist $(SIM_DIR)/csc_lane.v $(SIM_TOP_MODELS),SCAN SHIFT FAIL: chain 17 has X at scan_out\[17\])
+
+reset-xcheck-selftest: $(SIM_CELLS)
+	@mkdir -p $(SIM_SELFTEST)
+	python3 tests/cases/reset_removed.py $(RESET_TOP) core_rst_n_reg md_req_valid_reg $(SIM_SELFTEST)/reset_removed.v
+	$(call sim_expect_fail,reset-xcheck,reset_removed.v,$(SIM_SELFTEST)/reset_removed.log,\
+	    $(call reset_xcheck,$(SIM_SELFTEST)/reset_removed.v,$(SIM_SELFTEST)/reset_removed),RESET XCHECK FAIL: md_req_valid is x)
