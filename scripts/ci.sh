@@ -82,6 +82,8 @@ wait $flow_top_job
 check flow_top bash -c "cat $LOGS/flow_top_run.log; exit \$(cat $LOGS/flow_top.status)"
 check signoff_csc_early signoff_check "$LOGS/signoff_csc_early.out" \
     signoff/csc.toml --early build/csc/1_synth.v --out build/signoff_ci/csc_early -j 4
+check reset_xcheck make reset-xcheck
+check reset_xcheck_fails_on_bad_input make reset-xcheck-selftest
 
 # ----------------------------------------------------------------------------
 # Verdict
