@@ -117,7 +117,7 @@ LANE_LIBS      = $(foreach corner,slow typical fast,$(LANE_TIMING)/csc_lane_$(co
 TOP_LATE_ENV    = $(TOP_ENV) LANE_TIMING=$(LANE_TIMING)
 TOP_LATE_COMMON = flow/top/corners.tcl flow/corners.tcl $(TOP_PLACE_COMMON) $(LANE_LIBS)
 
-.PHONY: scan-stitch-top cts-top global-route-top route-top final-top gds-top views-top
+.PHONY: scan-stitch-top cts-top global-route-top route-top final-top gds-top views-top image-top
 
 scan-stitch-top:  $(TOP)/4_4_stitch.odb
 cts-top:          $(TOP)/5_cts.odb
@@ -126,6 +126,7 @@ route-top:        $(TOP)/6_2_route.odb
 final-top:        $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 views-top:        $(foreach corner,slow typical fast,$(TOP)/views/csc_$(corner).spef)
+image-top:        runs/images/csc_final.png
 
 # ============================================================================
 # Scan chains through the lanes
@@ -150,14 +151,16 @@ $(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl $(TOP_LATE
 $(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/top/global_route.tcl
 
-$(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/detail_route.tcl $(TOP_COMMON))
-	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_2_route.log flow/detail_route.tcl
+$(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/top/detail_route.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(if $(DROUTE_END_ITER),DROUTE_END_ITER=$(DROUTE_END_ITER)) $(OPENROAD) -log $(TOP)/logs/6_2_route.log \
+	    flow/top/detail_route.tcl
 
 # ============================================================================
 # Fill, final database, GDS with the lanes, views
 # ============================================================================
 
-$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_2_route.odb flow/top/final.tcl $(TOP_LATE_COMMON))
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_2_route.odb flow/top/final.tcl flow/extract.tcl \
+                    $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
 
 $(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/gds.py flow/settings.py \
@@ -165,6 +168,11 @@ $(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/g
 	$(TOP_ENV) LANE_GDS=$(LANE_FINAL_GDS) klayout -zz -r flow/top/gds.py > $(TOP)/logs/6_final_gds.log 2>&1 \
 	    || (tail $(TOP)/logs/6_final_gds.log; exit 1)
 
-$(TOP)/views/csc_%.spef: $$(call sums,$(TOP)/6_final.odb flow/top/views.tcl $(TOP_LATE_COMMON))
+$(TOP)/views/csc_%.spef: $$(call sums,$(TOP)/6_final.odb flow/top/views.tcl flow/extract.tcl \
+                         $(TOP_LATE_COMMON))
 	@mkdir -p $(@D)
 	$(TOP_LATE_ENV) CORNER=$* $(OPENROAD) -log $(@D)/csc_$*.log flow/top/views.tcl
+
+runs/images/csc_final.png: $(TOP)/6_final.gds flow/image.py
+	@mkdir -p $(@D)
+	FLOW_CONFIG=$(TOP_CONFIG) IMAGE_SOURCE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py

@@ -1,10 +1,11 @@
 # ============================================================================
-# cts.tcl : top clock tree with the lanes, repair at both corners
+# cts.tcl : top clock tree, lane branch, repair at both corners
 # ============================================================================
 
 source flow/top/corners.tcl
 load_top_corners 4_4_stitch.odb
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Registers of the cache branch, whose leaves take the SRAM clocks
 set cache_flops {}
@@ -14,19 +15,44 @@ foreach iterm [[$block findNet cache_clk] getITerms] {
     }
 }
 
-# SRAM clock pins off the net, so that the tree builder puts them on no
-# macro tree with the lanes; they join the cache registers' leaves after it
-set sram_clocks {}
+# Each scan_out latch on the ungated clock of its branch's gate. It stands
+# at the west edge by its port, and on the gated net the tree builder cloned
+# the gate there, whose enable then crossed the die (330 ps of gating miss
+# at global route). Shift, the only mode that reads it, runs at 5 ns.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::cfg(MACROS)} {
+    if {![regexp {^scan_lockup_\d+$} [$inst getName]]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set clock [[[$driver getInst] findITerm CLK] getNet]
+    $pin disconnect
+    $pin connect $clock
+    puts "[$inst getName] on [$clock getName] ahead of [[$driver getInst] getName]"
+}
+
+# SRAM and lane clock pins off the net, so that the tree builder makes one
+# register tree with the clock gates on it. The SRAMs join the cache leaves
+# after it, the lanes a branch of their own.
+set sram_clocks {}
+set lane_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::cfg(MACROS)} {
         set pin [$inst findITerm clk]
         lappend sram_clocks $pin
+        $pin disconnect
+    } elseif {$master in $::cfg(BLACK_BOXES)} {
+        set pin [$inst findITerm clk]
+        lappend lane_clocks $pin
         $pin disconnect
     }
 }
 
-# Tree in the flops' Vt; the lanes are macro sinks, balanced by the
-# insertion delay of their models
+# Tree in the flops' Vt
 set buffers {}
 foreach size {4 8 12} {
     lappend buffers BUFx${size}_ASAP7_75t_$first_tag
@@ -36,6 +62,10 @@ clock_tree_synthesis \
     -buf_list      $buffers \
     -sink_clustering_enable \
     -repair_clock_nets
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
 
 # Each SRAM clock on the cache leaf net whose buffer is nearest its pin
 foreach pin $sram_clocks {
@@ -74,21 +104,252 @@ foreach pin $sram_clocks {
     }
     $pin connect $nearest
     puts [format "%s/clk on %s, %.1f um from its buffer" [[$pin getInst] getName] [$nearest getName] \
-        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+        [expr {$distance / double($dbu)}]]
 }
 
-proc clock_latency {} {
-    report_clock_latency -include_internal_latency
-}
-
-# Budgets against the built tree
 set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -placement
-report_clock_skew -setup
-report_clock_latency -include_internal_latency
-report_worst_slack -max
-report_worst_slack -min
+
+# ============================================================================
+# Branch trim
+# ============================================================================
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_buffer {name x y input output} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::first_tag]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# The clock gate or tree root above a register, through the tree's buffers
+proc branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return root
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$gate getName]
+        }
+        if {![string match BUF* $master]} {
+            return root
+        }
+        set net [[$gate findITerm A] getNet]
+    }
+}
+
+# Mean register latency of each branch at SS, in ps
+proc branch_means {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set times {}
+    dict for {pin corners} [dict get $latencies clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict lappend times [branch_of $inst] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return [dict map {branch values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The tree builder balances the gated branches against the free registers
+# coarsely: it delays the free registers as a whole and leaves some gates
+# early. Each branch is brought to the mean of all registers by whole
+# buffers, taken from the free registers' delay chain or added ahead of a
+# gate, so that fewer hold buffers are needed.
+set step 22.0
+set means [branch_means]
+set mean [mean_clock_arrival clk slow]
+dict for {branch value} $means {
+    set count [expr {round(($mean - $value) / $step)}]
+    puts [format "branch %-60s %6.1f ps, %+d buffers" $branch $value $count]
+    if {$branch eq "root" && $count < 0} {
+        # Delay buffers of the chain above the free registers' tree
+        set chain {}
+        foreach iterm [[$block findNet clk] getITerms] {
+            set inst [$iterm getInst]
+            while {[string match delaybuf_* [$inst getName]]} {
+                lappend chain $inst
+                set loads {}
+                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] != 1} {
+                    break
+                }
+                set inst [[lindex $loads 0] getInst]
+            }
+            if {[string match clkbuf_regs_* [$inst getName]]} {
+                break
+            }
+            set chain {}
+        }
+        foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
+            set input  [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst} {
+                    $load disconnect
+                    $load connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    } elseif {$branch ne "root" && $count > 0} {
+        set gate [$block findInst $branch]
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        for {set i 0} {$i < $count} {incr i} {
+            set pin   [$gate findITerm CLK]
+            set input [$pin getNet]
+            set net   [clock_net [$gate getName]_delay_$i]
+            $pin disconnect
+            $pin connect $net
+            clock_buffer [$gate getName]_delay_$i [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $input $net
+        }
+    }
+}
+estimate_parasitics -placement
+
+# ============================================================================
+# Lane branch
+# ============================================================================
+
+# The lane model's own insertion at a corner, midway between its earliest
+# and latest register
+proc lane_insertion {corner} {
+    set file [open $::env(LANE_TIMING)/csc_lane_$corner.lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach side {min max} {
+        set start [string first "timing_type : ${side}_clock_tree_path;" $text]
+        if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
+            error "no ${side}_clock_tree_path in csc_lane_$corner.lib"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Mean arrival at the lanes' clock pins, in ps
+proc lane_arrival {corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach iterm $::lane_clocks {
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set total [expr {$total + [dict get $arrival clk $corner] * 1e12}]
+    }
+    return [expr {$total / [llength $::lane_clocks]}]
+}
+
+# Lane pins and the port, in um
+set lane_x {}
+set lane_y {}
+foreach iterm $lane_clocks {
+    lassign [$iterm getAvgXY] found x y
+    lappend lane_x [expr {$x / double($dbu)}]
+    lappend lane_y [expr {$y / double($dbu)}]
+}
+set spine_x [expr {([tcl::mathfunc::min {*}$lane_x] + [tcl::mathfunc::max {*}$lane_x]) / 2}]
+set spine_y [expr {([tcl::mathfunc::min {*}$lane_y] + [tcl::mathfunc::max {*}$lane_y]) / 2}]
+set port_net [$block findNet clk]
+lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set root_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 1.0}]
+set root_y [expr {$port_y / double($dbu)}]
+
+# Root at the port, one buffer at the spine's centre, one a row of lanes,
+# one at each lane pin
+set trunk [clock_net clk_lanes_trunk]
+clock_buffer clkbuf_lanes_root $root_x $root_y $port_net $trunk
+set spine [clock_net clk_lanes_spine]
+clock_buffer clkbuf_lanes_spine $spine_x $spine_y $trunk $spine
+foreach row {south north} y [list [tcl::mathfunc::min {*}$lane_y] [tcl::mathfunc::max {*}$lane_y]] {
+    set row_net($row) [clock_net clk_lanes_$row]
+    clock_buffer clkbuf_lanes_$row $spine_x $y $spine $row_net($row)
+}
+foreach iterm $lane_clocks x $lane_x y $lane_y {
+    set lane [[$iterm getInst] getName]
+    set row [expr {$y > $spine_y ? "north" : "south"}]
+    set net [clock_net ${lane}_clk]
+    set buffer_x [expr {$x < $spine_x ? $x + 1.0 : $x - 4.0}]
+    clock_buffer clkbuf_$lane $buffer_x $y $row_net($row) $net
+    $iterm connect $net
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# Balance at SS: the lanes' registers, their pin arrival plus the model's
+# insertion, meet the top registers' mean. Whole buffers of delay go in the
+# lane trunk when the lanes are early, or ahead of the register tree when
+# they are late.
+set registers_root [clock_net clk_registers]
+foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clkbuf_lanes_root"} {
+        $iterm disconnect
+        $iterm connect $registers_root
+    }
+}
+clock_buffer clkbuf_registers_root $root_x $root_y $port_net $registers_root
+estimate_parasitics -placement
+
+for {set round 0} {$round < 12} {incr round} {
+    set gap [expr {[mean_clock_arrival clk slow] - [lane_insertion slow] - [lane_arrival slow]}]
+    puts [format "lane branch round %d: lanes %.1f ps from the registers" $round $gap]
+    if {abs($gap) <= $step / 2} {
+        break
+    }
+    if {$gap > 0} {
+        set load clkbuf_lanes_root
+    } else {
+        set load clkbuf_registers_root
+    }
+    set pin   [[$block findInst $load] findITerm A]
+    set input [$pin getNet]
+    set net   [clock_net clk_delay_$round]
+    $pin disconnect
+    $pin connect $net
+    clock_buffer clkbuf_delay_$round $root_x $root_y $input $net
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Tree figures, then repair
+# ============================================================================
+
+proc tree_figures {} {
+    foreach corner $::corners {
+        set registers [mean_clock_arrival clk $corner]
+        set lanes     [lane_arrival $corner]
+        set insertion [lane_insertion $corner]
+        puts [format "%-5s registers %6.1f ps, lane pins %6.1f + insertion %6.1f = %6.1f ps" \
+            $corner $registers $lanes $insertion [expr {$lanes + $insertion}]]
+    }
+    report_clock_latency -include_internal_latency
+    report_clock_skew -setup
+    report_clock_skew -hold
+    report_checks -path_delay max -scenes slow -to [get_pins u_clock_reset.u_cache_gate.u_icg/ENA] \
+        -format full_clock_expanded -digits 1
+    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
+    report_worst_slack -max
+    report_worst_slack -min
+}
+tee -file $::env(OUT_DIR)/reports/5_cts_tree.txt -quiet tree_figures
 
 # Slew with a margin, setup, then hold with the lane's margin
 repair_design -slew_margin 15 -cap_margin 10
@@ -104,4 +365,4 @@ group_path -name inputs  -from [all_inputs]
 group_path -name outputs -to   [all_outputs]
 estimate_parasitics -placement
 report_corners $::env(OUT_DIR)/reports/5_cts_timing.txt
-tee -file $::env(OUT_DIR)/reports/5_cts_clock_latency.txt -quiet clock_latency
+tee -file $::env(OUT_DIR)/reports/5_cts_clock_latency.txt -quiet tree_figures

@@ -6,8 +6,11 @@ source flow/top/corners.tcl
 set ::clock_tree_built 1
 load_top_corners 5_cts.odb
 
-# Global route on the signal layers, a quarter of each held back
-set_global_routing_layer_adjustment [join $::cfg(SIGNAL_LAYERS) -] 0.25
+# Global route on the signal layers, a tenth of each held back. The lanes
+# block M1 to M6, so the spine carries the top's wires alone: with the kit's
+# quarter it kept its overflow through 25 extra iterations, with 0.15 it
+# cleared in 10 and with 0.10 in 3.
+set_global_routing_layer_adjustment [join $::cfg(SIGNAL_LAYERS) -] 0.10
 global_route \
     -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion.rpt \
     -verbose
