@@ -81,7 +81,7 @@ check own_checks_fail_on_bad_input make check-chain_balance-selftest check-utili
 wait $flow_top_job
 check flow_top bash -c "cat $LOGS/flow_top_run.log; exit \$(cat $LOGS/flow_top.status)"
 check signoff_csc_early signoff_check "$LOGS/signoff_csc_early.out" \
-    signoff/csc.toml --early build/csc/1_synth.v --out build/signoff_ci/csc_early -j 4
+    signoff/csc.toml --early build/csc/1_synth.v -D lane_views=build/csc/lane --out build/signoff_ci/csc_early -j 4
 check reset_xcheck make reset-xcheck
 check reset_xcheck_fails_on_bad_input make reset-xcheck-selftest
 

@@ -4,9 +4,10 @@
 include = "signoff/csc.limits.toml"
 design = "design.json"
 
-# Build folder of the flow; another one by -D build=PATH
+# Build folder and lane views; others by -D build=PATH, -D lane_views=PATH
 [vars]
 build = "build"
+lane_views = "build/csc_lane/views"
 
 [files]
 synth = "$build/csc/1_synth.v"
@@ -43,7 +44,7 @@ sdc  = ["constraints/csc/tap.sdc"]
 name = "csc_lane"
 lef  = "$build/csc/lane/csc_lane.lef"
 gds  = "$build/csc_lane/6_final.gds"
-lib  = { slow = "$build/csc_lane/views/csc_lane_slow.lib", typical = "$build/csc_lane/views/csc_lane_typical.lib", fast = "$build/csc_lane/views/csc_lane_fast.lib" }
+lib  = { slow = "$lane_views/csc_lane_slow.lib", typical = "$lane_views/csc_lane_typical.lib", fast = "$lane_views/csc_lane_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
