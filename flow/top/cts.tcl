@@ -214,7 +214,9 @@ dict for {branch value} $means {
         for {set i 0} {$i < $count} {incr i} {
             set pin   [$gate findITerm CLK]
             set input [$pin getNet]
-            set net   [clock_net [$gate getName]_delay_$i]
+            # The net takes a name of its own: a buffer named like its net
+            # is illegal in the written Verilog (run T4)
+            set net   [clock_net [$gate getName]_delay_${i}_clk]
             $pin disconnect
             $pin connect $net
             clock_buffer [$gate getName]_delay_$i [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $input $net
