@@ -673,8 +673,9 @@ lockup latches               one where the segment moves to another clock branch
 scan_out[i]                  top port
 ===========================  ================================================================
 
-The chains are balanced within 2% of the longest (1,024 to 1,026 flops in the
-first stitched top). The unscanned flops are listed in the following table.
+The chains are balanced within 2% of the longest (1,058 to 1,060 flops in run
+T4). The lockup latch at each scan_out is clocked ahead of its branch's clock
+gate, on the ungated clock. The unscanned flops are listed in the following table.
 
 ============================================  =====================================
 Flops                                         Reason

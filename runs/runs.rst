@@ -29,6 +29,7 @@ L10    csc_lane  GDS, whole sign-off     ce0bcb6  +6.8        0         +10.5   
 T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
 T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6      -         -      103,178    top_scan_clock
+T4     csc       GDS, whole sign-off     bb9d24d  -237.3      -14,008   -3.6      0         6,020  -          top_route
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -40,7 +41,9 @@ Run L8 took the lane of the RTL of commit 5a149d6 through detailed routing
 with the flow of commit e2c62c1, and then through the ECO stage of commit
 aa0a118; its figures are sign-off's. Run L10 is run L8's ECO database through
 the final stage of commit ce0bcb6, which moves the paths within 10 ps to SLVT.
-Run L9 placed the lane with a fanout limit that was not kept.
+Run L9 placed the lane with a fanout limit that was not kept. Run T4's
+figures are the flow's final report (every mode at 888.8 ps), and DRC is the
+router's markers after two passes.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -5,39 +5,46 @@ It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the l
 
 ![Routed csc_lane](runs/images/csc_lane_final.png)
 
-The picture shows the routed lane of run L7, with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_cts.png shows the top after its first clock tree (run T3): the spine with the cache SRAMs between the two columns of lanes, which the picture draws as empty outlines.
+The picture shows the routed lane of run L10, with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T4: the spine between the two columns of lanes, which the picture draws as dark outlines, with the pins in the channel at mid-height.
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The design is not signed off.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane utilization 54% (cells over core less macros and halos) | 52.4% on the routed lane (`make check-utilization`) | L7 | e2c62c1 |
-| Channel between stacked lanes at most 12 um | 8.64 um | T2 | 9c35ed6 |
-| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane routed on M1 to M6 (sign-off routing check passes); top not routed | L6 | f45be7a |
-| SLVT at most 25% of cells | lane 20.6%, top 11.3% (placed), block 18.9% (`make check-slvt_share`) | L7, T2 | e2c62c1 |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays) | L10 | ce0bcb6 |
+| Top sign-off (`signoff run signoff/csc.toml`) | routed with 6,020 routing markers left; whole run (started on run T4): design, bench, coverage, grid pass; lvs fails (328 shorts of the unfinished routing), gatesim fails, and rtl, structure, crossings, equiv, power and ir could not read the netlist (clock buffers named like their nets, fixed in 001b449, not rerun) | T4 | bb9d24d |
+| Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -237 ps setup at SS and -3.6 ps hold at FF in the flow's report; flat timing -210 ps in func at SS (`make -f scripts/flat.mk flat-timing`) | L10, T4 | ce0bcb6, bb9d24d |
+| Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
+| Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T4 | bb9d24d |
+| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane on M1 to M6 (sign-off routing check passes); top routed on M1 to M7 with 6,020 markers left | L10, T4 | ce0bcb6, bb9d24d |
+| SLVT at most 25% of cells | lane 18.83%, top 10.16%, block 17.01% (`make check-slvt_share`) | L10, T4 | ce0bcb6, bb9d24d |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; early sign-off sdc check passes | T2 | 9c35ed6 |
-| Setup and hold in every mode, slow and fast | lane setup -59.1 ps at SS, hold -7.8 ps at SS (sign-off); top -227 ps at SS after its first clock tree | L7, T3 | e2c62c1, dea3745 |
-| Static IR drop, lane share 0.3% | VDD 0.197%, VSS 0.204% (sign-off ir check passes) | L7 | e2c62c1 |
-| Static IR drop, top share 2.1% | not measured | | |
-| Idle standard-cell power at most 15% of full load | not measured (the check fails for want of idle activity) | | |
-| Chains within 2% of the longest | lane 754 flops each; top 1,024 to 1,026 flops, 0.19% (`make check-chain_balance`) | L7, T3 | e2c62c1, dea3745 |
-| Scan wiring at most 5% of routed wirelength | lane 0.63%; top not routed (`make check-scan_wiring`) | L7 | e2c62c1 |
-| Sector latency at most 40 cycles | 31 cycles | bench latency | 9c35ed6 |
-| A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 9c35ed6 |
-| Cells: lane estimate 26,000, top 17,000 | lane 54,220, top 51,236 synthesized | L6, T2 | f45be7a, 9c35ed6 |
+| Static IR drop, lane share 0.3% | passes (sign-off ir check) | L10 | ce0bcb6 |
+| Static IR drop, top share 2.1% | not measured (the ir check could not read the top's netlist) | T4 | bb9d24d |
+| Idle standard-cell power at most 15% of full load | lane 0.55% (0.18 of 32.55 mW, `make check-idle_power-lane`); whole block not measured | L10 | 68f5a75 |
+| Peak power: all-macro BIST against the workload | lane 42.23 mW BIST against 48.55 mW workload, macros included | L10 | 68f5a75 |
+| Chains within 2% of the longest | lane 787 to 788 flops (0.13%); top 1,058 to 1,060 flops, 0.19% (`make check-chain_balance`) | L10, T4 | ce0bcb6, bb9d24d |
+| Scan wiring at most 5% of routed wirelength | lane 0.63%, top 3.18% (`make check-scan_wiring`) | L8, T4 | aa0a118, bb9d24d |
+| Chain shift simulation on the final netlist | lane passes, 10 chains (`make scan-shift-lane`); top passes after global route (40 chains), not yet run on its final netlist | L10, T4 | 68f5a75 |
+| Control outputs known after reset (four-state) | 9 outputs known from the 4th edge (`make reset-xcheck`) | synthesized T2 top, L8 lane | 68f5a75 |
+| Sector latency at most 40 cycles | 31 cycles | bench latency | 5a149d6 |
+| A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 5a149d6 |
+| Cells: lane estimate 26,000, top 17,000 | lane 56,430, top 51,236 synthesized | L8, T2 | 5a149d6, 9c35ed6 |
 
 ## Status
 
-The design is not signed off. What is closed and what is open:
+RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Coverage passes at both levels and runs in CI.
 
-- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the full RTL at PREDICTOR_WIDTH 32; the self-checking testbench with twelve runs, which passes on the RTL of commit 5a149d6 with coverage and mutants passing at both levels; both levels placed within 5% of the period at SS (lane -28.4 ps in run L5, top -14.8 ps in run T2); the lane's static drop (0.20% against its 0.3% share, run L7).
-- The lane has been taken to a routed GDS with its views, and one whole `signoff run` of it (run L6) gave SIGNOFF FAIL with 23 checks passing (gatesim, equiv, structure, crossings, clocks, routing, DRC and LVS among them). Run L7 repeated ir (now passing), electrical and slack. Each miss stands in signoff/pending with its figure.
-- The sector FIFO is now written by pointer (commit 5a149d6), which removed sec_ready and the packer's push from the slots' load enables. Run L8 with this RTL reached +5.3 ps at SS at global route; it has not been routed. On the same routed lane, sign-off reads setup about 110 ps worse than the flow's own extracted report (runs L6 and L7), for a reason not yet found.
-- The top is scan-stitched (40 chains) and has a first clock tree (run T3, -227 ps at SS), whose lanes and clock gates sit on an early macro tree. The top's routing, GDS, views and whole sign-off run are open, and the top stages after the tree have not run.
-- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks with a bad input each (`make own-checks`, `make own-checks-selftest`); idle and peak power fail because no idle or BIST activity has been produced yet. Flat timing (scripts/flat_timing.tcl, `make -f scripts/flat.mk flat-timing`) has only run against the placed top. The scan shift simulation and the four-state reset simulation do not exist yet. `make signoff`, which is to rebuild both levels from a clean checkout and run all of these, does not exist yet.
-- RTL freeze is not declared: the lane's setup miss at sign-off may still call for an RTL change in the packer's rotator.
+What is closed and what is open:
+
+- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, which passes on the RTL of commit 5a149d6 with coverage and mutants passing at both levels.
+- The lane (run L10) is routed, streamed and through a whole sign-off run: SIGNOFF OPEN with slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants passing. The only open item is the rtl check, which reports 128 registers of the predictor's prediction array as differing from the RTL while gatesim and equiv pass on the same netlist; the synthesized names of the unpacked arrays are suspected (signoff/pending). Its figures are in runs/signoff.csv.
+- The flow's own timing now reads parasitics from the written SPEF with the kit's via resistance. Parasitics kept in memory after extraction had lost their coupling capacitance and read 110 ps better than sign-off (runs/lane_eco_route.rst).
+- The top (run T4) has a new clock tree, with the clock gates on the register tree and the lanes on a branch balanced to the registers (lanes 498 ps against 506 ps at SS), and has been routed and streamed, but detailed routing was stopped after two passes with 6,020 markers, and setup misses by about 240 ps at SS. Its functional misses are the tile inputs into the channel entry gates' enables (-85 ps), the arbiter's output gates and the cache match; scan_out in func mode (-254 ps) needs its own budget or an exception (runs/top_route.rst). Its first whole sign-off run could not read the netlist in several checks, since eleven clock buffers had their nets' names (fixed in the tree stage, not rerun). Its gatesim on the synthesized netlist fails at time 0, before reset, with the lane's FIFO assertion, which suggests that the lanes leave reset later than the assertion expects when flops start from random values; this has not been shown.
+- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-lane-selftest` and the like). Flat timing across both levels runs every mode at SS and FF on the routed top and lane (func and capture miss by about 210 ps at SS, shift passes). The whole block's idle and peak power wait for a top sign-off run that reads the netlist.
+- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in the runs named above.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
@@ -52,7 +59,7 @@ The project needs the following tools.
 | OpenROAD | floorplan, power grid, placement, clock tree, routing, views |
 | Yosys 0.69 (read_slang) | synthesis |
 | Verilator 5.046 | lint and the top-level testbench |
-| Icarus Verilog 13 | four-state reset simulation (not yet running) |
+| Icarus Verilog 13 | scan shift, four-state reset and activity simulations of the netlists |
 | KLayout | GDS and layout pictures |
 | Python 3 | reference model, vectors and scripts on OpenDB |
 | rumur (Debian package) | Murphi model checking of the metadata protocol (`make model`) |
@@ -66,13 +73,13 @@ The folders hold the following.
 |---|---|
 | rtl | SystemVerilog of the lane (rtl/lane), the top (rtl/top) and common wrappers (rtl/common) |
 | macros | the project's model of fakeram7_64x256 |
-| tb | self-checking top-level testbench |
+| tb | self-checking top-level testbench, netlist benches (scan shift, reset, activity) |
 | model | reference model and vector generator |
 | tests/cases | tile vectors generated by the model, and the bad inputs of the project's checks |
 | formal | Murphi models of the metadata channel and cache pipeline |
 | constraints | SDC by level and mode |
 | flow | Yosys and OpenROAD stages and their settings; flow/top for the top level |
-| scripts | floorplan check, own checks (scripts/checks), flat timing, CI driver, lane views |
+| scripts | floorplan check, own checks (scripts/checks), simulations (scripts/sim), activity (scripts/power), flat timing, CI and sign-off drivers, lane views |
 | signoff | sign-off configurations, locked limits and the pending list |
 | designs | design description of the lane as tested where it stands |
 | doc | specification, interface, design review |
@@ -86,6 +93,6 @@ The test command is
 make ci
 ```
 
-CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid), the self-tests of the chain balance, utilization and clock slew checks, the early sign-off on the placed lane and on the synthesized top, in about 15 minutes.
+CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid), the self-tests of the chain balance, utilization and clock slew checks, the early sign-off on the placed lane and on the synthesized top, and the four-state reset simulation with its bad input, in about 20 minutes.
 
-The lane is built to GDS by `make final-lane views-lane`, the top through its clock tree by `make cts-top` (later top stages exist but have not run), each stage from a database of its own in build/ (a link to a folder outside the checkout). `make model` runs the Murphi models, outside CI.
+`make signoff` builds both levels to GDS and their views, stage by stage, each from a database of its own in build/ (a link to a folder outside the checkout), and then runs both sign-off runs and the project's own checks (scripts/signoff.sh). The lane alone is built by `make route-lane`, `make eco-lane`, `make eco-route-lane`, `make final-lane` and `make views-lane` in turn, since a stage reaches the previous database through its checksum and make will not chain that rule twice in one search. `make model` runs the Murphi models, outside CI.
