@@ -138,11 +138,28 @@ on run T4, with the lane of run L10) read as follows.
         fail output_setup/func/SS: -0.21332 ns (at least 0), scan_lockup_31/Q to scan_out[31];
         43 of 796 endpoints miss
 
+The run's later checks read as follows; the routing check and the verdict
+line had not been reached when this record was written, so the run is
+counted as failing.
+
+::
+
+   PASS  mutants, corners, placement, macros
+   FAIL  parasitics   0 of 3 items passed, 1656 s
+        fail SS: 11 of 68482 loaded nets have no or partial parasitics (unrouted or open?):
+        u_steer.g_channel[2].g_entry[2].u_entry_gate.u_icg_delay_0, ...
+   FAIL  electrical   15 of 31 items passed, 1656 s
+        fail slew/func/SS: 91 pins over; worst _55583_/B 0.4351 ns (at most 0.32)
+   FAIL  drc          3 of 15 items passed, 2351 s
+        fail rule/M4.S.2: 64 of 'Min. horizontal spacing between M4 : 40nm' ...
+        fail rule/V6.S.1-2-3: 11 of 'Min. spacing between V6 : 45nm' ... (in the grid's via
+        arrays, give add_pdn_connect a wider -cut_pitch)
+
 Eleven clock buffers that the tree stage added ahead of the gated branches
 carry their nets' names, which the written Verilog cannot hold, so rtl,
 structure, crossings, equiv, the final gatesim, power and ir could not read
-the netlist. The tree stage now names those nets apart (commit 001b449); the
-run has not been repeated. The shorts come from the unfinished routing. Hold
+the netlist, and their nets read as unextracted. The tree stage now names those nets apart (commit 001b449); the
+run has not been repeated. The shorts, most DRC rules and the slew misses come from the unfinished routing; the V6 spacing errors sit in the top's grid and need a wider cut pitch in its M6 to M7 connection. Hold
 passes in every mode and corner, and shift and tap meet setup.
 
 The gatesim of the synthesized netlist fails in every test at time 0 and at

@@ -14,7 +14,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays) | L10 | ce0bcb6 |
-| Top sign-off (`signoff run signoff/csc.toml`) | routed with 6,020 routing markers left; whole run (started on run T4): design, bench, coverage, grid pass; lvs fails (328 shorts of the unfinished routing), gatesim fails, and rtl, structure, crossings, equiv, power and ir could not read the netlist (clock buffers named like their nets, fixed in 001b449, not rerun) | T4 | bb9d24d |
+| Top sign-off (`signoff run signoff/csc.toml`) | routed with 6,020 routing markers left; whole run (started on run T4): design, bench, coverage, grid pass; lvs (328 shorts), drc, electrical (slew 0.435 ns), parasitics, slack and gatesim fail, and rtl, structure, crossings, equiv, power and ir could not read the netlist (clock buffers named like their nets, fixed in 001b449, not rerun) | T4 | bb9d24d |
 | Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -237 ps setup at SS and -3.6 ps hold at FF in the flow's report; flat timing -210 ps in func at SS (`make -f scripts/flat.mk flat-timing`) | L10, T4 | ce0bcb6, bb9d24d |
 | Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T4 | bb9d24d |
