@@ -141,14 +141,14 @@ $(TOP)/4_4_stitch.odb: $$(call sums,$(TOP)/4_place.odb $(LANE_FINAL_DB) flow/top
 # Clock tree, repair at both corners
 # ============================================================================
 
-$(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl $(TOP_LATE_COMMON))
+$(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl flow/top/trim.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/5_cts.log flow/top/cts.tcl
 
 # ============================================================================
 # Routing: global with repair and antennas, then detailed
 # ============================================================================
 
-$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl $(TOP_LATE_COMMON))
+$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/trim.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/top/global_route.tcl
 
 $(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/top/detail_route.tcl $(TOP_COMMON))

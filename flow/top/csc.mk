@@ -62,10 +62,12 @@ PLACE_DENSITY     = 0.55
 HOLD_MARGIN_PS    = 15
 
 # Scan chains: each through one lane chain, then a top segment in rows of
-# the given height, a latch at each clock branch change and at scan_out
+# the given height, a latch at each clock branch change and at scan_out,
+# then a gate that holds scan_out low while scan_en is low
 SCAN_CHAINS       = 40
 LANE_SCAN_CHAINS  = 10
 SCAN_STRIP_HEIGHT = 5.4
 SCAN_IN           = scan_in
 SCAN_OUT          = scan_out
 LOCKUP_CELL       = DLLx1_ASAP7_75t_L
+SCAN_OUT_GATE     = AND2x2_ASAP7_75t_R

@@ -115,114 +115,8 @@ estimate_parasitics -placement
 # Branch trim
 # ============================================================================
 
-proc clock_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc clock_buffer {name x y input output} {
-    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::first_tag]
-    set inst [odb::dbInst_create $::block $master $name]
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $inst
-}
-
-# The clock gate or tree root above a register, through the tree's buffers
-proc branch_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $driver eq ""} {
-            return root
-        }
-        set gate [$driver getInst]
-        set master [[$gate getMaster] getName]
-        if {[string match ICG* $master]} {
-            return [$gate getName]
-        }
-        if {![string match BUF* $master]} {
-            return root
-        }
-        set net [[$gate findITerm A] getNet]
-    }
-}
-
-# Mean register latency of each branch at SS, in ps
-proc branch_means {} {
-    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    set times {}
-    dict for {pin corners} [dict get $latencies clk] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        dict lappend times [branch_of $inst] [expr {[dict get $corners slow] * 1e12}]
-    }
-    return [dict map {branch values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
-# The tree builder balances the gated branches against the free registers
-# coarsely: it delays the free registers as a whole and leaves some gates
-# early. Each branch is brought to the mean of all registers by whole
-# buffers, taken from the free registers' delay chain or added ahead of a
-# gate, so that fewer hold buffers are needed.
-set step 22.0
-set means [branch_means]
-set mean [mean_clock_arrival clk slow]
-dict for {branch value} $means {
-    set count [expr {round(($mean - $value) / $step)}]
-    puts [format "branch %-60s %6.1f ps, %+d buffers" $branch $value $count]
-    if {$branch eq "root" && $count < 0} {
-        # Delay buffers of the chain above the free registers' tree
-        set chain {}
-        foreach iterm [[$block findNet clk] getITerms] {
-            set inst [$iterm getInst]
-            while {[string match delaybuf_* [$inst getName]]} {
-                lappend chain $inst
-                set loads {}
-                foreach load [[[$inst findITerm Y] getNet] getITerms] {
-                    if {[$load isInputSignal]} {
-                        lappend loads $load
-                    }
-                }
-                if {[llength $loads] != 1} {
-                    break
-                }
-                set inst [[lindex $loads 0] getInst]
-            }
-            if {[string match clkbuf_regs_* [$inst getName]]} {
-                break
-            }
-            set chain {}
-        }
-        foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
-            set input  [[$inst findITerm A] getNet]
-            set output [[$inst findITerm Y] getNet]
-            foreach load [$output getITerms] {
-                if {[$load getInst] ne $inst} {
-                    $load disconnect
-                    $load connect $input
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-        }
-    } elseif {$branch ne "root" && $count > 0} {
-        set gate [$block findInst $branch]
-        lassign [[$gate findITerm CLK] getAvgXY] found x y
-        for {set i 0} {$i < $count} {incr i} {
-            set pin   [$gate findITerm CLK]
-            set input [$pin getNet]
-            # The net takes a name of its own: a buffer named like its net
-            # is illegal in the written Verilog (run T4)
-            set net   [clock_net [$gate getName]_delay_${i}_clk]
-            $pin disconnect
-            $pin connect $net
-            clock_buffer [$gate getName]_delay_$i [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $input $net
-        }
-    }
-}
+source flow/top/trim.tcl
+trim_branches cts
 estimate_parasitics -placement
 
 # ============================================================================
@@ -309,10 +203,12 @@ foreach iterm [$port_net getITerms] {
 clock_buffer clkbuf_registers_root $root_x $root_y $port_net $registers_root
 estimate_parasitics -placement
 
+# Within half of a buffer's 22 ps
+set half_step 11.0
 for {set round 0} {$round < 12} {incr round} {
     set gap [expr {[mean_clock_arrival clk slow] - [lane_insertion slow] - [lane_arrival slow]}]
     puts [format "lane branch round %d: lanes %.1f ps from the registers" $round $gap]
-    if {abs($gap) <= $step / 2} {
+    if {abs($gap) <= $half_step} {
         break
     }
     if {$gap > 0} {
@@ -353,8 +249,14 @@ proc tree_figures {} {
 }
 tee -file $::env(OUT_DIR)/reports/5_cts_tree.txt -quiet tree_figures
 
-# Slew with a margin, setup, then hold with the lane's margin
+# Slew with a margin, then the branches trimmed again: the wire buffers of
+# the lane branch's clock net repair and of repair_design left the free
+# registers 60 ps after the others in run T4 (568 against 508 ps at SS).
+# Then setup, and hold with the lane's margin.
 repair_design -slew_margin 15 -cap_margin 10
+estimate_parasitics -placement
+trim_branches cts_repair
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)
 

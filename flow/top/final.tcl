@@ -3,8 +3,49 @@
 # ============================================================================
 
 source flow/top/corners.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
-load_top_corners 6_2_route.odb
+
+# The functional mode of sign-off: the flow's mode also times the scan
+# paths at the core clock, which shift runs at 5 ns
+load_top_corners 6_2_route.odb func
+
+# Setup paths within 10 ps at SS move to SLVT on the extracted routing,
+# whose cells share the other flavours' layout, so no wire changes (as in
+# the lane's final stage). Hold buffers, clock gates and latches keep their
+# flavour.
+extract_spef $::env(OUT_DIR)/6_2_route.spef $::corners
+proc slow_paths {margin} {
+    sta::with_output_to_variable report [list report_checks -path_delay max -scenes slow \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format full]
+    return $report
+}
+set swapped 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set count 0
+    foreach line [split [slow_paths 10] "\n"] {
+        if {![regexp {\s[\^v]\s+(\S+)/(Y|QN|Q)\s+\((\S+)_ASAP7_75t_(R|L)\)\s*$} $line -> inst pin base flavour]} {
+            continue
+        }
+        if {[string match hold* $inst] || [string match ICG* $base] || [string match DLL* $base]} {
+            continue
+        }
+        set twin ${base}_ASAP7_75t_SL
+        if {![llength [get_lib_cells -quiet */$twin]]} {
+            continue
+        }
+        replace_cell [get_cells $inst] $twin
+        incr count
+    }
+    puts "final: pass $pass moved $count cells to SLVT"
+    incr swapped $count
+    if {!$count} {
+        break
+    }
+}
+puts "final: $swapped cells moved to SLVT"
+report_worst_slack -max
+report_worst_slack -min
 
 # Every free site filled; the placer takes the filler of each neighbour's Vt
 set fillers {}
@@ -20,8 +61,7 @@ check_placement -verbose
 write_db  $::env(OUT_DIR)/6_final.odb
 write_def $::env(OUT_DIR)/6_final.def
 
-# Extracted timing of the flow's constraints
-source flow/extract.tcl
+# Extracted timing in the functional mode
 extract_spef $::env(OUT_DIR)/6_final.spef $::corners
 group_path -name inputs  -from [all_inputs]
 group_path -name outputs -to   [all_outputs]

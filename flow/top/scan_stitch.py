@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.py : top chains through the lanes, lockup latches
+# scan_stitch.py : top chains through the lanes, lockup latches, output gates
 # ============================================================================
 
 import os
@@ -125,6 +125,18 @@ if latch_master is None:
     fail(f"no master {settings['LOCKUP_CELL']}")
 vdd, vss = block.findNet("VDD"), block.findNet("VSS")
 
+# Output gates of scan_out, and the scan enable behind its port buffer
+gate_master = db.findMaster(settings["SCAN_OUT_GATE"])
+if gate_master is None:
+    fail(f"no master {settings['SCAN_OUT_GATE']}")
+enable_port = block.findBTerm(settings["SCAN_ENABLE"])
+if enable_port is None:
+    fail(f"no port {settings['SCAN_ENABLE']}")
+scan_enable = enable_port.getNet()
+port_loads = [each for each in scan_enable.getITerms() if each.isInputSignal()]
+if len(port_loads) == 1 and port_loads[0].getInst().getMaster().getName().startswith("BUF"):
+    scan_enable = [each for each in port_loads[0].getInst().getITerms() if each.isOutputSignal()][0].getNet()
+
 
 def output_net(inst, pin, name):
     iterm = inst.findITerm(pin)
@@ -194,8 +206,22 @@ for index, segment in enumerate(segments):
     pin_box = scan_out.getBPins()[0].getBBox()
     latch = lockup(f"scan_lockup_{index}", segment[-1].findITerm("CLK").getNet(), previous,
                    (pin_box.xMax() + int(2 * dbu), (pin_box.yMin() + pin_box.yMax()) // 2))
-    latch.findITerm("Q").connect(port_net)
+    latched = odb.dbNet_create(block, f"scan_{index}_out_latch")
+    latch.findITerm("Q").connect(latched)
     latches.append(latch)
+
+    # scan_out follows the chain only while scan_en is high and is low
+    # otherwise, as the RTL ties it. The falling-edge latch leaves half a
+    # cycle for its 40% budget, which no functional mode can meet (-213 ps
+    # at SS in run T4); with scan_en held low there, the gate stops the path.
+    gate = odb.dbInst_create(block, gate_master, f"scan_out_gate_{index}")
+    gate.findITerm("A").connect(latched)
+    gate.findITerm("B").connect(scan_enable)
+    gate.findITerm("Y").connect(port_net)
+    gate.findITerm("VDD").connect(vdd)
+    gate.findITerm("VSS").connect(vss)
+    gate.setLocation(pin_box.xMax() + int(4 * dbu), (pin_box.yMin() + pin_box.yMax()) // 2)
+    gate.setPlacementStatus("PLACED")
 
     lane_length = lane_lengths[lane_pin]
     report.append((index, lane_length + len(segment), f"{lane.getName()}:{lane_pin} ({lane_length})",

@@ -94,9 +94,21 @@ module lane_output #(
   assign count = held + {3'd0, sec_valid};
 
 `ifndef SYNTHESIS
-  // The packer reserves room before it pushes, so a push never meets a full FIFO
+  // The packer reserves room before it pushes, so a push never meets a full
+  // FIFO. Checked once a reset has been seen: at the top, the lane's reset
+  // comes through the reset synchronizer and is unknown for its first
+  // cycles, in which a gate-level run that starts the flops at random values
+  // met a full FIFO before any reset (sign-off gatesim of run T4).
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n & push_valid & ~pop) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen & rst_n & push_valid & ~pop) begin
       assert (count < 4'(DEPTH)) else $error("lane_output: push into a full sector FIFO");
     end
   end
