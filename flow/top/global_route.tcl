@@ -15,19 +15,19 @@ global_route \
     -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion.rpt \
     -verbose
 
-# Branch trim again on the routed estimate: after the tree stage the free
-# registers stood 70 ps after the others at global route and 75 ps after
-# them once routed (run T4), so the top's input ports took hold buffers
-# that the entry gates' enables then missed setup by.
+# Branches on the routed estimate, against the register mean. The tree
+# stage trims them on the placement estimate, on which run T4's free
+# registers had been left 60 ps late. Trimming here as well failed: buffers
+# made in the database after the routed estimate stop the incremental
+# router (EST-0104).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source flow/top/trim.tcl
 estimate_parasitics -global_routing
-global_route -start_incremental
-trim_branches grt
+report_branches grt
 
 # Repair on the routed estimate, rerouting only what moved, passes capped
-estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 10 -skip_last_gasp
 repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)

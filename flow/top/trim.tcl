@@ -130,3 +130,12 @@ proc trim_branches {tag} {
         }
     }
 }
+
+# Branch means against the register mean, without change
+proc report_branches {tag} {
+    set means [branch_means]
+    set mean [mean_clock_arrival clk slow]
+    set values [lsort -real [dict values $means]]
+    puts [format "branches %s: register mean %.1f ps, free registers %.1f ps, %d branches from %.1f to %.1f ps" \
+        $tag $mean [dict get $means root] [dict size $means] [lindex $values 0] [lindex $values end]]
+}
