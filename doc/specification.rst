@@ -670,12 +670,17 @@ top segment                  the i-th fortieth of the top's scan flops, grouped 
                              branch (branches west to east), in 5.4 um rows within a branch
 lockup latches               one where the segment moves to another clock branch, one at the
                              end, each clocked by the launching flop's branch
+output gate                  scan_out_gate_i, an AND of the end latch and scan_en, so that
+                             scan_out[i] is low while scan_en is low, as the RTL ties it
 scan_out[i]                  top port
 ===========================  ================================================================
 
 The chains are balanced within 2% of the longest (1,058 to 1,060 flops in run
 T4). The lockup latch at each scan_out is clocked ahead of its branch's clock
-gate, on the ungated clock. The unscanned flops are listed in the following table.
+gate, on the ungated clock. scan_out is timed in shift mode only: in every
+other mode scan_en is held low and the output gate stops the latch's path,
+which would otherwise have half a cycle against the 40% budget of scan_out.
+The unscanned flops are listed in the following table.
 
 ============================================  =====================================
 Flops                                         Reason
