@@ -159,7 +159,11 @@ $(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/top/detail_route.tcl 
 # Fill, final database, GDS with the lanes, views
 # ============================================================================
 
-$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_2_route.odb flow/top/final.tcl flow/extract.tcl \
+$(TOP)/6_2_route.spef: $$(call sums,$(TOP)/6_2_route.odb flow/top/route_extract.tcl flow/extract.tcl \
+                       $(TOP_COMMON))
+	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/6_2_route_extract.log flow/top/route_extract.tcl
+
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_2_route.odb $(TOP)/6_2_route.spef flow/top/final.tcl flow/extract.tcl \
                     $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
 

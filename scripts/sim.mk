@@ -106,6 +106,10 @@ scan-shift-top-selftest: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
 	$(call sim_expect_fail,scan-shift-top,top_open.v,$(SIM_SELFTEST)/top_open.log,python3 scripts/sim/scan_shift.py \
 	    --level top --report $(SIM_TOP_CHAINS) --work $(SIM_SELFTEST)/top_open \
 	    --netlist $(SIM_SELFTEST)/top_open.v --netlist $(SIM_DIR)/csc_lane.v $(SIM_TOP_MODELS),SCAN SHIFT FAIL: chain 17 has X at scan_out\[17\])
+	python3 tests/cases/scan_chain_broken.py $(SIM_DIR)/csc.v $(SIM_TOP_CHAINS) $(SIM_SELFTEST)/top_gate.v --gate 23
+	$(call sim_expect_fail,scan-shift-top,top_gate.v,$(SIM_SELFTEST)/top_gate.log,python3 scripts/sim/scan_shift.py \
+	    --level top --report $(SIM_TOP_CHAINS) --work $(SIM_SELFTEST)/top_gate \
+	    --netlist $(SIM_SELFTEST)/top_gate.v --netlist $(SIM_DIR)/csc_lane.v $(SIM_TOP_MODELS),SCAN SHIFT FAIL: chain 23 cannot be traced)
 
 reset-xcheck-selftest: $(SIM_CELLS)
 	@mkdir -p $(SIM_SELFTEST)

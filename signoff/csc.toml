@@ -71,6 +71,41 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain changes clock branch and at each scan_out, open while clk is low"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and tck, and the asynchronous resets (specification,
+# sections 9.3, 10.2 and 10.3)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctrl_start_reg", "u_bist.run_done_reg_reg"]
+reason = "the BIST start bit enters clk and the done bit enters tck through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ctrl_mask[*]_reg"]
+reason = "the mask is held in the TCK domain while start crosses, and the BIST loads it on the synchronized start's rising edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["result_addr[*]_reg", "result_done[*]_reg", "result_fail[*]_reg"]
+reason = "BIST results stay constant from the done bit on; the status register reads done through its synchronizer, and the test procedure reads the results only after done is seen there"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture", "shift"]
+reason = "in test mode scan drives the core reset directly past the synchronizer, with the core clock held while it changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the core reset enters the two-flop reset synchronizer, whose output resets the core synchronously"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset of the TCK-domain flops; released while TMS is high, the TAP stays in Test-Logic-Reset, so the release needs no synchronizer"
+
+# ----------------------------------------------------------------------------
 # Supply: the bumps' feed points on the M9 straps under each 16 um pad
 # ----------------------------------------------------------------------------
 [power]

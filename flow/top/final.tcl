@@ -10,11 +10,13 @@ set ::clock_tree_built 1
 # paths at the core clock, which shift runs at 5 ns
 load_top_corners 6_2_route.odb func
 
-# Setup paths within 10 ps at SS move to SLVT on the extracted routing,
-# whose cells share the other flavours' layout, so no wire changes (as in
-# the lane's final stage). Hold buffers, clock gates and latches keep their
-# flavour.
-extract_spef $::env(OUT_DIR)/6_2_route.spef $::corners
+# Setup paths within 10 ps at SS move to SLVT on the extracted routing
+# (route_extract.tcl), whose cells share the other flavours' layout, so no
+# wire changes (as in the lane's final stage). Hold buffers, clock gates and
+# latches keep their flavour.
+foreach corner $::corners {
+    read_spef -corner $corner $::env(OUT_DIR)/6_2_route.spef
+}
 proc slow_paths {margin} {
     sta::with_output_to_variable report [list report_checks -path_delay max -scenes slow \
         -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -format full]

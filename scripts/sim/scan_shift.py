@@ -156,6 +156,24 @@ def port_bit(module, name):
     return module.direction.get(base) == "input" or module.direction.get(name) == "input"
 
 
+def buffered_port(module, net):
+    """The input port that drives a net through assigns and buffers, or None."""
+    for _ in range(64):
+        if port_bit(module, net):
+            return net
+        if net in module.assigns:
+            net = module.assigns[net]
+            continue
+        if net not in module.drivers:
+            return None
+        name, _pin = module.drivers[net]
+        cell, pins = module.instances[name]
+        if not cell.split("_")[0].startswith(("BUF", "HB")):
+            return None
+        net = scan_pin(pins, "A")
+    return None
+
+
 def trace(modules, module, net, cache, path=""):
     key = (module.name, net)
     if key in cache:
@@ -205,6 +223,14 @@ def trace(modules, module, net, cache, path=""):
             net = scan_pin(pins, "A")
         elif family.startswith(("INV", "CKINV")):
             segment.inversions += 1
+            net = scan_pin(pins, "A")
+        elif family.startswith("AND2") and re.fullmatch(r"scan_out_gate_\d+", name):
+            # The top's output gate: the chain on A, the scan enable on B,
+            # which must come from the scan_en port through buffers only
+            source = buffered_port(module, scan_pin(pins, "B"))
+            if source != "scan_en":
+                segment.problem = f"{path}{name}/B comes from {source or 'logic'}, not from the scan_en port"
+                break
             net = scan_pin(pins, "A")
         else:
             segment.problem = f"{path}{net} is driven by {cell} {path}{name}, not by scan logic"

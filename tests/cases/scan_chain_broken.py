@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_chain_broken.py : netlist with one scan input opened or two swapped
+# scan_chain_broken.py : netlist with one scan input opened, two swapped, or
+# an output gate's enable taken from its chain
 # ============================================================================
 
 import argparse
@@ -40,6 +41,8 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--open", type=int, metavar="CHAIN", help="open the scan input of the chain's last flop")
     group.add_argument("--swap", type=int, metavar="CHAIN", help="swap the scan inputs of its first and last flop")
+    group.add_argument("--gate", type=int, metavar="CHAIN",
+                       help="drive the B input of the chain's scan_out gate from its A input, not scan_en")
     arguments = parser.parse_args()
     text = open(arguments.netlist).read()
 
@@ -48,6 +51,17 @@ def main():
         start, end = scan_input(text, last)
         print(f"scan_chain_broken: SI of {last} ({text[start:end]}) left open")
         text = text[:start] + text[end:]
+    elif arguments.gate is not None:
+        head = re.search(rf"^\s*AND2\w+\s+scan_out_gate_{arguments.gate}\s*\(", text, re.M)
+        if not head:
+            sys.exit(f"scan_chain_broken: no scan_out_gate_{arguments.gate}")
+        end = text.index(");", head.end())
+        a = re.compile(r"\.A\(([^()]*)\)").search(text, head.end(), end)
+        b = re.compile(r"\.B\(([^()]*)\)").search(text, head.end(), end)
+        if not a or not b:
+            sys.exit(f"scan_chain_broken: scan_out_gate_{arguments.gate} lacks A or B")
+        print(f"scan_chain_broken: B of scan_out_gate_{arguments.gate} ({b.group(1)}) now {a.group(1)}")
+        text = text[:b.start(1)] + a.group(1) + text[b.end(1):]
     else:
         flops = chain_ends(arguments.report, arguments.swap)
         spans = sorted(scan_input(text, flop) for flop in flops)
