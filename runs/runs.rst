@@ -30,6 +30,7 @@ T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9   
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
 T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6      -         -      103,178    top_scan_clock
 T4     csc       GDS, whole sign-off     bb9d24d  -237.3      -14,008   -3.6      0         6,020  -          top_route
+T5     csc       GDS, whole sign-off     830e78c  -89.5       -380.7    -18.4     0         5      -          top_t5
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -43,7 +44,9 @@ aa0a118; its figures are sign-off's. Run L10 is run L8's ECO database through
 the final stage of commit ce0bcb6, which moves the paths within 10 ps to SLVT.
 Run L9 placed the lane with a fanout limit that was not kept. Run T4's
 figures are the flow's final report (every mode at 888.8 ps), and DRC is the
-router's markers after two passes.
+router's markers after two passes. Run T5's are the final stage's report in
+func mode, and DRC is the router's markers after 64 passes; its sign-off
+figures are in runs/top_t5.rst and runs/signoff.csv.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -5,7 +5,7 @@ It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the l
 
 ![Routed csc_lane](runs/images/csc_lane_final.png)
 
-The picture shows the routed lane of run L10, with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T4: the spine between the two columns of lanes, which the picture draws as dark outlines, with the pins in the channel at mid-height.
+The picture shows the routed lane of run L10, with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T5: the spine between the two columns of lanes, which the picture draws as dark outlines, with the pins in the channel at mid-height.
 
 ## Targets
 
@@ -14,20 +14,20 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays) | L10 | ce0bcb6 |
-| Top sign-off (`signoff run signoff/csc.toml`) | routed with 6,020 routing markers left; whole run (started on run T4): design, bench, coverage, grid pass; lvs (328 shorts), drc, electrical (slew 0.435 ns), parasitics, slack and gatesim fail, and rtl, structure, crossings, equiv, power and ir could not read the netlist (clock buffers named like their nets, fixed in 001b449, not rerun) | T4 | bb9d24d |
-| Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -237 ps setup at SS and -3.6 ps hold at FF in the flow's report; flat timing -210 ps in func at SS (`make -f scripts/flat.mk flat-timing`) | L10, T4 | ce0bcb6, bb9d24d |
+| Top sign-off (`signoff run signoff/csc.toml`) | whole run: 18 checks pass (among them rtl, equiv, gatesim, crossings, structure, power, mutants, coverage, corners, sdc, exceptions); slack (-112.2 ps setup at SS, -5.0 ps hold at FF), clocks (port skew 52 ps against 44.4, TCK slew 154 ps at TT), electrical (slew at 110 pins), lvs (1 short), drc (2 M7 bends at a pin) and ir (2.93% against 2.1%) fail; the routing check and the run's verdict line had not ended when this was written, so the run counts as failing | T5 | 830e78c |
+| Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -112.2 ps setup at SS (26 endpoints, the channel entry gates' enables), hold -3.2 ps at FF in func and -5.0 ps in shift and capture (sign-off); flat timing -101.7 ps in func at SS and -8.1 ps hold at FF (`make -f scripts/flat.mk flat-timing`) | L10, T5 | ce0bcb6, 830e78c |
 | Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
-| Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T4 | bb9d24d |
-| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane on M1 to M6 (sign-off routing check passes); top routed on M1 to M7 with 6,020 markers left | L10, T4 | ce0bcb6, bb9d24d |
-| SLVT at most 25% of cells | lane 18.83%, top 10.16%, block 17.01% (`make check-slvt_share`) | L10, T4 | ce0bcb6, bb9d24d |
+| Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T5 | 830e78c |
+| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane on M1 to M6 (sign-off routing check passes); top on M1 to M7, 5 router markers left after 64 passes | L10, T5 | ce0bcb6, 830e78c |
+| SLVT at most 25% of cells | lane 18.83%, top 11.00%, block 17.24% (`make check-slvt_share`) | L10, T5 | ce0bcb6, 830e78c |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; early sign-off sdc check passes | T2 | 9c35ed6 |
 | Static IR drop, lane share 0.3% | passes (sign-off ir check) | L10 | ce0bcb6 |
-| Static IR drop, top share 2.1% | not measured (the ir check could not read the top's netlist) | T4 | bb9d24d |
-| Idle standard-cell power at most 15% of full load | lane 0.55% (0.18 of 32.55 mW, `make check-idle_power-lane`); whole block not measured | L10 | 68f5a75 |
-| Peak power: all-macro BIST against the workload | lane 42.23 mW BIST against 48.55 mW workload, macros included | L10 | 68f5a75 |
-| Chains within 2% of the longest | lane 787 to 788 flops (0.13%); top 1,058 to 1,060 flops, 0.19% (`make check-chain_balance`) | L10, T4 | ce0bcb6, bb9d24d |
-| Scan wiring at most 5% of routed wirelength | lane 0.63%, top 3.18% (`make check-scan_wiring`) | L8, T4 | aa0a118, bb9d24d |
-| Chain shift simulation on the final netlist | lane passes, 10 chains (`make scan-shift-lane`); top passes after global route (40 chains), not yet run on its final netlist | L10, T4 | 68f5a75 |
+| Static IR drop, top share 2.1% | 2.93% VDD, 2.78% VSS, at the lanes' edges (sign-off ir check fails) | T5 | 830e78c |
+| Idle standard-cell power at most 15% of full load | whole block 3.86% (6.62 of 171.61 mW), lane 0.55% (0.18 of 32.55 mW) (`make check-idle_power`) | T5, L10 | 830e78c |
+| Peak power: all-macro BIST against the workload | whole block 194.34 mW BIST against 235.61 mW workload, lane 42.23 against 48.55 mW, macros included (`make check-peak_power`) | T5, L10 | 830e78c |
+| Chains within 2% of the longest | lane 787 to 788 flops (0.13%); top 1,058 to 1,060 flops, 0.19% (`make check-chain_balance`) | L10, T5 | ce0bcb6, 830e78c |
+| Scan wiring at most 5% of routed wirelength | lane 0.63%, top 3.16% (`make check-scan_wiring`) | L8, T5 | aa0a118, 830e78c |
+| Chain shift simulation on the final netlist | lane passes, 10 chains (`make scan-shift-lane`); top with its lanes passes, 40 chains (`make scan-shift-top`) | L10, T5 | 830e78c |
 | Control outputs known after reset (four-state) | 9 outputs known from the 4th edge (`make reset-xcheck`) | synthesized T2 top, L8 lane | 68f5a75 |
 | Sector latency at most 40 cycles | 31 cycles | bench latency | 5a149d6 |
 | A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 5a149d6 |
@@ -35,16 +35,19 @@ The specification's targets are listed below against the measured results. Runs 
 
 ## Status
 
-RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Coverage passes at both levels and runs in CI.
+RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Coverage passes at both levels and runs in CI. One change has been made since: the lane's full-FIFO assertion (simulation only, no logic) is checked once a reset has been seen, because sign-off's gatesim of run T4 fired it before the synchronized reset reached the lanes (commit f2e6386, runs/top_t5.rst).
+
+Figures of the top are from run T5 (flow of commit 830e78c, lane of run L10); those of the lane from run L10. The design is not signed off.
 
 What is closed and what is open:
 
-- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, which passes on the RTL of commit 5a149d6 with coverage and mutants passing at both levels.
-- The lane (run L10) is routed, streamed and through a whole sign-off run: SIGNOFF OPEN with slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants passing. The only open item is the rtl check, which reports 128 registers of the predictor's prediction array as differing from the RTL while gatesim and equiv pass on the same netlist; the synthesized names of the unpacked arrays are suspected (signoff/pending). Its figures are in runs/signoff.csv.
-- The flow's own timing now reads parasitics from the written SPEF with the kit's via resistance. Parasitics kept in memory after extraction had lost their coupling capacitance and read 110 ps better than sign-off (runs/lane_eco_route.rst).
-- The top (run T4) has a new clock tree, with the clock gates on the register tree and the lanes on a branch balanced to the registers (lanes 498 ps against 506 ps at SS), and has been routed and streamed, but detailed routing was stopped after two passes with 6,020 markers, and setup misses by about 240 ps at SS. Its functional misses are the tile inputs into the channel entry gates' enables (-85 ps), the arbiter's output gates and the cache match; scan_out in func mode (-254 ps) needs its own budget or an exception (runs/top_route.rst). Its first whole sign-off run could not read the netlist in several checks, since eleven clock buffers had their nets' names (fixed in the tree stage, not rerun). Its gatesim on the synthesized netlist fails at time 0, before reset, with the lane's FIFO assertion, which suggests that the lanes leave reset later than the assertion expects when flops start from random values; this has not been shown.
-- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-lane-selftest` and the like). Flat timing across both levels runs every mode at SS and FF on the routed top and lane (func and capture miss by about 210 ps at SS, shift passes). The whole block's idle and peak power wait for a top sign-off run that reads the netlist.
-- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in the runs named above.
+- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels.
+- The lane (run L10) is routed, streamed and through a whole sign-off run: SIGNOFF OPEN with slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants passing. The only open item is the rtl check: the lane's netlist names the predictor's prediction array as 2 words of 128 bits, sign-off's reading of the RTL as 8 words of 32 bits, so 128 registers are paired with the wrong partners, while gatesim and equiv pass on the same netlist (signoff/pending). It needs register names that follow the RTL's words at synthesis, and so a new lane run.
+- The top (run T5) is routed in full (64 passes, 5 router markers left), streamed and through a whole sign-off run (runs/top_t5.rst): rtl, equiv, gatesim (all 24 tests), crossings, structure, power, placement, grid, parasitics, corners, mutants, sdc and exceptions pass.
+- The top's clock tree now trims the free registers' delay chain (run T4 had never found it, which left them 75 ps late and put hold buffers on the input paths), and each scan_out has a gate with scan_en, so the latch's half-cycle path is timed in shift mode only. Setup in the flow's mode at global route improved from -254.6 to -147.9 ps and hold buffers fell from 8,600 to 6,000.
+- Open at the top: setup of the channel entry gates' enables (-112.2 ps, 26 endpoints), whose gate clocks stand about 190 ps ahead of the registers; hold of a few inputs into late registers (-3.2 ps) and of the cache BIST select into the tag SRAM in shift and capture (-5.0 ps); slew at 110 pins; one short; clock port skew (52 ps against 44.4 ps at SS, 426 port registers) and the TCK tree's slew at TT (154 ps against 60 ps); static IR drop of 2.93% against the top's 2.1% share; two M7 bends at a pin on the south edge (drc). These need a scripted ECO on the routed database, and the entry gates a change of the gate's place and tree or of the RTL (runs/top_t5.rst, section 9).
+- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T5 all pass: chains 0.19% apart, scan wiring 3.16%, SLVT 17.24% of the block, channel 8.64 um, idle 3.86% of full load, BIST 0.825 of the workload's power, and every chain of the top's final netlist shifts. Flat timing across both levels misses setup by 101.7 ps in func at SS and hold by 8.1 ps at FF.
+- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in runs L10 and T5.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
