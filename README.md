@@ -14,7 +14,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays) | L10 | ce0bcb6 |
-| Top sign-off (`signoff run signoff/csc.toml`) | whole run: 18 checks pass (among them rtl, equiv, gatesim, crossings, structure, power, mutants, coverage, corners, sdc, exceptions); slack (-112.2 ps setup at SS, -5.0 ps hold at FF), clocks (port skew 52 ps against 44.4, TCK slew 154 ps at TT), electrical (slew at 110 pins), lvs (1 short), drc (2 M7 bends at a pin) and ir (2.93% against 2.1%) fail; the routing check and the run's verdict line had not ended when this was written, so the run counts as failing | T5 | 830e78c |
+| Top sign-off (`signoff run signoff/csc.toml`) | whole run: 20 checks pass (among them rtl, equiv, gatesim, crossings, structure, power, mutants, coverage, corners, sdc, exceptions); slack (-112.2 ps setup at SS, -5.0 ps hold at FF), clocks (port skew 52 ps against 44.4, TCK slew 154 ps at TT), electrical (slew at 110 pins), lvs (1 short), drc (2 M7 bends at a pin) and ir (2.93% against 2.1%) fail; the routing check and the run's verdict line had not ended when this was written, so the run counts as failing | T5 | 830e78c |
 | Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -112.2 ps setup at SS (26 endpoints, the channel entry gates' enables), hold -3.2 ps at FF in func and -5.0 ps in shift and capture (sign-off); flat timing -101.7 ps in func at SS and -8.1 ps hold at FF (`make -f scripts/flat.mk flat-timing`) | L10, T5 | ce0bcb6, 830e78c |
 | Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T5 | 830e78c |
