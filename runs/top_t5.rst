@@ -174,8 +174,25 @@ which its checks ended.
               u_steer.g_channel[1].buffer_data_reg[154]_reg/CLK at 0.5517, mean 0.4996; 426 of 4111 port registers over
          fail slew/func/TT: 154.27 ps (at most 60), u_tap.dr_shift_reg[144]_reg/CLK; 61 of 11165 pins over
 
-The routing check (the router's own checker, tile by tile) and the verdict
-line had not ended when this record was written; the run counts as failing.
+::
+
+   FAIL  routing      4 of 7 items passed, 4301 s
+         fail shorts: 4 shorts: VSS to tile0_data[103] on M7 at 109.008 0.212 um, VSS to tile1_data[4]
+              on M7 at 130.640 0.212 um, VSS to tile2_data[176] on M7 at 152.144 0.224 um, VSS to
+              tile2_data[204] on M7 at 163.268 0.256 um
+         fail rules/Metal_Spacing/M7: 1: VSS and tile2_data[189] at 152.492 0.185 um
+   FAIL  levels       0 of 1 items passed
+         fail csc_lane: build/signoff/csc_lane/report.json says OPEN, but changed since: rtl/lane/lane_output.sv
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL csc (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks,
+         electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=301.34 setup_slack_ns=-0.11218 hold_slack_ns=-0.005036 ...
+
+The shorts and the M7 bends lie where tile data pins on M7 at the south
+edge meet a VSS strap of the top's M7 grid: the pin placer does not keep
+the pins off the straps. The levels check needs the lane's whole run
+again on the RTL with the changed (simulation-only) assertion. The figures
+are in runs/signoff.csv (--record).
 
 Against run T4, rtl, equiv, structure, crossings, power and the final gatesim
 now read the netlist and pass; scan_out no longer misses in any mode; lvs
@@ -230,5 +247,7 @@ cell changes the second one repeated.
   same cycle. None was made in this run.
 - Hold at the inputs into late registers and at the lane BIST addresses: a
   scripted ECO on the routed database (hold buffers at the load pins).
-- The short and the M7 bends left by detailed routing, the slew misses,
-  the clock port skew and the TCK tree's slew, and the IR drop (section 7).
+- The tile data pins on M7 over a VSS strap (4 shorts, a spacing error, 2
+  bends): the pin stage must keep M7 pins off the straps. The slew misses,
+  the clock port skew, the TCK tree's slew and the IR drop (section 7).
+- The lane's whole sign-off run again, for the levels check.

@@ -14,7 +14,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays) | L10 | ce0bcb6 |
-| Top sign-off (`signoff run signoff/csc.toml`) | whole run: 20 checks pass (among them rtl, equiv, gatesim, crossings, structure, power, mutants, coverage, corners, sdc, exceptions); slack (-112.2 ps setup at SS, -5.0 ps hold at FF), clocks (port skew 52 ps against 44.4, TCK slew 154 ps at TT), electrical (slew at 110 pins), lvs (1 short), drc (2 M7 bends at a pin) and ir (2.93% against 2.1%) fail; the routing check and the run's verdict line had not ended when this was written, so the run counts as failing | T5 | 830e78c |
+| Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF FAIL, 21 checks pass (among them rtl, equiv, gatesim, crossings, structure, power, mutants, coverage, corners, sdc, exceptions); slack (-112.2 ps setup at SS, -5.0 ps hold at FF), clocks (port skew 52 ps against 44.4, TCK slew 154 ps at TT), electrical (slew at 110 pins), lvs (1 short), drc (2 M7 bends at a pin) and ir (2.93% against 2.1%) fail; routing fails (4 shorts and one spacing error between VSS and tile data pins on M7 at the south edge) and levels fails (the lane's sign-off report predates the change to rtl/lane/lane_output.sv); verdict SIGNOFF FAIL, 21 checks passing | T5 | 830e78c |
 | Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top -112.2 ps setup at SS (26 endpoints, the channel entry gates' enables), hold -3.2 ps at FF in func and -5.0 ps in shift and capture (sign-off); flat timing -101.7 ps in func at SS and -8.1 ps hold at FF (`make -f scripts/flat.mk flat-timing`) | L10, T5 | ce0bcb6, 830e78c |
 | Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T5 | 830e78c |
@@ -43,9 +43,9 @@ What is closed and what is open:
 
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels.
 - The lane (run L10) is routed, streamed and through a whole sign-off run: SIGNOFF OPEN with slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants passing. The only open item is the rtl check: the lane's netlist names the predictor's prediction array as 2 words of 128 bits, sign-off's reading of the RTL as 8 words of 32 bits, so 128 registers are paired with the wrong partners, while gatesim and equiv pass on the same netlist (signoff/pending). It needs register names that follow the RTL's words at synthesis, and so a new lane run.
-- The top (run T5) is routed in full (64 passes, 5 router markers left), streamed and through a whole sign-off run (runs/top_t5.rst): rtl, equiv, gatesim (all 24 tests), crossings, structure, power, placement, grid, parasitics, corners, mutants, sdc and exceptions pass.
+- The top (run T5) is routed in full (64 passes, 5 router markers left), streamed and through a whole sign-off run (runs/top_t5.rst): SIGNOFF FAIL with 21 checks passing: rtl, equiv, gatesim (all 24 tests), crossings, structure, power, placement, grid, parasitics, corners, mutants, sdc, exceptions and goals among them. The levels check fails because the lane's sign-off report predates the simulation-only change to rtl/lane/lane_output.sv; the lane's whole run has not been repeated since.
 - The top's clock tree now trims the free registers' delay chain (run T4 had never found it, which left them 75 ps late and put hold buffers on the input paths), and each scan_out has a gate with scan_en, so the latch's half-cycle path is timed in shift mode only. Setup in the flow's mode at global route improved from -254.6 to -147.9 ps and hold buffers fell from 8,600 to 6,000.
-- Open at the top: setup of the channel entry gates' enables (-112.2 ps, 26 endpoints), whose gate clocks stand about 190 ps ahead of the registers; hold of a few inputs into late registers (-3.2 ps) and of the cache BIST select into the tag SRAM in shift and capture (-5.0 ps); slew at 110 pins; one short; clock port skew (52 ps against 44.4 ps at SS, 426 port registers) and the TCK tree's slew at TT (154 ps against 60 ps); static IR drop of 2.93% against the top's 2.1% share; two M7 bends at a pin on the south edge (drc). These need a scripted ECO on the routed database, and the entry gates a change of the gate's place and tree or of the RTL (runs/top_t5.rst, section 9).
+- Open at the top: setup of the channel entry gates' enables (-112.2 ps, 26 endpoints), whose gate clocks stand about 190 ps ahead of the registers; hold of a few inputs into late registers (-3.2 ps) and of the cache BIST select into the tag SRAM in shift and capture (-5.0 ps); slew at 110 pins; 4 shorts and a spacing error where tile data pins on M7 at the south edge meet a VSS strap (routing, lvs); clock port skew (52 ps against 44.4 ps at SS, 426 port registers) and the TCK tree's slew at TT (154 ps against 60 ps); static IR drop of 2.93% against the top's 2.1% share; two M7 bends at a pin on the south edge (drc). These need a scripted ECO on the routed database, and the entry gates a change of the gate's place and tree or of the RTL (runs/top_t5.rst, section 9).
 - The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T5 all pass: chains 0.19% apart, scan wiring 3.16%, SLVT 17.24% of the block, channel 8.64 um, idle 3.86% of full load, BIST 0.825 of the workload's power, and every chain of the top's final netlist shifts. Flat timing across both levels misses setup by 101.7 ps in func at SS and hold by 8.1 ps at FF.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in runs L10 and T5.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
