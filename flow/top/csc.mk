@@ -64,12 +64,18 @@ PLACE_DENSITY     = 0.55
 HOLD_MARGIN_PS    = 15
 ECO_HOLD_MARGIN_PS = 8
 
-# Scan chains: each through one lane chain, then a top segment in rows of
-# the given height, a latch at each clock branch change and at scan_out,
-# then a gate that holds scan_out low while scan_en is low
+# Scan chains: each through one lane chain, then a top segment cut from a
+# serpentine of each clock branch in rows of the given height, given to the
+# chain whose lane pin is nearest one of its ends; a chain whose first top
+# flop would lie over SCAN_ENTRY_MAX um from that pin takes the nearest flop
+# of another segment first. A latch at each clock branch change, at most
+# LOCKUP_REACH um from the launching flop, and at scan_out, then a gate that
+# holds scan_out low while scan_en is low
 SCAN_CHAINS       = 40
 LANE_SCAN_CHAINS  = 10
 SCAN_STRIP_HEIGHT = 5.4
+SCAN_ENTRY_MAX    = 20
+LOCKUP_REACH      = 10
 SCAN_IN           = scan_in
 SCAN_OUT          = scan_out
 LOCKUP_CELL       = DLLx1_ASAP7_75t_L

@@ -120,6 +120,106 @@ for index in range(chain_count):
     segments.append(ordered[start:end])
     start = end
 
+# Each chain enters its top segment from a lane's scan_out, a path that the
+# lane's lockup latch launches half a cycle late: run T6 missed setup by
+# 57.6 ps where that flop lay 345 um away. So segments go to chains by a
+# minimum-cost assignment on the distance from the lane pin to the nearer end
+# of the segment, which becomes its first flop. Where that is still over
+# SCAN_ENTRY_MAX, the chain takes the flop nearest its pin out of another
+# segment (at most eight from each, so that lengths stay within 1%) as its
+# first flop; the hop from there to
+# the rest of the segment is a full-cycle path, or two half-cycle halves
+# around a lockup latch, and the lengths change by one flop at most.
+
+
+def lane_pin_centre(index):
+    lane = block.findInst(f"u_lane{index // lanes_per_chain_group}")
+    box = lane.findITerm(f"{settings['SCAN_OUT']}[{index % lanes_per_chain_group}]").getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def assignment(cost):
+    # Hungarian method on a square matrix; returns the column of each row
+    n = len(cost)
+    infinity = float("inf")
+    u, v, p, way = [0.0] * (n + 1), [0.0] * (n + 1), [0] * (n + 1), [0] * (n + 1)
+    for row in range(1, n + 1):
+        p[0], column = row, 0
+        low, used = [infinity] * (n + 1), [False] * (n + 1)
+        while True:
+            used[column] = True
+            current, delta, next_column = p[column], infinity, 0
+            for j in range(1, n + 1):
+                if not used[j]:
+                    reduced = cost[current - 1][j - 1] - u[current] - v[j]
+                    if reduced < low[j]:
+                        low[j], way[j] = reduced, column
+                    if low[j] < delta:
+                        delta, next_column = low[j], j
+            for j in range(n + 1):
+                if used[j]:
+                    u[p[j]] += delta
+                    v[j] -= delta
+                else:
+                    low[j] -= delta
+            column = next_column
+            if p[column] == 0:
+                break
+        while column:
+            previous_column = way[column]
+            p[column] = p[previous_column]
+            column = previous_column
+    result = [0] * n
+    for j in range(1, n + 1):
+        result[p[j] - 1] = j - 1
+    return result
+
+
+pins = [lane_pin_centre(index) for index in range(chain_count)]
+entry = [[min(distance(pin, centre(segment[0])), distance(pin, centre(segment[-1]))) / dbu
+          for segment in segments] for pin in pins]
+# Squared distances, so that the assignment shortens the longest entries first
+chosen = assignment([[value ** 2 for value in row] for row in entry])
+assigned = []
+for index, column in enumerate(chosen):
+    segment = segments[column]
+    if distance(pins[index], centre(segment[-1])) < distance(pins[index], centre(segment[0])):
+        segment = segment[::-1]
+    assigned.append(list(segment))
+segments = assigned
+entries = [distance(pins[index], centre(segments[index][0])) / dbu for index in range(chain_count)]
+print(f"lane scan_out to first top flop after assignment: {min(entries):.1f} to {max(entries):.1f} um")
+
+entry_limit = float(settings["SCAN_ENTRY_MAX"])
+owner = {inst.getName(): index for index, segment in enumerate(segments) for inst in segment}
+donated, moved = {}, set()
+for index in sorted(range(chain_count), key=lambda each: -entries[each]):
+    if entries[index] <= entry_limit:
+        continue
+    for inst in sorted(flops, key=lambda each: (distance(pins[index], centre(each)), each.getName())):
+        source = owner[inst.getName()]
+        segment = segments[source]
+        if source == index or donated.get(source, 0) >= 8 or inst.getName() in moved \
+                or inst in (segment[0], segment[-1]):
+            continue
+        segment.remove(inst)
+        segments[index].insert(0, inst)
+        owner[inst.getName()] = index
+        donated[source] = donated.get(source, 0) + 1
+        moved.add(inst.getName())
+        break
+entries = [distance(pins[index], centre(segments[index][0])) / dbu for index in range(chain_count)]
+print(f"lane scan_out to first top flop: {min(entries):.1f} to {max(entries):.1f} um, "
+      f"{len(moved)} chains with a first flop taken from another segment")
+if max(entries) > entry_limit:
+    fail(f"a lane scan_out lies {max(entries):.1f} um from its first top flop, over {entry_limit} um")
+hops = sorted(distance(centre(a), centre(b)) / dbu for segment in segments for a, b in zip(segment, segment[1:]))
+print(f"scan hops: {sum(hops):.0f} um in all, longest {hops[-1]:.1f} um, {sum(1 for h in hops if h > 20)} over 20 um")
+
 latch_master = db.findMaster(settings["LOCKUP_CELL"])
 if latch_master is None:
     fail(f"no master {settings['LOCKUP_CELL']}")
@@ -177,9 +277,15 @@ for index, segment in enumerate(segments):
     for position, inst in enumerate(segment):
         if position and inst.findITerm("CLK").getNet() != segment[position - 1].findITerm("CLK").getNet():
             launch = segment[position - 1]
+            # By the launching flop, at most LOCKUP_REACH um towards the
+            # next one, so that the tree builder hangs the latch on a leaf
+            # among its branch's registers: at the midpoint of a long hop,
+            # one latch's clock slew was 85 ps at TT in run T6 (limit 60)
             (x0, y0), (x1, y1) = centre(launch), centre(inst)
+            hop = abs(x1 - x0) + abs(y1 - y0)
+            share = min(0.5, float(settings["LOCKUP_REACH"]) * dbu / hop) if hop else 0
             latch = lockup(f"scan_lockup_{index}_{len(latches)}", launch.findITerm("CLK").getNet(), previous,
-                           ((x0 + x1) // 2, (y0 + y1) // 2))
+                           (int(x0 + share * (x1 - x0)), int(y0 + share * (y1 - y0))))
             previous = odb.dbNet_create(block, f"scan_{index}_lockup_{len(latches)}")
             latch.findITerm("Q").connect(previous)
             latches.append(latch)
@@ -225,7 +331,7 @@ for index, segment in enumerate(segments):
 
     lane_length = lane_lengths[lane_pin]
     report.append((index, lane_length + len(segment), f"{lane.getName()}:{lane_pin} ({lane_length})",
-                   len(segment), bare(segment[0].getName()), bare(segment[-1].getName()),
+                   len(segment), entries[index], bare(segment[0].getName()), bare(segment[-1].getName()),
                    " ".join(bare(each.getName()) for each in latches)))
 
 # Balance
@@ -239,10 +345,12 @@ design.evalTclString("check_placement")
 
 os.makedirs(f"{out_dir}/reports", exist_ok=True)
 with open(f"{out_dir}/reports/scan_chains.txt", "w") as text:
-    text.write(f"{'chain':>5}  {'length':>6}  {'lane segment':<16}  {'top':>4}  {'first top flop':<56}  "
+    text.write(f"{'chain':>5}  {'length':>6}  {'lane segment':<16}  {'top':>4}  {'entry um':>8}  "
+               f"{'first top flop':<56}  "
                f"{'last top flop':<56}  lockup latches\n")
-    for index, length, lane_segment, top_length, first, last, latches in report:
-        text.write(f"{index:>5}  {length:>6}  {lane_segment:<16}  {top_length:>4}  {first:<56}  {last:<56}  "
+    for index, length, lane_segment, top_length, entry_um, first, last, latches in report:
+        text.write(f"{index:>5}  {length:>6}  {lane_segment:<16}  {top_length:>4}  {entry_um:>8.1f}  "
+                   f"{first:<56}  {last:<56}  "
                    f"{latches}\n")
     unscanned = sorted(bare(inst.getName()) for inst in block.getInsts()
                        if re.match(r"^DFF", inst.getMaster().getName()))
@@ -251,5 +359,5 @@ with open(f"{out_dir}/reports/scan_chains.txt", "w") as text:
         text.write(f"  {name}\n")
 print(f"scan chains: {chain_count} of {min(lengths)} to {max(lengths)} flops with the lane segments, "
       f"{len(flops)} top flops on {len(branches)} clock branches, "
-      f"{sum(len(entry[6].split()) for entry in report)} lockup latches")
+      f"{sum(len(entry[7].split()) for entry in report)} lockup latches")
 design.writeDb(f"{out_dir}/4_4_stitch.odb")
