@@ -63,6 +63,10 @@ BUMP_SIZE         = 16.0
 PLACE_DENSITY     = 0.55
 HOLD_MARGIN_PS    = 15
 ECO_HOLD_MARGIN_PS = 8
+# Port skew at the ECO stage (eco.tcl): register offset from the mean clock
+# arrival that flags its clock buffers, and the subtree mean that swaps one
+PORT_SKEW_TARGET_PS  = 30
+PORT_SKEW_SUBTREE_PS = 20
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

@@ -25,6 +25,124 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# ============================================================================
+# Port skew by clock buffer flavour
+# ============================================================================
+
+# Sign-off holds each register on a port path within 5% of the period of
+# the mean register clock arrival. In run T6, the subtree of one channel 1
+# entry gate clone and the cache leaves below one buffer arrived 45 to 51 ps
+# after the mean at SS (limit 44.4; 40 registers over) and 46 ps at TT and
+# FF. Every clock buffer whose registers arrive on average more than
+# PORT_SKEW_SUBTREE_PS after the mean, and which lies above a register over
+# PORT_SKEW_TARGET_PS, takes the SLVT twin; early ones take the RVT twin.
+# The flavours share one layout, so no wire changes, and the hold and setup
+# repairs below see the new arrivals. Gates and latches keep their flavour.
+proc clock_driver {inst} {
+    foreach pin {CLK A} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq ""} {
+                return ""
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} {
+                return ""
+            }
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+proc skew_spread {corner} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set mean [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+    set spread {}
+    dict for {pin corners} $latencies {
+        dict set spread [sta::sta_to_db_inst [$pin instance]] \
+            [expr {([dict get $corners $corner] - $mean) * 1e12}]
+    }
+    return $spread
+}
+proc skew_counts {label} {
+    foreach corner $::corners {
+        set over 0
+        set worst 0
+        dict for {inst value} [skew_spread $corner] {
+            if {abs($value) > $::cfg(PORT_SKEW_TARGET_PS)} {
+                incr over
+            }
+            set worst [expr {max($worst, abs($value))}]
+        }
+        puts [format "eco: %s, %s: %d registers over %s ps of the mean, worst %.1f ps" \
+                  $label $corner $over $::cfg(PORT_SKEW_TARGET_PS) $worst]
+        # The worst flops; the scan_out latches, which only shift mode
+        # reads, stand apart
+        set flops {}
+        dict for {inst value} [skew_spread $corner] {
+            if {![string match DLL* [[$inst getMaster] getName]]} {
+                lappend flops $inst [expr {abs($value)}]
+            }
+        }
+        foreach {inst value} [lrange [lsort -real -decreasing -stride 2 -index 1 $flops] 0 9] {
+            puts [format "eco:   %6.1f ps  %s" $value [$inst getName]]
+        }
+    }
+}
+skew_counts "clock arrival before"
+set flavour_swaps 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set spread [skew_spread slow]
+    # Each buffer above a register gathers the register's offset
+    set below {}
+    set flagged {}
+    dict for {inst value} $spread {
+        set late [expr {$value > $::cfg(PORT_SKEW_TARGET_PS) ? 1 : ($value < -$::cfg(PORT_SKEW_TARGET_PS) ? -1 : 0)}]
+        set driver [clock_driver $inst]
+        while {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[string match BUF* $master]} {
+                dict lappend below $driver $value
+                if {$late} {
+                    dict set flagged $driver $late
+                }
+            } elseif {![string match ICG* $master]} {
+                break
+            }
+            set driver [clock_driver $driver]
+        }
+    }
+    set count 0
+    dict for {buffer late} $flagged {
+        set values [dict get $below $buffer]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set master [[$buffer getMaster] getName]
+        if {![regexp {^(\S+)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+            continue
+        }
+        if {$late > 0 && $mean > $::cfg(PORT_SKEW_SUBTREE_PS) && $flavour ne "SL"} {
+            set twin ${base}_ASAP7_75t_SL
+        } elseif {$late < 0 && $mean < -$::cfg(PORT_SKEW_SUBTREE_PS) && $flavour ne "R"} {
+            set twin ${base}_ASAP7_75t_R
+        } else {
+            continue
+        }
+        set twin_master [[ord::get_db] findMaster $twin]
+        if {$twin_master eq "NULL" || $twin_master eq ""} {
+            continue
+        }
+        $buffer swapMaster $twin_master
+        incr count
+    }
+    puts "eco: port skew pass $pass, $count clock buffers to another flavour"
+    incr flavour_swaps $count
+    if {!$count} {
+        break
+    }
+}
+skew_counts "clock arrival after $flavour_swaps flavour swaps"
+
 # Cells, places and net pins before the edits
 set before_master {}
 set before_place  {}
