@@ -666,17 +666,25 @@ Part of chain i              Contents
 scan_in[i]                   top port, wired to lane i div 10, scan_in[i mod 10]
 lane segment                 lane chain i mod 10: 787 or 788 flops in placement order, ending
                              on the lane's latch scan_lockup_(i mod 10)
-top segment                  the i-th fortieth of the top's scan flops, grouped by clock
-                             branch (branches west to east), in 5.4 um rows within a branch
-lockup latches               one where the segment moves to another clock branch, one at the
-                             end, each clocked by the launching flop's branch
+top segment                  a fortieth of the top's scan flops, grouped by clock branch
+                             (branches west to east), in 5.4 um rows within a branch, given
+                             to the chain whose lane pin lies nearest one of its ends, which
+                             becomes its first flop; where that end lies over 20 um from the
+                             pin, the flop nearest the pin is taken from another segment
+lockup latches               one where the segment moves to another clock branch, midway
+                             between the two flops, one at the end, each clocked by the
+                             launching flop's branch (through a buffer of its own where the
+                             leaf driver lies over 30 um away)
 output gate                  scan_out_gate_i, an AND of the end latch and scan_en, so that
                              scan_out[i] is low while scan_en is low, as the RTL ties it
 scan_out[i]                  top port
 ===========================  ================================================================
 
-The chains are balanced within 2% of the longest (1,058 to 1,060 flops in run
-T4). The lockup latch at each scan_out is clocked ahead of its branch's clock
+The chains are balanced within 2% of the longest (1,053 to 1,061 flops in run
+T7). The path from a lane's scan_out to the first top flop is launched by the
+lane's lockup latch half a cycle late, so that flop lies within 20 um of the
+lane pin (2.1 to 17.5 um in run T7; up to 345 um in run T6, whose stitch cut
+the segments from one serpentine and missed setup by 57.6 ps there). The lockup latch at each scan_out is clocked ahead of its branch's clock
 gate, on the ungated clock. scan_out is timed in shift mode only: in every
 other mode scan_en is held low and the output gate stops the latch's path,
 which would otherwise have half a cycle against the 40% budget of scan_out.

@@ -72,20 +72,21 @@ PORT_SKEW_SUBTREE_PS = 20
 # serpentine of each clock branch in rows of the given height, given to the
 # chain whose lane pin is nearest one of its ends; a chain whose first top
 # flop would lie over SCAN_ENTRY_MAX um from that pin takes the nearest flop
-# of another segment first. A latch at each clock branch change, at most
-# LOCKUP_REACH um from the launching flop, and at scan_out, then a gate that
-# holds scan_out low while scan_en is low
+# of another segment first. A latch at each clock branch change, midway
+# between the flops, and at scan_out, then a gate that holds scan_out low
+# while scan_en is low
 SCAN_CHAINS       = 40
 LANE_SCAN_CHAINS  = 10
 SCAN_STRIP_HEIGHT = 5.4
 SCAN_ENTRY_MAX    = 20
-LOCKUP_REACH      = 10
 SCAN_IN           = scan_in
 SCAN_OUT          = scan_out
 LOCKUP_CELL       = DLLx1_ASAP7_75t_L
 SCAN_OUT_GATE     = AND2x2_ASAP7_75t_R
 
-# Clock tree: tile entry gates cloned to at most this many registers each
+# Clock tree: tile entry gates cloned to at most this many registers each;
+# tck leaves and lockup latch clocks given buffers beyond these spans (um)
 ICG_CLONE         = ^u_steer\.g_channel\[\d\]\.g_entry\[\d\]\.u_entry_gate\.u_icg$
 ICG_CLONE_SINKS   = 40
 TCK_LEAF_SPAN     = 30
+LOCKUP_CLOCK_SPAN = 30

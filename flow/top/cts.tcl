@@ -284,6 +284,47 @@ foreach leaf $tck_leaves {
 }
 puts "tck leaves: [llength $tck_leaves] nets, $tck_buffers buffers added"
 
+# ============================================================================
+# Lockup latch clocks
+# ============================================================================
+
+# A lockup latch stands midway along its chain's hop to another branch, and
+# its clock leaf can lie far away: in run T6 one latch sat 89 um from its
+# leaf buffer, whose 16 loads then had up to 85 ps of clock slew at TT
+# (limit 60). A latch over LOCKUP_CLOCK_SPAN um from its leaf driver gets a
+# buffer of its own beside that driver, which takes the long wire off the
+# leaf net. The later latch clock shortens the latch's half cycle by the
+# buffer's delay.
+set latch_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::cfg(LOCKUP_CLOCK_SPAN) * $dbu} {
+        continue
+    }
+    incr latch_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$first_tag] \
+        clkbuf_lockup_$latch_buffers]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block clknet_lockup_$latch_buffers]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $pin disconnect
+    $pin connect $out
+}
+puts "lockup latches: $latch_buffers clock buffers added"
+
 set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -placement

@@ -277,15 +277,11 @@ for index, segment in enumerate(segments):
     for position, inst in enumerate(segment):
         if position and inst.findITerm("CLK").getNet() != segment[position - 1].findITerm("CLK").getNet():
             launch = segment[position - 1]
-            # By the launching flop, at most LOCKUP_REACH um towards the
-            # next one, so that the tree builder hangs the latch on a leaf
-            # among its branch's registers: at the midpoint of a long hop,
-            # one latch's clock slew was 85 ps at TT in run T6 (limit 60)
+            # Midway, so that each half of the hop has half a cycle; the
+            # clock tree stage gives a latch far from its leaf a buffer
             (x0, y0), (x1, y1) = centre(launch), centre(inst)
-            hop = abs(x1 - x0) + abs(y1 - y0)
-            share = min(0.5, float(settings["LOCKUP_REACH"]) * dbu / hop) if hop else 0
             latch = lockup(f"scan_lockup_{index}_{len(latches)}", launch.findITerm("CLK").getNet(), previous,
-                           (int(x0 + share * (x1 - x0)), int(y0 + share * (y1 - y0))))
+                           ((x0 + x1) // 2, (y0 + y1) // 2))
             previous = odb.dbNet_create(block, f"scan_{index}_lockup_{len(latches)}")
             latch.findITerm("Q").connect(previous)
             latches.append(latch)
