@@ -169,6 +169,60 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# ============================================================================
+# Spare hold buffers
+# ============================================================================
+
+# Hold buffers of the tree stage that later repairs made redundant can lie
+# on setup paths: in run T7, hold24489 put 86 ps at SS between the port
+# wr1_ready and a write queue's output gate enable (-55.5 ps at global
+# route), with 46 ps of hold slack through it at FF and a delay of 40 ps
+# there. A hold buffer on a failing setup path in func mode goes when its
+# hold slack exceeds its delay at the fast corner by HOLD_REMOVAL_GUARD_PS.
+# The hold repair below then restores ECO_HOLD_MARGIN_PS, and it buffers
+# only loads with setup slack to spare. One pass, so that no two buffers in
+# series spend the same slack.
+proc fast_delay {buffer} {
+    sta::with_output_to_variable text [list report_dcalc -from [get_pins $buffer/A] -to [get_pins $buffer/Y] \
+        -scene fast]
+    set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
+    set worst 0
+    foreach {match value} $delays {
+        set worst [expr {max($worst, $value)}]
+    }
+    return $worst
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_pins cache_bist_select_reg/QN]
+sta::with_output_to_variable report [list report_checks -path_delay max -scenes slow \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -format full]
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins cache_bist_select_reg/QN]
+set hold_candidates {}
+foreach line [split $report "\n"] {
+    if {[regexp {\s[\^v]\s+(hold\d+)/Y\s+\(} $line -> name]} {
+        dict set hold_candidates $name 1
+    }
+}
+set spare_holds {}
+foreach name [dict keys $hold_candidates] {
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set delay [fast_delay $name]
+    set spare [expr {$slack - $delay >= $::cfg(HOLD_REMOVAL_GUARD_PS)}]
+    puts [format "eco: %s hold slack %.1f ps, fast delay %.1f ps%s" $name $slack $delay \
+              [expr {$spare ? ", removed" : ""}]]
+    if {$spare} {
+        lappend spare_holds $name
+    }
+}
+if {[llength $spare_holds]} {
+    remove_buffers {*}$spare_holds
+}
+puts "eco: [llength $spare_holds] of [dict size $hold_candidates] hold buffers on failing setup paths removed"
+report_worst_slack -max
+report_worst_slack -min
+
 repair_timing -hold -hold_margin $::cfg(ECO_HOLD_MARGIN_PS) -skip_buffer_removal
 
 # Setup in the functional mode: the flow's mode times the scan paths at the
