@@ -24,6 +24,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::cfg(DESIGN)
 
+# Memories to flops word by word, as the RTL writes them. Left to synth,
+# memory_share joins neighbouring words (prediction as 2 words of 128 bits),
+# and sign-off pairs registers by name with the RTL's words.
+yosys proc
+memory_collect
+memory_map
+
 # Clock gates stay as instantiated
 select -set clock_gates t:ICG*
 setattr -set keep 1 @clock_gates
