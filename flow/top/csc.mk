@@ -67,9 +67,8 @@ ECO_HOLD_MARGIN_PS = 8
 # arrival that flags its clock buffers, and the subtree mean that swaps one
 PORT_SKEW_TARGET_PS  = 30
 PORT_SKEW_SUBTREE_PS = 20
-# Hold buffers on failing setup paths go where their hold slack exceeds their
-# delay by this guard
-HOLD_REMOVAL_GUARD_PS = 2
+# Faster cell for hold buffers on failing setup paths (eco.tcl)
+HOLD_FAST_BUFFER  = BUFx12f_ASAP7_75t_SL
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

@@ -171,28 +171,16 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # ============================================================================
-# Spare hold buffers
+# Hold buffers on setup paths
 # ============================================================================
 
 # Hold buffers of the tree stage that later repairs made redundant can lie
 # on setup paths: in run T7, hold24489 put 86 ps at SS between the port
 # wr1_ready and a write queue's output gate enable (-55.5 ps at global
-# route), with 46 ps of hold slack through it at FF and a delay of 40 ps
-# there. A hold buffer on a failing setup path in func mode goes when its
-# hold slack exceeds its delay at the fast corner by HOLD_REMOVAL_GUARD_PS.
-# The hold repair below then restores ECO_HOLD_MARGIN_PS, and it buffers
-# only loads with setup slack to spare. One pass, so that no two buffers in
-# series spend the same slack.
-proc fast_delay {buffer} {
-    sta::with_output_to_variable text [list report_dcalc -from [get_pins $buffer/A] -to [get_pins $buffer/Y] \
-        -scene fast]
-    set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
-    set worst 0
-    foreach {match value} $delays {
-        set worst [expr {max($worst, $value)}]
-    }
-    return $worst
-}
+# route), with 46 ps of hold slack through it at FF. Each hold buffer on a
+# failing setup path in func mode takes HOLD_FAST_BUFFER, and keeps it where
+# the hold slack through it stays at ECO_HOLD_MARGIN_PS or more. Removing
+# such buffers stopped the incremental global route (GRT-0703).
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 1 [get_pins cache_bist_select_reg/QN]
 sta::with_output_to_variable report [list report_checks -path_delay max -scenes slow \
@@ -205,21 +193,21 @@ foreach line [split $report "\n"] {
         dict set hold_candidates $name 1
     }
 }
-set spare_holds {}
+set hold_resized 0
 foreach name [dict keys $hold_candidates] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    replace_cell $cell $::cfg(HOLD_FAST_BUFFER)
     set slack [get_property [get_pins $name/Y] slack_min]
-    set delay [fast_delay $name]
-    set spare [expr {$slack - $delay >= $::cfg(HOLD_REMOVAL_GUARD_PS)}]
-    puts [format "eco: %s hold slack %.1f ps, fast delay %.1f ps%s" $name $slack $delay \
-              [expr {$spare ? ", removed" : ""}]]
-    if {$spare} {
-        lappend spare_holds $name
+    if {$slack < $::cfg(ECO_HOLD_MARGIN_PS)} {
+        replace_cell $cell $master
+        puts [format "eco: %s kept as %s, hold slack %.1f ps as %s" $name $master $slack $::cfg(HOLD_FAST_BUFFER)]
+    } else {
+        incr hold_resized
+        puts [format "eco: %s from %s, hold slack %.1f ps" $name $master $slack]
     }
 }
-if {[llength $spare_holds]} {
-    remove_buffers {*}$spare_holds
-}
-puts "eco: [llength $spare_holds] of [dict size $hold_candidates] hold buffers on failing setup paths removed"
+puts "eco: $hold_resized of [dict size $hold_candidates] hold buffers on failing setup paths resized"
 report_worst_slack -max
 report_worst_slack -min
 
