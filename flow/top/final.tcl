@@ -48,6 +48,25 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
 }
 puts "final: $swapped cells moved to SLVT"
+
+# Hold buffers on failing setup paths to SLVT where the hold slack through
+# each stays at ECO_HOLD_MARGIN_PS. Run T7's ECO hold repair, timed with
+# wire load estimates on the nets that its slew repair had just changed, put
+# 7 BUFx2 (455 ps at SS) on md_rsp_data[13] and missed setup there by 130 ps
+# on the extracted routing.
+set hold_swapped 0
+foreach line [split [slow_paths 0] "\n"] {
+    if {![regexp {\s[\^v]\s+(hold\d+)/Y\s+\((\S+)_ASAP7_75t_(R|L)\)\s*$} $line -> inst base flavour]} {
+        continue
+    }
+    replace_cell [get_cells $inst] ${base}_ASAP7_75t_SL
+    if {[get_property [get_pins $inst/Y] slack_min] < $::cfg(ECO_HOLD_MARGIN_PS)} {
+        replace_cell [get_cells $inst] ${base}_ASAP7_75t_$flavour
+    } else {
+        incr hold_swapped
+    }
+}
+puts "final: $hold_swapped hold buffers on failing setup paths moved to SLVT"
 report_worst_slack -max
 report_worst_slack -min
 
