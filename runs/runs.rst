@@ -32,11 +32,13 @@ T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6    
 T4     csc       GDS, whole sign-off     bb9d24d  -237.3      -14,008   -3.6      0         6,020  -          top_route
 T5     csc       GDS, whole sign-off     830e78c  -89.5       -380.7    -18.4     0         5      -          top_t5
 T6     csc       GDS, whole sign-off     f512d4d  -57.6       -113.1    -1.6      0         6      -          top_t6
+T7     csc       GDS, part sign-off      26b9fa1  +5.4        0         +8.0      0         0      -          top_t7
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
 M1     csc       mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 M2     csc_lane  mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
+S1     csc_lane  synthesis, rtl check    1c00b6f  -           -         -         -         -      12,975     lane_register_names
 =====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
 
 Run L8 took the lane of the RTL of commit 5a149d6 through detailed routing
@@ -54,6 +56,12 @@ of detailed routing, and its figures are the final stage's func report and
 the router's markers. Run L10's whole sign-off was repeated on the RTL of
 commit fc06db8 (the top's bench is the lane's bench too): SIGNOFF OPEN, 26
 checks passing.
+Run T7 keeps run T6's netlist and floorplan and runs from the grid stage
+with the flow of commit 583c36a, and from the ECO with that of commit
+26b9fa1; its ECO was routed, and its figures are the final stage's func
+report and the router's markers after the ECO. Run S1 is the lane's
+synthesis with memories mapped word by word and sign-off's rtl check alone
+on its netlist.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -12,8 +12,9 @@ Run T7: top segments from the lane pins, ECO through routing
 Run T7 took the top from the power grid to GDS with the RTL of commit
 fc06db8 (that of run T6, whose synthesized netlist, floorplan, lane and SRAM
 placement, pins and tap cells it kept) and the flow of commits 583c36a (the
-grid, placement, stitch, clock tree, global and detailed routing) and
-3f58508 (the ECO and every later stage), on twelve threads, with the lane of
+grid, placement, stitch, clock tree, global and detailed routing), 3f58508
+(the ECO and its routing) and 26b9fa1 (the final stage and later), on
+twelve threads, with the lane of
 run L10. The stages up to the tap cells read the same settings as in run T6;
 the grid stage of f512d4d took the vias to M7 by the south and north edges
 out.
@@ -142,8 +143,139 @@ its extraction stage.
 
 The worst offsets left are the scan_out lockup latches (117.5 ps at SS),
 which only shift mode reads, and result_addr[72]_reg (50.3 ps), a BIST
-result register that the TAP reads through a tck register, on no port path.
+result register that the TAP reads through a tck register. Whether the
+clocks check counts it among the port registers was not reported (section 8).
 
 A first attempt removed the 13 hold buffers instead of resizing them. Three
 of them stood in series, and remove_buffers stopped the incremental global
 route (GRT-0703); that attempt's final stage, GDS and views were discarded.
+
+The ECO's detailed routing (flow/top/eco_route.sh) routed in its first
+attempt: 24 passes in 55 minutes on twelve threads (peak 24.1 GB), ending
+with no marker. The M2 spacing error at the cache SRAM's pin went with it.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3350.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1358.
+   [INFO DRT-0199]   Number of violations = 1264.
+   [INFO DRT-0199]   Number of violations = 25.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.       (pass 23)
+
+7 Final stage
+=============
+
+The final stage, on the ECO's routed database with its extraction, first
+read -129.9 ps at SS in func mode on md_rsp_data[13] into
+u_cache.rsp_data[13]_reg. The path held 7 BUFx2 hold buffers (455 ps at SS).
+The ECO's hold repair had timed those nets with wire load estimates, since
+its slew repair had just changed them (EST-0027), and the port skew swap
+had brought the cache registers' clock 50 ps earlier. The final stage now
+moves hold buffers on failing setup paths to SLVT where the hold slack
+through each stays at 8 ps (flow/top/final.tcl, commit 26b9fa1), and was run
+again.
+
+::
+
+   final: 413 cells moved to SLVT
+   final: 7 hold buffers on failing setup paths moved to SLVT
+   slow  max  worst      5.40  total        0.00
+   slow  min  worst     10.13  total        0.00
+   fast  max  worst    122.39  total        0.00
+   fast  min  worst      8.03  total        0.00
+   max slew
+   place15896/A                          320.00  347.24  -27.24 (VIOLATED)
+
+One pin is over the slew limit in the flow's own report. Its fix needs a
+resized driver and so another routing of the ECO, for which this run had no
+time.
+
+8 Sign-off
+==========
+
+The whole sign-off run of the top (signoff run signoff/csc.toml --record on
+run T7's build, eight jobs, with the lane of run L10) was stopped after 73
+minutes, at the end of the session, while the clocks check was still timing
+tap mode. The checks that it had reported read as follows.
+
+::
+
+   PASS  size, structure, design, bench (16 of 16), equiv, coverage, gatesim (24 of 24),
+         lvs (7 of 7), placement, power, rtl (6 of 6), mutants, parasitics,
+         slack (105 of 105), corners, crossings (14 of 14), grid, drc (3 of 3), ir, macros
+   FAIL  electrical   15 of 31 items passed
+         fail slew/func/SS: 1 pins over; worst place15896/A 0.3472 ns (at most 0.32)
+         (the same pin in every mode and corner, 0.342 to 0.347 ns)
+   N/A   lock         (the run's checkout had no locked limits beside it to compare)
+
+===================================  ==============================  ==============================
+Check                                Run T6                          Run T7
+===================================  ==============================  ==============================
+setup at SS                          -57.6 ps, 6 endpoints           passes
+hold at FF                           passes                          passes
+slew                                 19 pins, 0.349 ns               1 pin, 0.347 ns
+routing markers after the ECO        (ECO not routed), 6             0
+lvs, drc                             1 short, 2 bends                pass
+static drop                          passes                          passes
+clocks, routing, levels              fail, fail, open                not reported
+===================================  ==============================  ==============================
+
+clocks, routing, sdc, exceptions, constrained, goals and levels did not
+report, so the run has no verdict and no row in runs/signoff.csv. The slew
+pin is the input of place15896, a BUFx3 at (112.8, 155.4) um, driven by
+the wire buffer wire3983 at (134.6, 4.5) um over 173 um.
+
+9 Own checks, simulations and flat timing
+=========================================
+
+::
+
+   CHECK chain_balance PASS 40 chains, 1053 to 1061 flops, chain 20 0.75% below the longest (limit 2.0%)
+   CHECK scan_wiring PASS 2.80%: 29631 um on 3510 scan-only nets of 1059380 um of signal wire (limit 5.0% ...)
+   CHECK channel PASS 8.640 um widest, between u_lane2 and u_lane3, 2 channels (limit 12 um)
+   CHECK slvt_share PASS lane 18.83%, top 9.65%, block 16.92% (limit 25% of the cells at each level and in all)
+   CHECK clock_slew N/A not applicable: no clock slew limit in the SDC
+   CHECK idle_power PASS 6.27%: idle 10.88 mW of 173.38 mW at full load (limit 15%), 4 blocks ... included
+   CHECK peak_power PASS workload 237.38 mW, all-macro BIST 194.96 mW, ratio 0.821 (BIST must not exceed the workload)
+   SCAN SHIFT PASS: top, 40 chains as .../csc/reports/scan_chains.txt gives them
+
+The reset simulation was not run again, since the synthesized top is run
+T6's (it passed there).
+
+Flat timing (make -f scripts/flat.mk flat-timing) on the top's final
+netlist and SPEF with the lane of run L10 in all four places:
+
+::
+
+   FLAT func    slow setup WNS  -22.4 TNS -480.8  hold worst 10.1  failing 54  FAIL
+   FLAT bist    slow setup WNS  -22.4 TNS -480.8  hold worst 10.1  failing 54  FAIL
+   FLAT shift   slow setup WNS    0.0 TNS    0.0  hold worst 10.1  failing  0  pass
+   FLAT capture slow setup WNS    0.0 TNS    0.0  hold worst 10.1  failing  0  pass
+   FLAT tap     slow setup WNS  -22.4 TNS -480.8  hold worst 10.1  failing 54  FAIL
+   FLAT func    fast setup WNS    0.0 TNS    0.0  hold worst  8.0  failing  0  pass
+   FLAT bist    fast setup WNS    0.0 TNS    0.0  hold worst  8.0  failing  0  pass
+   FLAT shift   fast setup WNS    0.0 TNS    0.0  hold worst  8.2  failing  0  pass
+   FLAT capture fast setup WNS    0.0 TNS    0.0  hold worst  8.0  failing  0  pass
+   FLAT tap     fast setup WNS    0.0 TNS    0.0  hold worst  8.0  failing  0  pass
+
+The lane scan_out paths of run T6 are gone. The worst flat path runs from
+lane_sec_ready[0]_reg through two top buffers (173 ps) into lane 0's
+sec_ready input, and inside the lane through a buffer tree of fanout 49, 48
+and 22 to sec_data[45]_reg, whose clock arrives 65 ps before the top
+register's. Sign-off, which reads the lane's timing model at the top,
+passes these paths; the model's setup at sec_ready and the flat path differ
+by more than the 22.4 ps. The flat figure is the lower bound of the two, so
+the miss stays open.
+
+10 Open
+=======
+
+- A sign-off run of run T7 to its end: clocks (port skew after the ECO's
+  197 flavour swaps, clock slew at the lockup latches with their new
+  buffers), routing, sdc, exceptions, constrained, goals and levels.
+- The slew at place15896/A: a repeater on net3982 at the ECO, and another
+  ECO routing.
+- Flat timing's 22.4 ps miss into lane 0's sec_data registers.
+- The lane's rtl item: a lane run with the synthesis of commit 1c00b6f, then
+  a top run on it.
