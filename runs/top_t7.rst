@@ -196,7 +196,7 @@ time.
 
 The whole sign-off run of the top (signoff run signoff/csc.toml --record on
 run T7's build, eight jobs, with the lane of run L10) was stopped after 73
-minutes, at the end of the session, while the clocks check was still timing
+minutes, for time, while the clocks check was still timing
 tap mode. The checks that it had reported read as follows.
 
 ::

@@ -43,7 +43,7 @@ What is closed and what is open:
 
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels.
 - The lane (run L10) is routed, streamed and through a whole sign-off run, repeated on the RTL of commit fc06db8, since the top's bench is the lane's bench too: SIGNOFF OPEN with 26 checks passing, among them slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. The only open item is the rtl check. The lane's synthesis let Yosys's memory_share join the predictor's 8 words of 32 bits into 2 of 128, while sign-off's reading of the RTL keeps the RTL's words, so 128 registers were paired with the wrong partners (gatesim and equiv pass on the same netlist). The synthesis now maps memories word by word (commit 1c00b6f), and sign-off's rtl check alone on that netlist passes (run S1, runs/lane_register_names.rst). The lane has not been placed and routed with it yet, so the item stays open (signoff/pending).
-- The top (run T7, runs/top_t7.rst) kept run T6's netlist and floorplan and ran again from the grid stage: each top scan segment now begins within 17.5 um of its lane's scan_out (up to 345 um in run T6), a lockup latch far from its clock leaf gets a buffer of its own, and the ECO stage swaps the flavour of clock buffers above late or early registers (port skew), gives hold buffers on failing setup paths a faster cell, and was routed with no marker. Its whole sign-off run did not finish within the session: of the checks that it reported, 20 pass, among them slack in every mode and corner (the scan entry and entry gate misses of runs T5 and T6 are gone), lvs, drc, ir, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros, and electrical fails on one pin. clocks, routing, sdc, exceptions, constrained, goals and levels had not reported when the run was stopped, so it has no verdict and no row in runs/signoff.csv.
+- The top (run T7, runs/top_t7.rst) kept run T6's netlist and floorplan and ran again from the grid stage: each top scan segment now begins within 17.5 um of its lane's scan_out (up to 345 um in run T6), a lockup latch far from its clock leaf gets a buffer of its own, and the ECO stage swaps the flavour of clock buffers above late or early registers (port skew), gives hold buffers on failing setup paths a faster cell, and was routed with no marker. Its whole sign-off run was stopped, for time, before it ended: of the checks that it reported, 20 pass, among them slack in every mode and corner (the scan entry and entry gate misses of runs T5 and T6 are gone), lvs, drc, ir, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros, and electrical fails on one pin. clocks, routing, sdc, exceptions, constrained, goals and levels had not reported when the run was stopped, so it has no verdict and no row in runs/signoff.csv.
 - Open at the top (signoff/pending): slew at place15896/A (0.347 ns against 0.32 at SS, a 173 um net from a wire buffer that the ECO's slew repair left), which needs a repeater and another ECO routing; the remaining checks of the sign-off run, clocks (port skew and clock slew, which the ECO's flavour swaps and the lockup clock buffers address) and routing among them, which need a run to the end; the levels check, open while the lane is OPEN on rtl; flat timing's 22.4 ps miss on lane 0's sec_data paths. The lock check of this run did not compare the limits, since the run read a checkout without the locked copies beside it.
 - The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T7 all pass: chains 0.75% apart, scan wiring 2.80%, SLVT 16.92% of the block, channel 8.64 um, idle 6.27% of full load, BIST 0.821 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing across both levels misses setup by 22.4 ps in func, bist and tap at SS on 54 paths from top registers through lane 0's sec_ready input into its sec_data registers, which sign-off, reading the lane's timing model, passes; capture and shift pass, and hold passes at FF in every mode.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in runs L10, T6 and T7.
