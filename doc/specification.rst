@@ -536,7 +536,8 @@ Ports                                           Dir    Budget          Lane shar
 ==============================================  =====  ==============  ============
 in_valid, in_first, in_data, in_base,           in     300 ps          561.8 ps
 in_line, in_slot, in_channel
-sec_ready, bist_run, bist_mask, rst_n           in     300 ps          561.8 ps
+bist_run, bist_mask, rst_n                      in     300 ps          561.8 ps
+sec_ready                                       in     360 ps          501.8 ps
 in_ready, busy                                  out    650 ps          211.8 ps
 sec_valid, sec_data, sec_addr, sec_last,        out    650 ps          211.8 ps
 code_value, code_line, code_slot, code_channel
@@ -547,7 +548,11 @@ scan_out                                        out    25% of period   1223 ps (
 ==============================================  =====  ==============  ============
 
 The lane's share of an input covers the wide fan-out behind sec_ready, which
-shifts the sector FIFO. A path that leaves a lane and returns to a lane within
+shifts the sector FIFO. sec_ready's budget is 60 ps above the other inputs':
+flat timing of run T7 read -22.4 ps on that fan-out at SS, where the top's
+side took 311 ps and the 70 ps slew at the pin slowed the lane's port buffer
+by about 20 ps, which neither the lane's driving cell nor its timing model
+(one setup value an input, for an ideal edge) shows. A path that leaves a lane and returns to a lane within
 one cycle through the top (sec_valid to sec_ready, in_ready to in_valid, busy
 to clk_en) would leave the top only 861.8 - 211.8 - 561.8 = 88.2 ps, so every
 such path is registered in the top. clk_en drives the root clock gate,

@@ -20,7 +20,13 @@ set_output_delay {*}$outside -min 0   [get_ports in_ready]
 set sector_out [get_ports {sec_valid sec_data* sec_addr* sec_last code_*}]
 set_output_delay {*}$outside -max 650 $sector_out
 set_output_delay {*}$outside -min 0   $sector_out
-set_input_delay  {*}$outside -max 300 [get_ports sec_ready]
+# sec_ready enables the sector registers, about 120 loads behind three
+# buffers in the lane. In run T7 (lane L10), flat timing read -22.4 ps on
+# that fan-out at SS: the top took 311 ps from the lane's mean register
+# arrival, and the pin's 70 ps slew, which the driving cell below does not
+# give, slowed the port buffer by about 20 ps. 360 ps leaves the lane's side
+# that margin; the top keeps 360 ps for its flop, inverter and spine wire.
+set_input_delay  {*}$outside -max 360 [get_ports sec_ready]
 set_input_delay  {*}$outside -min 0   [get_ports sec_ready]
 
 # BIST request and results

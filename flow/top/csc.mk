@@ -69,6 +69,9 @@ PORT_SKEW_TARGET_PS  = 30
 PORT_SKEW_SUBTREE_PS = 20
 # Faster cell for hold buffers on failing setup paths (eco.tcl)
 HOLD_FAST_BUFFER  = BUFx12f_ASAP7_75t_SL
+# Repeater half way along a net still over the slew limit on the routed
+# parasitics (eco.tcl)
+SLEW_REPEATER     = BUFx12f_ASAP7_75t_R
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

@@ -171,6 +171,84 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # ============================================================================
+# Repeaters where the routed slew stays over the limit
+# ============================================================================
+
+# repair_design judges a net by its own wire estimate. In run T7, net3982
+# (wire3983, a BUFx16f at the south edge, to place15896 173 um north) read
+# 347 ps at place15896/A on the routed parasitics after repair_design,
+# against the limit of 320, and sign-off's electrical check failed on that
+# pin in every mode and corner. Each net with input pins over the limit on
+# the routed parasitics gets a SLEW_REPEATER half way between its driver and
+# the centre of those pins, and the repeater drives them.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+sta::with_output_to_variable slew_report [list report_check_types -max_slew -violators]
+set slew_loads {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+        puts "eco: slew at port $pin_name left to repair_design"
+        continue
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+        puts "eco: no instance for $pin_name"
+        continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {[$iterm getIoType] ne "INPUT"} {
+        puts "eco: slew at output $pin_name left to repair_design"
+        continue
+    }
+    dict lappend slew_loads [[$iterm getNet] getName] $iterm
+}
+set repeaters 0
+foreach net_name [dict keys $slew_loads] {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [iterm_xy $iterm]
+        }
+    }
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set loads [dict get $slew_loads $net_name]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::cfg(SLEW_REPEATER) -load_pins $pins -net $net_name \
+        -location [list $x $y] -buffer_name slew_repeater
+    incr repeaters
+    puts [format "eco: repeater on %s at (%.1f, %.1f) for %d pins" $net_name $x $y [llength $loads]]
+}
+puts "eco: $repeaters slew repeaters"
+
+# ============================================================================
 # Hold buffers on setup paths
 # ============================================================================
 
