@@ -95,3 +95,5 @@ ICG_CLONE         = ^u_steer\.g_channel\[\d\]\.g_entry\[\d\]\.u_entry_gate\.u_ic
 ICG_CLONE_SINKS   = 40
 TCK_LEAF_SPAN     = 30
 LOCKUP_CLOCK_SPAN = 30
+# Register on an inner clock net farther from its driver moves to a leaf
+INNER_SINK_SPAN   = 30

@@ -292,9 +292,11 @@ puts "tck leaves: [llength $tck_leaves] nets, $tck_buffers buffers added"
 # its clock leaf can lie far away: in run T6 one latch sat 89 um from its
 # leaf buffer, whose 16 loads then had up to 85 ps of clock slew at TT
 # (limit 60). A latch over LOCKUP_CLOCK_SPAN um from its leaf driver gets a
-# buffer of its own beside that driver, which takes the long wire off the
-# leaf net. The later latch clock shortens the latch's half cycle by the
-# buffer's delay.
+# buffer of its own, a sibling of that driver on the net above it, placed
+# half way to the latch. In run T7 a buffer beside the leaf driver left
+# 90 um of wire to two latches (111 and 86 ps at TT), and the leaf net had
+# no room for half of it (58 ps at its registers). The sibling's delay
+# stands for the leaf's, so the latch keeps its clock arrival.
 set latch_buffers 0
 foreach inst [$block getInsts] {
     if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} {
@@ -311,19 +313,107 @@ foreach inst [$block getInsts] {
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $::cfg(LOCKUP_CLOCK_SPAN) * $dbu} {
         continue
     }
+    set feed $net
+    set leaf [$driver getInst]
+    if {[string match BUF* [[$leaf getMaster] getName]]} {
+        set feed [[$leaf findITerm A] getNet]
+    }
     incr latch_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$first_tag] \
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$first_tag] \
         clkbuf_lockup_$latch_buffers]
-    $buffer setLocation $driver_x $driver_y
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
     set out [odb::dbNet_create $block clknet_lockup_$latch_buffers]
     $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $out
     $pin disconnect
     $pin connect $out
 }
 puts "lockup latches: $latch_buffers clock buffers added"
+
+# ============================================================================
+# Registers on inner tree nets
+# ============================================================================
+
+# The tree builder can hang a register on an inner net among its leaf
+# buffers: in run T7, result_addr[72]_reg sat 58 um from a level-4 buffer
+# that drove 18 leaves, with 102 ps of clock slew at TT (limit 60) and the
+# worst clock offset on a port path (50 ps, a leaf earlier than its
+# neighbours). A register over INNER_SINK_SPAN um from such a driver moves
+# to the nearest leaf on that net that clocks registers.
+proc clocks_registers {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [$master getName]]
+        && ![string match ICG* [$master getName]] && ![string match DLL* [$master getName]]}]
+}
+set inner_moves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_lockup_* [$inst getName]]} {
+            continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || $output eq ""} {
+                continue
+            }
+            foreach load [$output getITerms] {
+                if {[$load getIoType] eq "INPUT" && [clocks_registers $load]} {
+                    lappend leaves [$inst findITerm Y]
+                    break
+                }
+            }
+        } elseif {[clocks_registers $iterm]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach pin $registers {
+        lassign [$pin getAvgXY] found x y
+        set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$span <= $::cfg(INNER_SINK_SPAN) * $dbu} {
+            continue
+        }
+        set best ""
+        foreach leaf $leaves {
+            lassign [$leaf getAvgXY] found leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best_distance < $span} {
+            lappend inner_moves [list $pin [$best getNet] $best_distance]
+        }
+    }
+}
+foreach move $inner_moves {
+    lassign $move pin leaf_net distance
+    puts [format "inner sink: %s to %s, %.1f um" [[$pin getInst] getName] [$leaf_net getName] \
+        [expr {double($distance) / $dbu}]]
+    $pin disconnect
+    $pin connect $leaf_net
+}
+puts "inner sinks: [llength $inner_moves] registers moved to a leaf"
 
 set ::clock_tree_built 1
 read_constraints flow
