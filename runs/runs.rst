@@ -32,7 +32,7 @@ T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6    
 T4     csc       GDS, whole sign-off     bb9d24d  -237.3      -14,008   -3.6      0         6,020  -          top_route
 T5     csc       GDS, whole sign-off     830e78c  -89.5       -380.7    -18.4     0         5      -          top_t5
 T6     csc       GDS, whole sign-off     f512d4d  -57.6       -113.1    -1.6      0         6      -          top_t6
-T7     csc       GDS, part sign-off      26b9fa1  +5.4        0         +8.0      0         0      -          top_t7
+T7     csc       GDS, whole sign-off     26b9fa1  +5.4        0         +8.0      0         0      -          top_t7
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -59,7 +59,10 @@ checks passing.
 Run T7 keeps run T6's netlist and floorplan and runs from the grid stage
 with the flow of commit 583c36a, and from the ECO with that of commit
 26b9fa1; its ECO was routed, and its figures are the final stage's func
-report and the router's markers after the ECO. Run S1 is the lane's
+report and the router's markers after the ECO. Its whole sign-off run, made
+from commit 421e425, reads SIGNOFF FAIL with 26 checks passing (electrical
+and clock slew fail, levels open); sign-off's own slack is +5.8 ps setup and
++7.9 ps hold. Run S1 is the lane's
 synthesis with memories mapped word by word and sign-off's rtl check alone
 on its netlist.
 

@@ -1,19 +1,19 @@
 name,figure,value
 csc,bench_cycles_per_tile,2
 csc,bench_sector_latency_cycles,31
-csc,cell_area_um2,9392.14
+csc,cell_area_um2,9462.83
 csc,core_area_um2,130562
 csc,die_area_um2,130562
 csc,excepted_endpoints,1952
 csc,exceptions,20
-csc,hold_slack_ns,0.002103
+csc,hold_slack_ns,0.007882
 csc,max_delays_ns,5.8888
 csc,period_ns,0.8888
-csc,power_mw,302.486
-csc,setup_slack_ns,-0.057551
+csc,power_mw,303.139
+csc,setup_slack_ns,0.005843
 csc,synth_cells,51222
-csc,timed_endpoints,123611
-csc,wire_length_um,1.06192e+06
+csc,timed_endpoints,123776
+csc,wire_length_um,1.05875e+06
 csc_lane,bench_cycles_per_tile,2
 csc_lane,bench_sector_latency_cycles,31
 csc_lane,cell_area_um2,8122.52

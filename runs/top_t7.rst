@@ -194,37 +194,67 @@ time.
 8 Sign-off
 ==========
 
-The whole sign-off run of the top (signoff run signoff/csc.toml --record on
-run T7's build, eight jobs, with the lane of run L10) was stopped after 73
-minutes, for time, while the clocks check was still timing
-tap mode. The checks that it had reported read as follows.
+A first sign-off run from a separate worktree (eight jobs) was stopped
+after 73 minutes, for time, while the clocks check was still timing tap
+mode, and its lock check read N/A. The whole run was then made from the
+main checkout at commit 421e425 (signoff run signoff/csc.toml --record, six
+jobs, with the lane of run L10), and ended after 93 minutes.
 
 ::
 
-   PASS  size, structure, design, bench (16 of 16), equiv, coverage, gatesim (24 of 24),
-         lvs (7 of 7), placement, power, rtl (6 of 6), mutants, parasitics,
-         slack (105 of 105), corners, crossings (14 of 14), grid, drc (3 of 3), ir, macros
+   SIGNOFF FAIL csc (not signed off): 26 passed; failed: clocks, electrical; open: levels;
+       not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  lock, size, structure, design, crossings (14 of 14), placement, bench (16 of 16),
+         equiv, coverage, gatesim (24 of 24), grid, lvs, rtl, power, macros, parasitics,
+         corners, slack (105 of 105), mutants, drc, ir, routing (6 of 6), exceptions,
+         constrained (40 of 40), sdc (48 of 48), goals
    FAIL  electrical   15 of 31 items passed
          fail slew/func/SS: 1 pins over; worst place15896/A 0.3472 ns (at most 0.32)
-         (the same pin in every mode and corner, 0.342 to 0.347 ns)
-   N/A   lock         (the run's checkout had no locked limits beside it to compare)
+   FAIL  clocks       35 of 40 items passed, 5536 s
+         fail slew/func/TT: 111.11 ps (at most 60), scan_lockup_2_2/CLK; 3 of 11198 pins over
+         (the same in bist, shift, capture and tap)
+   OPEN  levels       fail csc_lane: build/signoff/csc_lane/report.json says OPEN
+
+The run's figures are the csc rows of runs/signoff.csv at this commit.
 
 ===================================  ==============================  ==============================
 Check                                Run T6                          Run T7
 ===================================  ==============================  ==============================
-setup at SS                          -57.6 ps, 6 endpoints           passes
-hold at FF                           passes                          passes
+setup at SS                          -57.6 ps, 6 endpoints           +5.8 ps
+hold at FF                           +2.1 ps                         +7.9 ps
 slew                                 19 pins, 0.349 ns               1 pin, 0.347 ns
+clock slew at TT                     fail                            3 pins, 111 ps
+port skew                            fail                            passes
 routing markers after the ECO        (ECO not routed), 6             0
 lvs, drc                             1 short, 2 bends                pass
 static drop                          passes                          passes
-clocks, routing, levels              fail, fail, open                not reported
+levels                               open                            open (lane rtl)
 ===================================  ==============================  ==============================
 
-clocks, routing, sdc, exceptions, constrained, goals and levels did not
-report, so the run has no verdict and no row in runs/signoff.csv. The slew
-pin is the input of place15896, a BUFx3 at (112.8, 155.4) um, driven by
-the wire buffer wire3983 at (134.6, 4.5) um over 173 um.
+The slew pin is the input of place15896, a BUFx3 at (112.8, 155.4) um,
+driven by the wire buffer wire3983 at (134.6, 4.5) um over 173 um. The ECO
+now puts a repeater half way along such a net (flow/top/eco.tcl, commit
+61c7e32). Run on run T7's routed database as a trial, it placed one BUFx12f
+at (123.7, 79.9) um, and the ECO's own report then showed no input pin over
+the limit; that trial was not routed.
+
+The three clock pins over 60 ps at TT are these.
+
+==========================  =======  =======  ==============================================
+Register                    TT (ps)  SS (ps)  Cause
+==========================  =======  =======  ==============================================
+scan_lockup_2_2/CLK         111.1    124.3    BUFx4 beside the leaf driver, 92 um of wire
+result_addr[72]_reg/CLK     101.8    104.1    on a level-4 tree net, 58 um from its driver
+scan_lockup_25_2/CLK        86.4     98.6     BUFx4 beside the leaf driver, 89 um of wire
+==========================  =======  =======  ==============================================
+
+The lockup latches' leaf net already read 58 ps at its index registers, so
+it cannot carry the wire to the latch. The tree stage now drives a far
+latch from a BUFx12 that is a sibling of the leaf driver on the net above,
+placed half way to the latch, and moves a register on an inner tree net
+over 30 um from its driver to the nearest leaf (flow/top/cts.tcl, commit
+c9a338e). On run T7's tree the second rule moves result_addr[72]_reg alone.
+Both take effect from the next top run's tree stage.
 
 9 Own checks, simulations and flat timing
 =========================================
@@ -264,18 +294,21 @@ lane_sec_ready[0]_reg through two top buffers (173 ps) into lane 0's
 sec_ready input, and inside the lane through a buffer tree of fanout 49, 48
 and 22 to sec_data[45]_reg, whose clock arrives 65 ps before the top
 register's. Sign-off, which reads the lane's timing model at the top,
-passes these paths; the model's setup at sec_ready and the flat path differ
-by more than the 22.4 ps. The flat figure is the lower bound of the two, so
-the miss stays open.
+passes these paths. The model gives sec_ready one setup value (259.1 ps at
+SS) for an ideal edge, while the flat path needs 312.9 ps: the top drives
+the pin with a 70 ps slew and takes 311 ps from the lane's mean register
+arrival, against the 300 ps of the lane's budget. The lane alone, timed
+with those slews, reads -5.8 ps. The lane's budget for sec_ready is now
+360 ps (constraints/csc_lane/interface.tcl, commit 61c7e32), which the next
+lane run must meet; the flat figure of this run stays a miss.
 
 10 Open
 =======
 
-- A sign-off run of run T7 to its end: clocks (port skew after the ECO's
-  197 flavour swaps, clock slew at the lockup latches with their new
-  buffers), routing, sdc, exceptions, constrained, goals and levels.
-- The slew at place15896/A: a repeater on net3982 at the ECO, and another
-  ECO routing.
-- Flat timing's 22.4 ps miss into lane 0's sec_data registers.
-- The lane's rtl item: a lane run with the synthesis of commit 1c00b6f, then
-  a top run on it.
+- Electrical slew at place15896/A and clock slew at three clock pins: the
+  fixes of commits 61c7e32 and c9a338e need a top run through the tree
+  stage, the ECO and its routing.
+- Flat timing's 22.4 ps miss into lane 0's sec_data registers, for which a
+  lane run on the 360 ps budget is needed.
+- The lane's rtl item and so the levels check: a lane run with the
+  synthesis of commit 1c00b6f, then a top run on it.

@@ -14,7 +14,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF OPEN, 26 checks passing, the rtl check open (register names of the predictor's arrays); repeated on the RTL of fc06db8 | L10 | ce0bcb6, fc06db8 |
-| Top sign-off (`signoff run signoff/csc.toml`) | run not finished: 20 checks pass, slack (every mode and corner), lvs, drc and ir among them; electrical fails (slew at 1 pin, 0.347 ns against 0.32); clocks, routing, sdc, exceptions, constrained, goals and levels not reported; no verdict. Run T6: SIGNOFF FAIL, 22 checks passing | T7 | 26b9fa1 |
+| Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF FAIL, 26 checks passing (slack in every mode and corner, lvs, drc, ir, routing, sdc, exceptions, constrained among them); electrical fails (slew at 1 pin, 0.347 ns against 0.32), clocks fails (clock slew at TT at 3 pins, up to 111 ps against 60), levels open (the lane is open on rtl) | T7 | 26b9fa1, run from 421e425 |
 | Setup and hold in every mode, slow and fast | lane +6.8 ps setup, +10.5 ps hold (sign-off); top passes setup and hold in every mode and corner (sign-off slack check, 105 of 105 items); flat timing -22.4 ps in func, bist and tap at SS (54 endpoints, top registers into lane 0's sec_data registers through sec_ready), hold passes at FF (`make -f scripts/flat.mk flat-timing`) | L10, T7 | ce0bcb6, 26b9fa1 |
 | Lane utilization 54% (cells over core less macros and halos) | 53.6% (`make check-utilization`) | L10 | ce0bcb6 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T7 | 26b9fa1 |
@@ -43,9 +43,9 @@ What is closed and what is open:
 
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels.
 - The lane (run L10) is routed, streamed and through a whole sign-off run, repeated on the RTL of commit fc06db8, since the top's bench is the lane's bench too: SIGNOFF OPEN with 26 checks passing, among them slack, electrical, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. The only open item is the rtl check. The lane's synthesis let Yosys's memory_share join the predictor's 8 words of 32 bits into 2 of 128, while sign-off's reading of the RTL keeps the RTL's words, so 128 registers were paired with the wrong partners (gatesim and equiv pass on the same netlist). The synthesis now maps memories word by word (commit 1c00b6f), and sign-off's rtl check alone on that netlist passes (run S1, runs/lane_register_names.rst). The lane has not been placed and routed with it yet, so the item stays open (signoff/pending).
-- The top (run T7, runs/top_t7.rst) kept run T6's netlist and floorplan and ran again from the grid stage: each top scan segment now begins within 17.5 um of its lane's scan_out (up to 345 um in run T6), a lockup latch far from its clock leaf gets a buffer of its own, and the ECO stage swaps the flavour of clock buffers above late or early registers (port skew), gives hold buffers on failing setup paths a faster cell, and was routed with no marker. Its whole sign-off run was stopped, for time, before it ended: of the checks that it reported, 20 pass, among them slack in every mode and corner (the scan entry and entry gate misses of runs T5 and T6 are gone), lvs, drc, ir, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros, and electrical fails on one pin. clocks, routing, sdc, exceptions, constrained, goals and levels had not reported when the run was stopped, so it has no verdict and no row in runs/signoff.csv.
+- The top (run T7, runs/top_t7.rst) kept run T6's netlist and floorplan and ran again from the grid stage: each top scan segment now begins within 17.5 um of its lane's scan_out (up to 345 um in run T6), a lockup latch far from its clock leaf gets a buffer of its own, and the ECO stage swaps the flavour of clock buffers above late or early registers (port skew), gives hold buffers on failing setup paths a faster cell, and was routed with no marker. Its whole sign-off run reads SIGNOFF FAIL with 26 checks passing, among them slack in every mode and corner (the scan entry and entry gate misses of runs T5 and T6 are gone), lvs, drc, ir, routing, sdc, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros. electrical fails on one pin (a 173 um net), clocks fails on clock slew at TT at two lockup latches and one register on an inner tree net, and levels is open while the lane is open. The ECO now puts a repeater half way along a net over the slew limit, and the tree stage drives a far lockup latch from a sibling of its leaf buffer placed half way and moves registers off inner tree nets (commits 61c7e32 and c9a338e); these need the next top run.
 - Open at the top (signoff/pending): slew at place15896/A (0.347 ns against 0.32 at SS, a 173 um net from a wire buffer that the ECO's slew repair left), which needs a repeater and another ECO routing; the remaining checks of the sign-off run, clocks (port skew and clock slew, which the ECO's flavour swaps and the lockup clock buffers address) and routing among them, which need a run to the end; the levels check, open while the lane is OPEN on rtl; flat timing's 22.4 ps miss on lane 0's sec_data paths. The lock check of this run did not compare the limits, since the run read a checkout without the locked copies beside it.
-- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T7 all pass: chains 0.75% apart, scan wiring 2.80%, SLVT 16.92% of the block, channel 8.64 um, idle 6.27% of full load, BIST 0.821 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing across both levels misses setup by 22.4 ps in func, bist and tap at SS on 54 paths from top registers through lane 0's sec_ready input into its sec_data registers, which sign-off, reading the lane's timing model, passes; capture and shift pass, and hold passes at FF in every mode.
+- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T7 all pass: chains 0.75% apart, scan wiring 2.80%, SLVT 16.92% of the block, channel 8.64 um, idle 6.27% of full load, BIST 0.821 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing across both levels misses setup by 22.4 ps in func, bist and tap at SS on 54 paths from top registers through lane 0's sec_ready input into its sec_data registers, which sign-off, reading the lane's timing model, passes; capture and shift pass, and hold passes at FF in every mode. The model gives sec_ready one setup value for an ideal edge, while the top drives that pin with a 70 ps slew and takes 311 ps of the lane's 300 ps budget; the budget is now 360 ps (commit 61c7e32), for the next lane run to meet.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole; its stages have run one by one in runs L10, T6 and T7.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
 
