@@ -103,6 +103,8 @@ module csc_tb;
     longint       t_last     [MAX_TILES];
     int           t_previous [MAX_TILES];
     int           t_next     [MAX_TILES*8];
+    longint       t_sector_first [MAX_TILES];
+    longint       t_sector_last  [MAX_TILES];
     int           sector_head [longint];
     int           sector_tail [longint];
     logic [255:0] sector_expected [longint];
@@ -484,6 +486,9 @@ module csc_tb;
       t_last[tid]    = 0;
       current_tid[n] = tid;
 
+      t_sector_first[tid] = 0;
+      t_sector_last[tid]  = 0;
+
       // Per-address order of sectors
       for (int k = 0; k < code; k++) begin
         address = longint'({base, 3'(k)});
@@ -563,8 +568,10 @@ module csc_tb;
       end else begin
         sector_head[address] = next;
       end
+      if (t_done[tid] == '0) t_sector_first[tid] = cycle;
       t_done[tid][k] = 1'b1;
       if (tile_complete(tid)) begin
+        t_sector_last[tid] = cycle;
         key = slot_key(t_line[tid], t_slot[tid]);
         codes = '0;
         if (slot_codes.exists(key)) codes = slot_codes[key];
@@ -1445,7 +1452,82 @@ module csc_tb;
       bench.fail($sformatf("latency measured for %0d of %0d tiles", bench.latency_count, records.size()));
     $display("FIGURE sector_latency_cycles %0d", bench.latency_max);
     if (bench.latency_max > 40) bench.fail($sformatf("sector latency %0d cycles, limit 40", bench.latency_max));
+    lane_symmetry();
     final_check();
+  endtask
+
+  // The four lanes are identical, so a group of tiles alone in the block
+  // must take its beats and give its sectors in the same cycles on every
+  // channel. A compressed tile a few cycles behind a raw one may start its
+  // predictor while the raw tile is read back from the other staging SRAM.
+  task automatic lane_symmetry();
+    int     raw   = code_record(8);
+    int     code1 = code_record(1);
+    int     code4 = code_record(4);
+    int     code6 = code_record(6);
+    int     code7 = code_record(7);
+    int     records [7][3];
+    int     gaps [7][3];
+    int     sizes [7];
+    longint reference [$];
+    longint timing [$];
+    bit     same;
+
+    // Tiles of each group, the gap after each, and the group size
+    records = '{'{code4, 0,     0    },
+                '{code1, code7, 0    },
+                '{raw,   code4, 0    },
+                '{raw,   code4, 0    },
+                '{raw,   code4, 0    },
+                '{code4, raw,   code6},
+                '{raw,   raw,   0    }};
+    gaps    = '{'{0,     0,     0    },
+                '{0,     0,     0    },
+                '{6,     0,     0    },
+                '{10,    0,     0    },
+                '{14,    0,     0    },
+                '{0,     16,    0    },
+                '{0,     0,     0    }};
+    sizes   = '{1, 2, 2, 2, 2, 3, 2};
+
+    for (int g = 0; g < 7; g++) begin
+      for (int n = 0; n < 4; n++) begin
+        group_timing(n, records[g], gaps[g], sizes[g], 7000 + 8 * g, timing);
+        if (n == 0) begin
+          reference = timing;
+          continue;
+        end
+        for (int k = 0; k < sizes[g]; k++) begin
+          same = 1'b1;
+          for (int e = 4 * k; e < 4 * k + 4; e++) if (timing[e] != reference[e]) same = 1'b0;
+          if (same) continue;
+          bench.fail({$sformatf("group %0d tile %0d: channel %0d takes beats at +%0d to +%0d and gives sectors at +%0d to +%0d, ",
+                                g, k, n, timing[4*k], timing[4*k+1], timing[4*k+2], timing[4*k+3]),
+                      $sformatf("channel 0 at +%0d to +%0d and +%0d to +%0d",
+                                reference[4*k], reference[4*k+1], reference[4*k+2], reference[4*k+3])});
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Cycles of each tile's first and last beat and first and last sector,
+  // counted from the push of the group
+  task automatic group_timing(int n, int records [3], int gaps [3], int size, int index, output longint timing [$]);
+    longint origin = bench.cycle;
+    int     first = bench.tile_count;
+    for (int k = 0; k < size; k++) bench.push_tile(n, records[k], index + k, gaps[k]);
+    wait_idle();
+    clocks(20);
+    wait_metadata_idle();
+    after(10);
+    timing.delete();
+    for (int tid = first; tid < bench.tile_count; tid++) begin
+      timing.push_back(bench.t_first[tid] - origin);
+      timing.push_back(bench.t_last[tid] - origin);
+      timing.push_back(bench.t_sector_first[tid] - origin);
+      timing.push_back(bench.t_sector_last[tid] - origin);
+    end
   endtask
 
   task automatic test_edge();
@@ -2176,6 +2258,7 @@ module csc_tb;
     int          first;
     logic [18:0] mask = 19'h70000 | 19'h0A429;
     logic [18:0] second = 19'h01186;
+    logic [18:0] third = 19'h04A50;
     if (!$value$plusargs("sram_fault_word=%d", word) || !$value$plusargs("sram_fault_bit=%d", bit_index))
       bench.fail("bist_fault needs +sram_fault_word and +sram_fault_bit");
     if (!$value$plusargs("sram_fault_word2=%d", word2)) word2 = -1;
@@ -2185,8 +2268,11 @@ module csc_tb;
     bench.sinks(100, 100, 100, 0, 20, 20);
     start_bench();
     tap_read_idcode();
+
+    // Every lane macro in one of the three runs
     bist_run(mask, mask & 19'h0FFFF, first, 1'b1, '0);
     bist_run(second, second, first);
+    bist_run(third, third, first);
     final_check();
   endtask
 
