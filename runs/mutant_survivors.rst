@@ -46,8 +46,8 @@ sram_64x256.sv:49                      read register loaded every cycle         
                                                                                            read at P = 32; possibly equivalent
 =====================================  ==================================================  ==============================================
 
-Run M3 (the top's draw of run T7's sign-off, bench of commit listed with
-this record in runs/runs.rst) left six survivors. The bench now compares the
+Run M3 (the top's draw of run T7's sign-off) left six survivors, and the
+bench of commit 839a62d answers them. The bench now compares the
 four lanes' timing (the lanes are identical, so a group of tiles alone on a
 channel must take its beats and give its sectors in the same cycles on each
 channel), and its BIST fault run adds a third BIST run, so that every lane

@@ -38,6 +38,7 @@ B2     csc       mutants (no draw)       692498c  -           -         -       
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
 M1     csc       mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
 M2     csc_lane  mutants                 d83d5ed  -           -         -         -         -      -          mutant_survivors
+M3     csc       mutants                 839a62d  -           -         -         -         -      -          mutant_survivors
 S1     csc_lane  synthesis, rtl check    1c00b6f  -           -         -         -         -      12,975     lane_register_names
 =====  ========  ======================  =======  ==========  ========  ========  ========  =====  =========  ===========
 
