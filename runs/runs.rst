@@ -26,6 +26,7 @@ L7     csc_lane  routed, part sign-off   e2c62c1  -59.1       -19,580   -7.8    
 L8     csc_lane  GDS, whole sign-off     aa0a118  -2.3        -2.3      +10.8     0         0      14,421     lane_eco_route
 L9     csc_lane  detailed placement      (none)   -287.9      -323,232  -2.1      -         -      -          lane_eco_route
 L10    csc_lane  GDS, whole sign-off     ce0bcb6  +6.8        0         +10.5     0         0      14,421     lane_eco_route
+L11    csc_lane  GDS, signed off         61c7e32  +7.9        0         +10.6     0         0      14,447     lane_l11
 T1     csc       detailed placement      21b8d1e  -388.5      -65,319   +22.9     -         -      8,223      top_first_placement
 T2     csc       detailed placement      9c35ed6  -14.8       -60.5     +10.3     -         -      8,949      top_first_placement
 T3     csc       clock tree              dea3745  -227.0      -8,255    +3.6      -         -      103,178    top_scan_clock
@@ -65,7 +66,9 @@ from commit 421e425, reads SIGNOFF FAIL with 26 checks passing (electrical
 and clock slew fail, levels open); sign-off's own slack is +5.8 ps setup and
 +7.9 ps hold. Run S1 is the lane's
 synthesis with memories mapped word by word and sign-off's rtl check alone
-on its netlist.
+on its netlist. Run L11 is the lane from synthesis with that mapping and the sec_ready
+budget of 360 ps; its figures are sign-off's, and its whole sign-off run,
+made from commit 2fa87e9, reads SIGNOFF PASS.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
