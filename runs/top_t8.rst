@@ -1,0 +1,110 @@
+.. ======================================================================
+.. top_t8.rst : top run T8 on the signed-off lane
+.. ======================================================================
+
+===================================
+Run T8: the top on the lane of L11
+===================================
+
+1 Run
+=====
+
+Run T8 takes the top from the scan stitch on with the lane of run L11,
+which signs off, and the flow of commit e571dd7, on twelve threads for
+detailed routing and eight before it. It keeps run T7's synthesized netlist,
+floorplan and placement: the lane's abstract of run L11 is the same as the
+one that run T7 placed (the pins are fixed by the lane's floorplan), and the
+tree stage, which balances the lanes' clock pins against the lane model's
+insertion, runs again on run L11's models.
+
+2 Changes since run T7
+======================
+
+==============================================  ==========================================
+Change                                          Where
+==============================================  ==========================================
+a far lockup latch's clock buffer is a BUFx12   flow/top/cts.tcl (LOCKUP_CLOCK_SPAN)
+sibling of its leaf driver, half way to the
+latch
+a register on an inner tree net over 30 um      flow/top/cts.tcl, flow/top/csc.mk
+from its driver moves to the nearest leaf       (INNER_SINK_SPAN)
+a repeater half way along each net whose        flow/top/eco.tcl, flow/top/csc.mk
+input pins stay over the slew limit on the      (SLEW_REPEATER)
+routed parasitics
+the lane's sec_ready budget of 360 ps, met      constraints/csc_lane/interface.tcl,
+inside run L11                                  run L11
+==============================================  ==========================================
+
+3 Stitch, clock tree and global route
+=====================================
+
+::
+
+   lane scan_out to first top flop: 2.1 to 17.5 um, 35 chains with a first flop taken from another segment
+   scan chains: 40 of 1053 to 1061 flops with the lane segments, 10869 top flops on 56 clock branches, 128 lockup latches
+   lockup latches: 8 clock buffers added
+   inner sink: result_addr\[72\]_reg to clknet_leaf_143_clk_regs, 1.9 um
+   slow  registers  548.6 ps, lane pins  301.4 + insertion  241.6 =  543.0 ps
+   fast  registers  341.1 ps, lane pins  194.7 + insertion  147.8 =  342.5 ps
+
+Global routing ended with no overflow (M3 46.6%, M5 43.7% of their
+resources). The flow's report at global route, in the flow's own mode with
+scan enable and test mode free, read -218.1 ps at SS (run T7: -182.1 ps);
+the functional endpoints among the worst read as in run T7 or better, for
+example lane_sec_ready[2]_reg/D -43.2 ps (-53.4) and
+u_arbiter.push_rec[388]_reg/D -47.0 ps (-57.6).
+
+A timing session at TT on the globally routed database, with global-route
+parasitics, read no clock pin over 60 ps. The lockup latches and
+result_addr[72]_reg, which failed sign-off's clock slew in run T7, are
+under 45 ps. The worst are the index registers of channel 0 at 59.3 ps, on
+a leaf net of 15 loads over 46 um (57.7 ps at TT in run T7's sign-off),
+which leaves under 1 ps of margin.
+
+4 Detailed routing
+==================
+
+Detailed routing ended with no marker after 8 passes in 73 minutes on twelve
+threads (peak 24.0 GB). Run T7 took 49 passes and 117 minutes and left one.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 30461.   (pass 0)
+   [INFO DRT-0199]   Number of violations = 6161.
+   [INFO DRT-0199]   Number of violations = 5326.
+   [INFO DRT-0199]   Number of violations = 294.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.       (pass 7)
+
+5 ECO
+=====
+
+The ECO stage, on the routed database with its extraction, found 26 pins
+over the slew limit before repair (the worst at a channel 3 buffer register,
+389 ps), and 850 registers over 30 ps from the mean clock arrival at SS
+(worst offset 70.2 ps). Its results are given in the following table.
+
+============================================  ==============  ==============
+Figure                                        Run T7          Run T8
+============================================  ==============  ==============
+clock buffers to another flavour (port skew)  197             167
+worst register offset at SS after the swaps   50.3 ps         34.5 ps
+buffers of the slew repair                    39              48
+slew repeaters                                (none)          0
+hold buffers on setup paths to a faster cell  13 of 13        9 of 9
+hold buffers added                            43              4
+setup at SS after the ECO, func mode          +0.0 ps         +0.4 ps
+hold after the ECO                            +8.1 ps         +8.2 ps
+cells new, resized or moved                   121             87
+============================================  ==============  ==============
+
+No input pin was left over the slew limit after repair_design, so the new
+repeater section had nothing to do in this run.
+
+6 Open
+======
+
+- The ECO's routing, the final stage, GDS and views, and the whole sign-off
+  run of the top, then flat timing and the own checks on both levels.
