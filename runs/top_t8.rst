@@ -103,8 +103,48 @@ cells new, resized or moved                   121             87
 No input pin was left over the slew limit after repair_design, so the new
 repeater section had nothing to do in this run.
 
-6 Open
+6 ECO routing and final stage
+=============================
+
+The ECO's detailed routing (flow/top/eco_route.sh) routed in its first
+attempt: 5 passes in 43 minutes on fourteen threads (peak 25.7 GB), ending
+with no marker.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 4218.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1359.
+   [INFO DRT-0199]   Number of violations = 1282.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.       (pass 4)
+
+The final stage, on the ECO's routed database with its extraction, moved
+344 cells to SLVT and no hold buffer, and its report read as follows.
+
+::
+
+   slow  max  worst     10.14  total        0.00
+   slow  min  worst     19.85  total        0.00
+   fast  max  worst    117.23  total        0.00
+   fast  min  worst      6.81  total        0.00
+
+No pin is over the slew or capacitance limit in that report. The GDS, views and layout picture (runs/images/csc_final.png) were written.
+
+===================================  ==============  ==============
+Figure (final stage, func mode)      Run T7          Run T8
+===================================  ==============  ==============
+setup at SS                          +5.4 ps         +10.1 ps
+hold at FF                           +8.0 ps         +6.8 ps
+cells moved to SLVT                  413             344
+pins over the slew limit             1               0
+routing markers after the ECO        0               0
+===================================  ==============  ==============
+
+7 Open
 ======
 
-- The ECO's routing, the final stage, GDS and views, and the whole sign-off
-  run of the top, then flat timing and the own checks on both levels.
+- The whole sign-off run of the top on this build, from the main checkout
+  with the lane's sign-off report of run L11, then flat timing, the own
+  checks and the scan shift simulation on run T8 with run L11.
+- The clock slew of channel 0's index registers, 59.3 ps at TT at global
+  route against 60, is judged only by that sign-off run.
