@@ -140,8 +140,33 @@ pins over the slew limit             1               0
 routing markers after the ECO        0               0
 ===================================  ==============  ==============
 
-7 Open
+7 Flat timing
+=============
+
+Flat timing (scripts/flat_timing.sh, every mode at SS and FF) on run T8's
+final netlist and SPEF with run L11's lane in all four places read as
+follows.
+
+::
+
+   FLAT func    slow setup WNS  -23.7 TNS  -72.8  hold worst 19.9  failing 10  FAIL
+   FLAT bist    slow setup WNS  -23.7 TNS  -72.8  hold worst 19.9  failing 10  FAIL
+   FLAT shift   slow setup WNS    0.0 TNS    0.0  hold worst 31.6  failing  0  pass
+   FLAT capture slow setup WNS    0.0 TNS    0.0  hold worst 19.9  failing  0  pass
+   FLAT tap     slow setup WNS  -23.7 TNS  -72.8  hold worst 19.9  failing 10  FAIL
+   FLAT func    fast setup WNS    0.0 TNS    0.0  hold worst  8.4  failing  0  pass
+   (bist, shift, capture and tap pass at FF, hold +8.4 to +9.1 ps)
+
+The sec_data paths of run T7 are gone. The ten misses all end inside the
+lanes behind the tile beat inputs, mostly lane 0's stage_wdata registers
+(u_lane0/stage_wdata[47]_reg/D -23.7 ps), where the lane model again gives
+one setup value an input, for an ideal edge. They have not been traced
+further.
+
+8 Open
 ======
+
+- Flat timing's 23.7 ps miss behind the lanes' beat inputs.
 
 - The whole sign-off run of the top on this build, from the main checkout
   with the lane's sign-off report of run L11, then flat timing, the own
