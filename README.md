@@ -15,7 +15,7 @@ The specification's targets are listed below against the measured results. Runs 
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing | L11 | 61c7e32, run from 2fa87e9 |
 | Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF FAIL, 26 checks passing (slack in every mode and corner, lvs, drc, ir, routing, sdc, exceptions, constrained among them); electrical fails (slew at 1 pin, 0.347 ns against 0.32), clocks fails (clock slew at TT at 3 pins, up to 111 ps against 60), levels open (the lane of run L10 was open on rtl) | T7 | 26b9fa1, run from 421e425 |
-| Setup and hold in every mode, slow and fast | lane +7.9 ps setup, +10.6 ps hold (sign-off); top passes setup and hold in every mode and corner (sign-off slack check, 105 of 105 items); flat timing -22.4 ps in func, bist and tap at SS (54 endpoints, top registers into lane 0's sec_data registers through sec_ready), hold passes at FF (`make -f scripts/flat.mk flat-timing`, with the lane of run L10) | L11, T7 | 61c7e32, 26b9fa1 |
+| Setup and hold in every mode, slow and fast | lane +7.9 ps setup, +10.6 ps hold (sign-off); top passes setup and hold in every mode and corner (sign-off slack check, 105 of 105 items); flat timing -23.7 ps in func, bist and tap at SS (10 endpoints inside the lanes behind the tile beat inputs; run T7 with the lane of run L10 read -22.4 ps through sec_ready), hold passes at FF (`make -f scripts/flat.mk flat-timing`) | L11, T7, T8 | 61c7e32, 26b9fa1, e571dd7 |
 | Lane utilization 54% (cells over core less macros and halos) | 53.8% (`make check-utilization`) | L11 | 61c7e32 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T7 | 26b9fa1 |
 | Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane on M1 to M6 (sign-off routing check passes); top on M1 to M7, no router marker after the ECO's routing, sign-off routing, drc and lvs pass | L11, T7 | 61c7e32, 26b9fa1 |
