@@ -552,7 +552,18 @@ shifts the sector FIFO. sec_ready's budget is 60 ps above the other inputs':
 flat timing of run T7 read -22.4 ps on that fan-out at SS, where the top's
 side took 311 ps and the 70 ps slew at the pin slowed the lane's port buffer
 by about 20 ps, which neither the lane's driving cell nor its timing model
-(one setup value an input, for an ideal edge) shows. A path that leaves a lane and returns to a lane within
+then showed.
+
+The lane's timing model for the top gives each input's setup and hold as a
+table over the input's transition (0, 40, 80, 160 and 320 ps), taken from the
+lane's own timing of the functional mode with the top's clock uncertainty left
+out. Each input carries a max_transition of 300 ps, the kit's 320 ps less 20 ps
+for the wire inside the lane. Each output carries a max_capacitance at which
+the model's output transition reaches 160 ps, since the top reads that
+transition at the pin and under-reads the far end of a long net. A model
+written with one scalar for an ideal edge read 20 ps under the lane's own
+timing at in_data[47], and the top drove that pin at 320 ps, which the
+scalar did not show: flat timing of run T8 read -23.7 ps there. A path that leaves a lane and returns to a lane within
 one cycle through the top (sec_valid to sec_ready, in_ready to in_valid, busy
 to clk_en) would leave the top only 861.8 - 211.8 - 561.8 = 88.2 ps, so every
 such path is registered in the top. clk_en drives the root clock gate,

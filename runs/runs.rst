@@ -34,7 +34,7 @@ T4     csc       GDS, whole sign-off     bb9d24d  -237.3      -14,008   -3.6    
 T5     csc       GDS, whole sign-off     830e78c  -89.5       -380.7    -18.4     0         5      -          top_t5
 T6     csc       GDS, whole sign-off     f512d4d  -57.6       -113.1    -1.6      0         6      -          top_t6
 T7     csc       GDS, whole sign-off     26b9fa1  +5.4        0         +8.0      0         0      -          top_t7
-T8     csc       GDS, no sign-off yet    e571dd7  +10.1       0         +6.8      0         0      -          top_t8
+T8     csc       GDS, whole sign-off     e571dd7  +10.1       0         +6.8      0         0      -          top_t8
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -67,7 +67,10 @@ from commit 421e425, reads SIGNOFF FAIL with 26 checks passing (electrical
 and clock slew fail, levels open); sign-off's own slack is +5.8 ps setup and
 +7.9 ps hold. Run T8 is the top from the scan stitch on, with run T7's
 placement and the lane of run L11; its figures are the final stage's func
-report and the router's markers after the ECO. Run S1 is the lane's
+report and the router's markers after the ECO. Its whole sign-off run, made
+from commit d4cf1e3, reads SIGNOFF FAIL with 28 checks passing (electrical
+fails on ports without a buffer); sign-off's own slack is +10.1 ps setup and
++8.4 ps hold. Run S1 is the lane's
 synthesis with memories mapped word by word and sign-off's rtl check alone
 on its netlist. Run L11 is the lane from synthesis with that mapping and the sec_ready
 budget of 360 ps; its figures are sign-off's, and its whole sign-off run,

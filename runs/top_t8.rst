@@ -159,17 +159,64 @@ follows.
 
 The sec_data paths of run T7 are gone. The ten misses all end inside the
 lanes behind the tile beat inputs, mostly lane 0's stage_wdata registers
-(u_lane0/stage_wdata[47]_reg/D -23.7 ps), where the lane model again gives
-one setup value an input, for an ideal edge. They have not been traced
-further.
+(u_lane0/stage_wdata[47]_reg/D -23.7 ps). The cause is the lane's timing
+model, which sign-off and the flow read at the top:
 
-8 Open
+- write_timing_model gives each input one scalar setup and hold, for the
+  transition that the SDC sets (none, so an ideal edge). The top drove
+  u_lane0/in_data[47] at 320 ps from an AO221x1 over 28 fF, and the lane's
+  first hold buffer then took 95 ps instead of about 50.
+- At the same 320 ps, the model's setup (-13.3 ps) lay 20 ps under what the
+  lane's own timing of that path gives (6.9 ps: 191.0 ps to the register,
+  27.8 ps setup, 211.9 ps of early capture clock).
+- The model carries no max_transition on inputs, so the top drove lane
+  inputs at up to 491 ps (u_lane1/bist_mask[1]) while its sign-off's
+  electrical check passed. Flat timing read 18 pins inside the lanes and
+  at the top over the kit's 320 ps, which it reports but does not judge.
+
+The lane's views now give each input's setup and hold as a table over the
+input transition, taken from the lane's own timing, with a max_transition
+on each input and a max_capacitance on each output (flow/views.tcl, commit
+e182dcc). Read against run T8's final database, that model gives -27.2 ps at
+SS on 9 endpoints (flat timing: -23.7 ps on 10) and +8.35 ps hold at FF
+(flat timing: +8.4 ps), 17 lane inputs over 300 ps and 5 lane outputs over
+their load limit. Run T9 repairs them.
+
+8 Sign-off
+==========
+
+The whole sign-off run was made from the main checkout at commit d4cf1e3,
+with the build folder of run T8, run L11's lane views and run L11's sign-off
+report (signoff 1.6d, -j 8, 73 minutes):
+
+::
+
+   SIGNOFF FAIL csc (not signed off): 28 passed; failed: electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  electrical   30 of 31 items passed
+         fail port_buffers: 44 ports meet logic with no buffer or pad between:
+         md_req_ready, scan_out[0], scan_out[10], scan_out[11], scan_out[12] and 39 more
+   PASS  clocks       40 of 40 items passed
+   PASS  slack        105 of 105 items passed
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.010138 hold_slack_ns=0.008352 power_mw=301.49
+            cell_area_um2=9462.6 wire_length_um=1.0591e+06
+
+Run T7's clock slew misses are gone (clocks passes, channel 0's index
+registers included), and so is its slew miss (max slew at SS 0.311 ns at
+place15900/A against 0.32). levels passes on run L11's report. electrical
+now fails on an item that run T7's sign-off run passed on the same
+structure: a port that switches must meet a buffer or pad. The 44 ports
+are the 40 scan_out ports, driven by their output gates, and md_req_ready,
+wr0_ready, wr1_ready and tile0_valid, which meet gates and a clock gate's
+enable directly. The flow buffers no port of its own accord; the other
+ports met a buffer of the placement's repairs. The ECO stage now gives each
+such port a buffer at its pin (flow/top/eco.tcl, PORT_BUFFER).
+
+9 Open
 ======
 
-- Flat timing's 23.7 ps miss behind the lanes' beat inputs.
-
-- The whole sign-off run of the top on this build, from the main checkout
-  with the lane's sign-off report of run L11, then flat timing, the own
-  checks and the scan shift simulation on run T8 with run L11.
-- The clock slew of channel 0's index registers, 59.3 ps at TT at global
-  route against 60, is judged only by that sign-off run.
+- Run T9: the ECO stage on run T8's routed database with the lane's new
+  views and the port buffers, then the ECO's routing, the final stage, a
+  whole sign-off run, flat timing, the own checks and the scan shift
+  simulation.

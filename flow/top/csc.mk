@@ -72,6 +72,8 @@ HOLD_FAST_BUFFER  = BUFx12f_ASAP7_75t_SL
 # Repeater half way along a net still over the slew limit on the routed
 # parasitics (eco.tcl)
 SLEW_REPEATER     = BUFx12f_ASAP7_75t_R
+# Buffer at a port that meets logic (eco.tcl)
+PORT_BUFFER       = BUFx6f_ASAP7_75t_R
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

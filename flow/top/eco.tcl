@@ -168,6 +168,76 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# ============================================================================
+# A buffer at every port
+# ============================================================================
+
+# Sign-off's electrical check wants a buffer or pad between each port that
+# switches and the logic. The flow buffers no port of its own accord; most
+# ports met a buffer of the placement's repairs, but in run T8, 44 did not:
+# the 40 scan_out ports met their output gates, md_req_ready, wr0_ready and
+# wr1_ready met gates, and tile0_valid a clock gate's enable. Each such port
+# gets a PORT_BUFFER at its pin: an input's buffer drives all its loads, an
+# output's buffer drives the port. Clock ports, ports on a lane pin alone and
+# tied ports are left as they are.
+proc buffer_or_block {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    set view [sta::find_liberty_cell [$master getName]]
+    return [expr {$view ne "NULL" && $view ne "" && ([$view is_buffer] || [$view is_inverter])}]
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} {
+        continue
+    }
+    set loads {}
+    set bare 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+            if {![buffer_or_block $iterm]} {
+                set bare 1
+            }
+        } else {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {![buffer_or_block $iterm]} {
+                set bare 1
+            }
+        }
+    }
+    if {!$bare || $tied} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $::cfg(PORT_BUFFER) -net [$net getName] -load_pins $loads \
+            -location [list $x $y] -buffer_name port_buffer
+    } else {
+        insert_buffer -buffer_cell $::cfg(PORT_BUFFER) -net [$net getName] -load_pins [list [sta::find_pin $name]] \
+            -location [list $x $y] -buffer_name port_buffer
+    }
+    incr port_buffers
+    puts [format "eco: port buffer at %s (%.1f, %.1f)" $name $x $y]
+}
+puts "eco: $port_buffers port buffers"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # ============================================================================
