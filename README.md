@@ -14,7 +14,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing | L11 | 61c7e32, run from 2fa87e9 |
-| Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF FAIL, 26 checks passing (slack in every mode and corner, lvs, drc, ir, routing, sdc, exceptions, constrained among them); electrical fails (slew at 1 pin, 0.347 ns against 0.32), clocks fails (clock slew at TT at 3 pins, up to 111 ps against 60), levels open (the lane of run L10 was open on rtl) | T7 | 26b9fa1, run from 421e425 |
+| Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF FAIL, 28 checks passing (slack in every mode and corner, clocks, levels, lvs, drc, ir, routing, sdc among them); electrical fails on 44 ports that meet logic with no buffer (the 40 scan_out ports, md_req_ready, wr0_ready, wr1_ready, tile0_valid) | T8 | e571dd7, run from d4cf1e3 |
 | Setup and hold in every mode, slow and fast | lane +7.9 ps setup, +10.6 ps hold (sign-off); top passes setup and hold in every mode and corner (sign-off slack check, 105 of 105 items); flat timing -23.7 ps in func, bist and tap at SS (10 endpoints inside the lanes behind the tile beat inputs; run T7 with the lane of run L10 read -22.4 ps through sec_ready), hold passes at FF (`make -f scripts/flat.mk flat-timing`) | L11, T7, T8 | 61c7e32, 26b9fa1, e571dd7 |
 | Lane utilization 54% (cells over core less macros and halos) | 53.8% (`make check-utilization`) | L11 | 61c7e32 |
 | Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T7 | 26b9fa1 |
@@ -44,7 +44,7 @@ What is closed and what is open:
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels; of run T7's six mutant survivors, three are caught by the bench of commit 839a62d and three are argued equivalent (runs/mutant_survivors.rst).
 - The lane (run L11, runs/lane_l11.rst) is signed off: SIGNOFF PASS with 27 checks passing, among them rtl, slack, electrical, clocks, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. Its synthesis maps memories word by word (commit 1c00b6f), which closed the rtl item of run L10, and its sec_ready budget is 360 ps (commit 61c7e32), which the ECO met with a port buffer; the model's setup at sec_ready fell from 259.1 to 167.6 ps at SS. Its own checks pass: chains 0.13% apart, scan wiring 0.63%, utilization 53.8%, idle 0.57%, BIST 0.880 of the workload's power, and its 10 chains shift.
 - The top (run T7, runs/top_t7.rst) kept run T6's netlist and floorplan and ran again from the grid stage: each top scan segment now begins within 17.5 um of its lane's scan_out (up to 345 um in run T6), a lockup latch far from its clock leaf gets a buffer of its own, and the ECO stage swaps the flavour of clock buffers above late or early registers (port skew), gives hold buffers on failing setup paths a faster cell, and was routed with no marker. Its whole sign-off run reads SIGNOFF FAIL with 26 checks passing, among them slack in every mode and corner (the scan entry and entry gate misses of runs T5 and T6 are gone), lvs, drc, ir, routing, sdc, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros. electrical fails on one pin (a 173 um net), clocks fails on clock slew at TT at two lockup latches and one register on an inner tree net, and levels is open while the lane is open. The ECO now puts a repeater half way along a net over the slew limit, and the tree stage drives a far lockup latch from a sibling of its leaf buffer placed half way and moves registers off inner tree nets (commits 61c7e32 and c9a338e); these need the next top run.
-- Open at the top (signoff/pending): run T7's electrical and clock slew misses and flat timing's miss, whose fixes (commits 61c7e32 and c9a338e, and the lane of run L11) need a top run on run L11. That run (T8, runs/top_t8.rst) starts from the scan stitch with run T7's placement: its tree leaves no clock pin over 45 ps at run T7's three misses (global-route estimate at TT), its detailed routing and the ECO's routing ended with no marker (8 and 5 passes), and its final stage reads +10.1 ps setup at SS and +6.8 ps hold at FF in func mode with no pin over the slew limit. Its GDS is streamed. Flat timing on run T8 with run L11 misses setup by 23.7 ps at SS in func, bist and tap on 10 endpoints inside the lanes behind the tile beat inputs (no sec_data path fails), and passes shift, capture and hold. Its whole sign-off run and own checks are still to come, and the levels check waits for that run.
+- Open at the top (signoff/pending): run T8 (runs/top_t8.rst) runs from the scan stitch with run T7's placement and the lane of run L11; its detailed routing and the ECO's routing ended with no marker, and its final stage reads +10.1 ps setup at SS and +6.8 ps hold at FF. Its whole sign-off run (from commit d4cf1e3) reads SIGNOFF FAIL with 28 checks passing: run T7's clock slew and slew misses are gone, levels passes on run L11's report, and electrical fails on 44 ports that meet logic with no buffer (the 40 scan_out ports, md_req_ready, wr0_ready, wr1_ready and tile0_valid). The ECO stage now puts a buffer at each such port (commit 1b26adb). Flat timing on run T8 with run L11 misses setup by 23.7 ps at SS in func, bist and tap on 10 endpoints inside the lanes behind the tile beat inputs: the lane's timing model gave one setup value an input for an ideal edge, 20 ps under the lane's own timing, while the top drove those pins at up to 320 ps. The lane's views now carry setup and hold tables over the input transition, a max_transition on each input and a max_capacitance on each output (commit e182dcc); run T9, the ECO on run T8's routed database with those views and the port buffers, is the next top run.
 - The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T7 all pass: chains 0.75% apart, scan wiring 2.80%, SLVT 16.92% of the block, channel 8.64 um, idle 6.27% of full load, BIST 0.821 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing across both levels misses setup by 22.4 ps in func, bist and tap at SS on 54 paths from top registers through lane 0's sec_ready input into its sec_data registers, which sign-off, reading the lane's timing model, passes; capture and shift pass, and hold passes at FF in every mode. The model gives sec_ready one setup value for an ideal edge, while the top drives that pin with a 70 ps slew and takes 311 ps of the lane's 300 ps budget; the budget is now 360 ps (commit 61c7e32), and run L11 meets it. A probe with run T7's top and run L11's lane read -13.4 ps at SS on top registers that the top's tree had balanced to run L10's lane, and no sec_data path failed; flat timing of record needs the top run on run L11.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole, since the two levels take about eight hours together on this machine; its stages have run one by one in runs L11, T6 and T7.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
