@@ -39,6 +39,9 @@ flat-timing-selftest:
 	@head -40 $(subst $$corner,slow,$(LANE_SPEF)) | sed 's/^\*DESIGN .*/*DESIGN "csc_tile"/' > $(SELFTEST_DIR)/other.spef
 	@sed 's/set_case_analysis 0 \[get_ports test_mode\]/set_case_analysis 2 [get_ports test_mode]/' \
 	    constraints/csc/func.sdc > $(SELFTEST_DIR)/sdc/func.sdc
+	@mkdir -p $(SELFTEST_DIR)/sdc_slew
+	@cp constraints/csc/*.sdc $(SELFTEST_DIR)/sdc_slew/
+	@echo "set_max_transition 20 [current_design]" >> $(SELFTEST_DIR)/sdc_slew/func.sdc
 	@run() { name=$$1; reason=$$2; shift 2; \
 	    if env $(FLAT_ENV) "$$@" bash scripts/flat_timing.sh $(SELFTEST_DIR)/$$name slow func \
 	        > $(SELFTEST_DIR)/$$name.log 2>&1; then \
@@ -49,4 +52,5 @@ flat-timing-selftest:
 	run wrong_spef "holds design" FLAT_LANE_SPEF_slow=$(SELFTEST_DIR)/other.spef && \
 	run missing_spef "missing input" FLAT_LANE_SPEF_slow=$(SELFTEST_DIR)/absent.spef && \
 	run missing_lane "no instance u_lane3" FLAT_TOP_NETLIST=$(SELFTEST_DIR)/no_lane3.v && \
-	run sdc_error "func.sdc" FLAT_SDC_DIR=$(SELFTEST_DIR)/sdc
+	run sdc_error "func.sdc" FLAT_SDC_DIR=$(SELFTEST_DIR)/sdc && \
+	run slew_limit "pins over the max_slew limit" FLAT_SDC_DIR=$(SELFTEST_DIR)/sdc_slew

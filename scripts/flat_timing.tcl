@@ -190,6 +190,20 @@ puts [format "FLAT %-7s %-4s setup WNS %9.1f TNS %11.1f  hold worst %8.1f TNS %9
 if {$setup_worst < 0 || $hold_worst < 0} {
     problem "$mode $corner misses timing"
 }
+
+# Slew and capacitance against Liberty's and the SDC's limits, inside the
+# lanes too, where the top's own timing reads only the lane's model: in run
+# T8 the top drove lane inputs at up to 491 ps, which only this session saw
+foreach kind {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    set text [sta::redirect_string_end]
+    set count [regexp -all -line {\(VIOLATED\)\s*$} $text]
+    puts "flat: $count pins over the $kind limit"
+    if {$count > 0} {
+        problem "$mode $corner: $count pins over the $kind limit"
+    }
+}
 if {[llength $problems]} {
     puts "FLAT TIMING FAILED"
     exit 1
