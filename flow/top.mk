@@ -117,7 +117,7 @@ LANE_LIBS      = $(foreach corner,slow typical fast,$(LANE_TIMING)/csc_lane_$(co
 TOP_LATE_ENV    = $(TOP_ENV) LANE_TIMING=$(LANE_TIMING)
 TOP_LATE_COMMON = flow/top/corners.tcl flow/corners.tcl $(TOP_PLACE_COMMON) $(LANE_LIBS)
 
-.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top final-top gds-top views-top image-top
+.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top eco2-top eco2-route-top final-top gds-top views-top image-top
 
 scan-stitch-top:  $(TOP)/4_4_stitch.odb
 cts-top:          $(TOP)/5_cts.odb
@@ -125,6 +125,8 @@ global-route-top: $(TOP)/6_1_grt.odb
 route-top:        $(TOP)/6_2_route.odb
 eco-top:          $(TOP)/6_3_eco_grt.odb
 eco-route-top:    $(TOP)/6_3_eco.odb
+eco2-top:         $(TOP)/6_4_eco_grt.odb
+eco2-route-top:   $(TOP)/6_4_eco.odb
 final-top:        $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 views-top:        $(foreach corner,slow typical fast,$(TOP)/views/csc_$(corner).spef)
@@ -178,9 +180,22 @@ $(TOP)/6_3_eco.spef: $$(call sums,$(TOP)/6_3_eco.odb flow/top/route_extract.tcl 
                      $(TOP_COMMON))
 	$(TOP_ENV) STAGE=6_3_eco $(OPENROAD) -log $(TOP)/logs/6_3_eco_extract.log flow/top/route_extract.tcl
 
-$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/top/final.tcl flow/extract.tcl \
+# A second ECO round on the first's routed database and extraction, where
+# the slew repeaters read the nets that the first round changed
+$(TOP)/6_4_eco_grt.odb: $$(call sums,$(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/top/eco.tcl \
+                        $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) ECO_SOURCE=6_3_eco ECO_NAME=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_4_eco_grt.log flow/top/eco.tcl
+
+$(TOP)/6_4_eco.odb: $$(call sums,$(TOP)/6_4_eco_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
+	$(TOP_ENV) ECO_NAME=6_4_eco bash flow/top/eco_route.sh
+
+$(TOP)/6_4_eco.spef: $$(call sums,$(TOP)/6_4_eco.odb flow/top/route_extract.tcl flow/extract.tcl \
+                     $(TOP_COMMON))
+	$(TOP_ENV) STAGE=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_4_eco_extract.log flow/top/route_extract.tcl
+
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_4_eco.odb $(TOP)/6_4_eco.spef flow/top/final.tcl flow/extract.tcl \
                     $(TOP_LATE_COMMON))
-	$(TOP_LATE_ENV) ROUTED=6_3_eco $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
+	$(TOP_LATE_ENV) ROUTED=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
 
 $(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/gds.py flow/settings.py \
                     $(TOP_CONFIG))

@@ -11,11 +11,18 @@
 source flow/top/corners.tcl
 set ::clock_tree_built 1
 
+# Rounds: the first (6_3_eco) on the database of detailed routing, the
+# second (6_4_eco) on the first's routed database and its extraction
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_2_route"}]
+set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_3_eco"}]
+set first_round [expr {$eco_name eq "6_3_eco"}]
+puts "eco: $eco_name from $eco_source"
+
 # Hold in the flow's mode, whose free scan enable, test mode and cache BIST
 # select cover the hold paths of every mode
-load_top_corners 6_2_route.odb flow
+load_top_corners $eco_source.odb flow
 foreach corner $::corners {
-    read_spef -corner $corner $::env(OUT_DIR)/6_2_route.spef
+    read_spef -corner $corner $::env(OUT_DIR)/$eco_source.spef
 }
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -238,7 +245,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
-repair_design -slew_margin 10 -cap_margin 10
+# In the second round the slew repeaters below, which read the routed
+# parasitics, do this work. repair_design buffers by its own wire estimate:
+# in run T9's first round it put a BUFx2 beside the BUFx12f that drove
+# u_lane0/scan_in[7] over 42 fF, and the routed pin read 420 ps against its
+# limit of 300 (303 ps before).
+if {$first_round} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # ============================================================================
 # Repeaters where the routed slew stays over the limit
@@ -473,9 +487,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched] cells new, resized or moved; $rerouted routed nets taken up"
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/6_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/${eco_name}_congestion.rpt
 
-write_db $::env(OUT_DIR)/6_3_eco_grt.odb
+write_db $::env(OUT_DIR)/${eco_name}_grt.odb
 
 # No pin without access is known yet for this database (eco_route.sh)
-close [open $::env(OUT_DIR)/reports/6_3_eco_access_pins.txt w]
+close [open $::env(OUT_DIR)/reports/${eco_name}_access_pins.txt w]

@@ -10,8 +10,9 @@
 # routes again from the ECO's database.
 set -u
 : "${OUT_DIR:?}" "${NUM_THREADS:?}"
-log=$OUT_DIR/logs/6_3_eco.log
-pins=$OUT_DIR/reports/6_3_eco_access_pins.txt
+eco=${ECO_NAME:-6_3_eco}
+log=$OUT_DIR/logs/$eco.log
+pins=$OUT_DIR/reports/${eco}_access_pins.txt
 touch "$pins"
 for attempt in 1 2 3 4; do
     if openroad -no_init -no_splash -exit -threads "$NUM_THREADS" -log "$log" flow/top/eco_route.tcl; then
@@ -24,7 +25,7 @@ for attempt in 1 2 3 4; do
         exit 1
     fi
     printf '%s\n' $new >> "$pins"
-    cp "$log" "$OUT_DIR/logs/6_3_eco_attempt$attempt.log"
+    cp "$log" "$OUT_DIR/logs/${eco}_attempt$attempt.log"
     echo "eco_route: attempt $attempt stopped on $(echo $new | wc -w) pins without access; routing again" >&2
 done
 echo "eco_route: no attempt routed" >&2

@@ -5,11 +5,13 @@
 # The router keeps the other wires and routes the nets without one on the
 # guides of the incremental global route (eco.tcl).
 source flow/settings.tcl
-read_db $::env(OUT_DIR)/6_3_eco_grt.odb
+# The ECO round: 6_3_eco, or 6_4_eco for the second
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_3_eco"}]
+read_db $::env(OUT_DIR)/${eco_name}_grt.odb
 
 # Nets of pins that an earlier attempt found without access (eco_route.sh)
 # lose their wires as well
-set pins_file $::env(OUT_DIR)/reports/6_3_eco_access_pins.txt
+set pins_file $::env(OUT_DIR)/reports/${eco_name}_access_pins.txt
 if {[file exists $pins_file]} {
     set file [open $pins_file]
     set block [ord::get_db_block]
@@ -32,6 +34,6 @@ if {[file exists $pins_file]} {
 }
 set_routing_layers -signal [join $::cfg(SIGNAL_LAYERS) -] -clock [join $::cfg(CLOCK_LAYERS) -]
 detailed_route \
-    -output_drc $::env(OUT_DIR)/reports/6_3_eco_drc.rpt \
+    -output_drc $::env(OUT_DIR)/reports/${eco_name}_drc.rpt \
     -verbose    1
-write_db $::env(OUT_DIR)/6_3_eco.odb
+write_db $::env(OUT_DIR)/${eco_name}.odb
