@@ -203,15 +203,16 @@ Setup and hold now pass flat in every mode at both corners: run T8's -23.7
 ps behind the beat inputs is gone, and flat hold at FF (+8.2 ps) is close to
 the top's own (+4.5 ps in the final stage's func report). The one pin over
 its slew limit is the input of place14901, a BUFx3 at the top 138 um north
-of lane 0's sec_data[225] pin on a net of 38 fF of wire. The top, reading
-the lane model, puts 138.6 ps at the lane pin and no violation at the
-buffer; flat timing, which sees the lane's own BUFx2 output driver behind
-the pin, reads 392.7 ps there (392.1 ps in run T8). The model's
-max_capacitance for that output lets the net through, because the model's
-output transition at its total load stays under 160 ps. The likely remedies
-are a lower output transition for the model's max_capacitance, so that the
-top buffers such nets next to the lane, or a lane SDC load near the top's
-real ones (10 fF now), so that the lane drives its outputs harder.
+of lane 0's sec_data[225] pin on a net of 38 fF of wire. Inside the lane,
+that output comes from a BUFx5 (place3561) 62 um from the pin, over 13 fF
+of wire. The top, reading the lane model, puts 138.6 ps at the lane pin and
+no violation at the buffer; flat timing, which sees the whole wire behind
+the BUFx5, reads 392.7 ps there (392.1 ps in run T8). The model's
+max_capacitance for that output (65.5 fF, where its transition at the pin
+reaches 160 ps) lets the 52 fF net through. The likely remedy is in the
+lane: its SDC sets 10 fF on every output, far under the top's loads, so the
+lane neither drives its outputs harder nor places their drivers next to the
+pins.
 
 8 Own checks
 ============

@@ -44,7 +44,7 @@ What is closed and what is open:
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels; of run T7's six mutant survivors, three are caught by the bench of commit 839a62d and three are argued equivalent (runs/mutant_survivors.rst).
 - The lane (run L11, runs/lane_l11.rst) is signed off: SIGNOFF PASS with 27 checks passing, among them rtl, slack, electrical, clocks, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. Its synthesis maps memories word by word (commit 1c00b6f), which closed the rtl item of run L10, and its sec_ready budget is 360 ps (commit 61c7e32), which the ECO met with a port buffer; the model's setup at sec_ready fell from 259.1 to 167.6 ps at SS. Its own checks pass: chains 0.13% apart, scan wiring 0.63%, utilization 53.8%, idle 0.57%, BIST 0.880 of the workload's power, and its 10 chains shift.
 - The top (run T9, runs/top_t9.rst) is signed off: SIGNOFF PASS with 29 checks passing, among them slack in every mode and corner, electrical, clocks, levels, lvs, drc, ir, routing, sdc, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros (sign-off's slack +10.1 ps setup and +8.2 ps hold). Run T9 repeats run T8's ECO and what follows on run T8's routed database (runs/top_t8.rst: run T7's placement, the lane of run L11, clock slew and slew misses of run T7 gone, 44 ports without a buffer). It reads the lane by views whose setup and hold are tables over the input transition, taken from the lane's own timing, with a max_transition on each input and a max_capacitance on each output (commit e182dcc): write_timing_model's scalar for an ideal edge had read 20 ps under the lane's own timing, and the top had driven lane inputs at up to 491 ps, which flat timing of run T8 showed as -23.7 ps behind the beat inputs. The ECO buffers each port that meets logic (commit 1b26adb), and a second ECO round on the first round's routed database puts repeaters on the nets that the first round's repair_design had buffered by its own wire estimate (commit 43ddb18). Both ECO routings ended with no marker, and the final stage reads +10.1 ps setup at SS and +4.5 ps hold at FF.
-- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T9 with run L11 all pass: chains 0.75% apart, scan wiring 2.83%, SLVT 17.55% of the block, channel 8.64 um, idle 6.38% of full load, BIST 0.829 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing (both levels' final netlists and SPEFs, every mode at SS and FF) passes setup and hold in every mode; it now also judges slew and capacitance against Liberty's and the SDC's limits (commit b208909, with a bad input that it rejects), and fails on one pin: place14901/A, a top buffer 138 um from lane 0's sec_data[225], at 392.7 ps at SS, where the top, reading the lane model, sees no violation. The lane drives that output with a BUFx2 against a load of 10 fF in its SDC.
+- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T9 with run L11 all pass: chains 0.75% apart, scan wiring 2.83%, SLVT 17.55% of the block, channel 8.64 um, idle 6.38% of full load, BIST 0.829 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing (both levels' final netlists and SPEFs, every mode at SS and FF) passes setup and hold in every mode; it now also judges slew and capacitance against Liberty's and the SDC's limits (commit b208909, with a bad input that it rejects), and fails on one pin: place14901/A, a top buffer 138 um from lane 0's sec_data[225], at 392.7 ps at SS, where the top, reading the lane model, sees no violation. The lane drives that output from a BUFx5 62 um inside its edge (13 fF of wire in the lane, 38 fF at the top), whose spread wire the model's transition at the pin does not show; its SDC sets a load of 10 fF on outputs.
 - `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. It has not been run from a clean checkout as a whole, since the two levels take about eight hours together on this machine; its stages have run one by one in runs L11, T7, T8 and T9. Run T9 itself reused run T8's routed database, and the top's placement-time lane views (scripts/lane_views.tcl, used up to detailed placement) are still written with one scalar constraint an input.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
 
