@@ -200,8 +200,8 @@ four places read as follows.
    max slew at SS: place14901/A  limit 320.00  slew 392.70  (354.07 at FF)
 
 Setup and hold now pass flat in every mode at both corners: run T8's -23.7
-ps behind the beat inputs is gone, and flat hold at FF (+8.2 ps) is close to
-the top's own (+4.5 ps in the final stage's func report). The one pin over
+ps behind the beat inputs is gone, and flat hold at FF (+8.2 ps) equals
+sign-off's hold figure (the final stage's own report read +4.5 ps). The one pin over
 its slew limit is the input of place14901, a BUFx3 at the top 138 um north
 of lane 0's sec_data[225] pin on a net of 38 fF of wire. Inside the lane,
 that output comes from a BUFx5 (place3561) 62 um from the pin, over 13 fF
