@@ -28,6 +28,19 @@ set input_max_transition 300
 # pin and under-reads the far end of a long net: in run T8, 283 ps at
 # place14877/A on lane 3's sec_data[59], where flat timing read 432 ps.
 set output_max_transition 160
+# Each output pin's max_capacitance is also held to the pin's own
+# capacitance (the lane's wire) plus OUTPUT_RC_PS over the resistance
+# between the output's driver and its pin inside the lane. The model puts
+# that resistance into its driver, so the top charges its own wire through
+# none: in run T9 with lane L11, the top read 215 ps at place14901/A on lane
+# 0's sec_data[225] (a BUFx5 1734 ohm inside the lane, 39 fF outside it),
+# and flat timing read 393 ps against the limit of 320. On the lane outputs
+# of that run where the resistance times the top's load passed 10 ps, flat
+# timing read up to 3.0 times that product more than the top. At 20 ps the
+# miss stays under about 60 ps, inside the 105 ps between the top's worst
+# lane output (215 ps) and the limit; a longer net takes a buffer at the
+# lane's pin (the top's ECO stage).
+set output_rc_ps 20
 
 set process [dict get {slow SS typical TT fast FF} $corner]
 foreach lib $cell_libs {
@@ -40,6 +53,70 @@ read_db $::env(OUT_DIR)/6_final.odb
 
 # Parasitics; the kit has one extraction rule set for every corner
 extract_spef $view_dir/csc_lane_$corner.spef
+
+# Resistance (ohm) from each output's driver to its pin, read from that
+# SPEF: the sum along the resistor path from the driving cell's pin to the
+# port's node
+proc output_resistances {file} {
+    set channel [open $file]
+    set names {}
+    set found {}
+    set section ""
+    set net ""
+    while {[gets $channel line] >= 0} {
+        set first [lindex $line 0]
+        switch -- $first {
+            *NAME_MAP { set section map; continue }
+            *D_NET    { set section net; set port ""; set driver ""; set edges {}; continue }
+            *CONN     { set section conn; continue }
+            *CAP      { set section cap; continue }
+            *RES      { set section res; continue }
+            *END {
+                if {$port ne "" && $driver ne ""} {
+                    dict set found $port [path_resistance $edges $driver $port]
+                }
+                set section ""
+                continue
+            }
+        }
+        if {$section eq "conn" && $first eq "*P" && [lindex $line 2] eq "O"} {
+            set port [lindex $line 1]
+        } elseif {$section eq "conn" && $first eq "*I" && [lindex $line 2] eq "O"} {
+            set driver [lindex $line 1]
+        } elseif {$section eq "res" && [llength $line] == 4} {
+            lappend edges [lindex $line 1] [lindex $line 2] [lindex $line 3]
+        }
+    }
+    close $channel
+    return $found
+}
+proc path_resistance {edges from to} {
+    set next {}
+    foreach {a b r} $edges {
+        dict lappend next $a $b $r
+        dict lappend next $b $a $r
+    }
+    set reached [dict create $from 0.0]
+    set queue [list $from]
+    while {[llength $queue]} {
+        set node [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {![dict exists $next $node]} {
+            continue
+        }
+        foreach {other r} [dict get $next $node] {
+            if {![dict exists $reached $other]} {
+                dict set reached $other [expr {[dict get $reached $node] + $r}]
+                lappend queue $other
+            }
+        }
+    }
+    if {![dict exists $reached $to]} {
+        error "views: no resistor path from $from to output $to"
+    }
+    return [dict get $reached $to]
+}
+set output_resistance [output_resistances $view_dir/csc_lane_$corner.spef]
 
 # The functional SDC without port drivers, since write_timing_model adds an
 # input's driving cell into every arc (25 ps at the clock port), and without
@@ -186,6 +263,7 @@ set limited ""
 set start 0
 set inputs 0
 set outputs 0
+set resistive 0
 foreach {range name_range direction_range} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\s*direction : (input|output);} $merged] {
     lassign $range first last
     set name      [string range $merged {*}$name_range]
@@ -204,6 +282,18 @@ foreach {range name_range direction_range} [regexp -all -inline -indices {pin\("
         if {$cap eq ""} {
             error "views: output $name has no transition table"
         }
+        if {![dict exists $output_resistance $name]} {
+            error "views: output $name has no driver in the SPEF"
+        }
+        if {![regexp {\n\s*capacitance : ([0-9.eE+-]+);} [string range $merged $last $end] -> wire]} {
+            error "views: output $name has no pin capacitance"
+        }
+        # Ohm and fF: ps over ohm is 1000 fF
+        set resistance [dict get $output_resistance $name]
+        if {$resistance > 0 && $wire + $output_rc_ps * 1000.0 / $resistance < $cap} {
+            set cap [expr {$wire + $output_rc_ps * 1000.0 / $resistance}]
+            incr resistive
+        }
         append limited [format "\n      max_capacitance : %.3f;" $cap]
         incr outputs
     }
@@ -214,7 +304,8 @@ puts -nonewline $channel $limited
 close $channel
 puts "views: $count constraints over [llength $input_transitions] input transitions,\
     [llength $kept] left as the model gives them ($kept),\
-    max_transition on $inputs inputs, max_capacitance on $outputs outputs"
+    max_transition on $inputs inputs, max_capacitance on $outputs outputs,\
+    $resistive of them held by their resistance inside the lane"
 
 # Corner-free views, once
 if {$corner eq "slow"} {

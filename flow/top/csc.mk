@@ -74,6 +74,8 @@ HOLD_FAST_BUFFER  = BUFx12f_ASAP7_75t_SL
 SLEW_REPEATER     = BUFx12f_ASAP7_75t_R
 # Buffer at a port that meets logic (eco.tcl)
 PORT_BUFFER       = BUFx6f_ASAP7_75t_R
+# Buffer at a lane output over the lane model's capacitance limit (eco.tcl)
+LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

@@ -176,6 +176,17 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Centre of a pin in database units
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
 # ============================================================================
 # A buffer at every port
 # ============================================================================
@@ -245,6 +256,50 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
+# ============================================================================
+# A buffer at each lane output over the model's capacitance limit
+# ============================================================================
+
+# The lane model holds each output to the load that the lane's wire from
+# the output's driver to its pin may charge (flow/views.tcl): the model puts
+# that wire's resistance into its driver, and in run T9 the top read 215 ps
+# at place14901/A on lane 0's sec_data[225], 138 um from the pin, where flat
+# timing read 393 ps. Each lane output over that limit gets a
+# LANE_OUTPUT_BUFFER at its pin, which drives all the net's other loads.
+sta::with_output_to_variable cap_report [list report_check_types -max_capacitance -violators]
+set lane_output_buffers 0
+foreach line [split $cap_report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [expr {$slash < 0 ? "NULL" : [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]}]
+    if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isBlock]} {
+        puts "eco: capacitance at $pin_name left to repair_design"
+        continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+        if {$other ne $iterm && [$other isInputSignal]} {
+            lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend loads [sta::find_pin [$bterm getName]]
+    }
+    lassign [iterm_xy $iterm] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    insert_buffer -buffer_cell $::cfg(LANE_OUTPUT_BUFFER) -net [$net getName] -load_pins $loads \
+        -location [list $x $y] -buffer_name lane_output_buffer
+    incr lane_output_buffers
+    puts [format "eco: lane output buffer at %s (%.1f, %.1f) for %d loads" $pin_name $x $y [llength $loads]]
+}
+puts "eco: $lane_output_buffers lane output buffers"
+
 # In the second round the slew repeaters below, which read the routed
 # parasitics, do this work. repair_design buffers by its own wire estimate:
 # in run T9's first round it put a BUFx2 beside the BUFx12f that drove
@@ -265,15 +320,6 @@ if {$first_round} {
 # pin in every mode and corner. Each net with input pins over the limit on
 # the routed parasitics gets a SLEW_REPEATER half way between its driver and
 # the centre of those pins, and the repeater drives them.
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
 sta::with_output_to_variable slew_report [list report_check_types -max_slew -violators]
 set slew_loads {}
 foreach line [split $slew_report "\n"] {
