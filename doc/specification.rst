@@ -560,7 +560,16 @@ lane's own timing of the functional mode with the top's clock uncertainty left
 out. Each input carries a max_transition of 300 ps, the kit's 320 ps less 20 ps
 for the wire inside the lane. Each output carries a max_capacitance at which
 the model's output transition reaches 160 ps, since the top reads that
-transition at the pin and under-reads the far end of a long net. A model
+transition at the pin and under-reads the far end of a long net. That limit
+is further held to the output's own wire capacitance plus 20 ps over the
+resistance from the output's driver to its pin inside the lane: the model
+puts that resistance into its driver, so the top charges its own wire through
+none. Flat timing of run T9 read 393 ps at SS at the top buffer 138 um from
+lane 0's sec_data[225] (a BUFx5 1734 ohm inside the lane), where the top read
+215 ps; on the lane outputs where that resistance times the top's load
+passed 10 ps, flat timing read up to 3.0 times the product more than the
+top. The top's ECO stage puts a buffer at each lane
+output over the limit. A model
 written with one scalar for an ideal edge read 20 ps under the lane's own
 timing at in_data[47], and the top drove that pin at 320 ps, which the
 scalar did not show: flat timing of run T8 read -23.7 ps there. A path that leaves a lane and returns to a lane within

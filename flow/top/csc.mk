@@ -76,6 +76,7 @@ SLEW_REPEATER     = BUFx12f_ASAP7_75t_R
 PORT_BUFFER       = BUFx6f_ASAP7_75t_R
 # Buffer at a lane output over the lane model's capacitance limit (eco.tcl)
 LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
+LANE_OUTPUT_CAP_MARGIN = 0.2
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the

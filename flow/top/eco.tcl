@@ -264,39 +264,71 @@ puts "eco: $port_buffers port buffers"
 # the output's driver to its pin may charge (flow/views.tcl): the model puts
 # that wire's resistance into its driver, and in run T9 the top read 215 ps
 # at place14901/A on lane 0's sec_data[225], 138 um from the pin, where flat
-# timing read 393 ps. Each lane output over that limit gets a
-# LANE_OUTPUT_BUFFER at its pin, which drives all the net's other loads.
-sta::with_output_to_variable cap_report [list report_check_types -max_capacitance -violators]
-set lane_output_buffers 0
-foreach line [split $cap_report "\n"] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set pin_name [string map {\\ {}} $pin_name]
-    set slash [string last / $pin_name]
-    set inst [expr {$slash < 0 ? "NULL" : [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]}]
-    if {$inst eq "NULL" || $inst eq "" || ![[$inst getMaster] isBlock]} {
-        puts "eco: capacitance at $pin_name left to repair_design"
-        continue
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    set loads {}
-    foreach other [$net getITerms] {
-        if {$other ne $iterm && [$other isInputSignal]} {
-            lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+# timing read 393 ps. Each lane output whose load passes its limit less
+# LANE_OUTPUT_CAP_MARGIN gets a LANE_OUTPUT_BUFFER at its pin, which drives
+# all the net's other loads. The margin covers what routing and the final
+# stage's cell swaps add: in run T10's first attempt, which buffered only
+# the outputs over their limit, lane 3's sec_data[235] went from 25.1 to
+# 28.1 fF against 24.3, its route crowded by the new buffers.
+proc lane_output_limits {} {
+    set limits {}
+    foreach corner $::corners {
+        set channel [open $::env(LANE_TIMING)/csc_lane_$corner.lib]
+        set text [read $channel]
+        close $channel
+        foreach {all name cap} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*max_capacitance : ([0-9.]+);} $text] {
+            if {![dict exists $limits $name] || $cap < [dict get $limits $name]} {
+                dict set limits $name $cap
+            }
         }
     }
-    foreach bterm [$net getBTerms] {
-        lappend loads [sta::find_pin [$bterm getName]]
+    if {![dict size $limits]} {
+        error "eco: no output capacitance limit in the lane models"
     }
-    lassign [iterm_xy $iterm] x y
-    set x [expr {$x / double($dbu)}]
-    set y [expr {$y / double($dbu)}]
-    insert_buffer -buffer_cell $::cfg(LANE_OUTPUT_BUFFER) -net [$net getName] -load_pins $loads \
-        -location [list $x $y] -buffer_name lane_output_buffer
-    incr lane_output_buffers
-    puts [format "eco: lane output buffer at %s (%.1f, %.1f) for %d loads" $pin_name $x $y [llength $loads]]
+    return $limits
+}
+set output_limits [lane_output_limits]
+set lane_output_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || $net eq ""} {
+            continue
+        }
+        set name [[$iterm getMTerm] getName]
+        if {![dict exists $output_limits $name]} {
+            error "eco: lane output $name has no capacitance limit"
+        }
+        set limit [dict get $output_limits $name]
+        set sta_net [get_nets -of_objects [sta::find_pin [$inst getName]/$name]]
+        set load 0
+        foreach corner $::corners {
+            set load [expr {max($load, [$sta_net capacitance [sta::find_scene $corner] max] * 1e15)}]
+        }
+        if {$load <= $limit * (1 - $::cfg(LANE_OUTPUT_CAP_MARGIN))} {
+            continue
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {$other ne $iterm && [$other isInputSignal]} {
+                lappend loads [sta::find_pin [[$other getInst] getName]/[[$other getMTerm] getName]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend loads [sta::find_pin [$bterm getName]]
+        }
+        lassign [iterm_xy $iterm] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        insert_buffer -buffer_cell $::cfg(LANE_OUTPUT_BUFFER) -net [$net getName] -load_pins $loads \
+            -location [list $x $y] -buffer_name lane_output_buffer
+        incr lane_output_buffers
+        puts [format "eco: lane output buffer at %s/%s (%.1f, %.1f), %.1f fF against %.1f, %d loads" \
+                  [$inst getName] $name $x $y $load $limit [llength $loads]]
+    }
 }
 puts "eco: $lane_output_buffers lane output buffers"
 
