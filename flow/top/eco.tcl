@@ -290,7 +290,7 @@ proc lane_output_limits {} {
 set output_limits [lane_output_limits]
 set lane_output_buffers 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ne "csc_lane"} {
         continue
     }
     foreach iterm [$inst getITerms] {
