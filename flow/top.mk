@@ -117,7 +117,7 @@ LANE_LIBS      = $(foreach corner,slow typical fast,$(LANE_TIMING)/csc_lane_$(co
 TOP_LATE_ENV    = $(TOP_ENV) LANE_TIMING=$(LANE_TIMING)
 TOP_LATE_COMMON = flow/top/corners.tcl flow/corners.tcl $(TOP_PLACE_COMMON) $(LANE_LIBS)
 
-.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top eco2-top eco2-route-top final-top gds-top views-top image-top
+.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top image-top
 
 scan-stitch-top:  $(TOP)/4_4_stitch.odb
 cts-top:          $(TOP)/5_cts.odb
@@ -127,6 +127,8 @@ eco-top:          $(TOP)/6_3_eco_grt.odb
 eco-route-top:    $(TOP)/6_3_eco.odb
 eco2-top:         $(TOP)/6_4_eco_grt.odb
 eco2-route-top:   $(TOP)/6_4_eco.odb
+eco3-top:         $(TOP)/6_5_eco_grt.odb
+eco3-route-top:   $(TOP)/6_5_eco.odb
 final-top:        $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 views-top:        $(foreach corner,slow typical fast,$(TOP)/views/csc_$(corner).spef)
@@ -193,9 +195,24 @@ $(TOP)/6_4_eco.spef: $$(call sums,$(TOP)/6_4_eco.odb flow/top/route_extract.tcl 
                      $(TOP_COMMON))
 	$(TOP_ENV) STAGE=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_4_eco_extract.log flow/top/route_extract.tcl
 
-$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_4_eco.odb $(TOP)/6_4_eco.spef flow/top/final.tcl flow/extract.tcl \
+# A third round on the second's routed database and extraction, for the
+# lane outputs whose load the second round's routing pushed over the model's
+# limit (run T10: lane 3's sec_data[125] from 19.0 to 25.4 fF against 24.0,
+# its route crowded by the lane output buffers of its neighbours)
+$(TOP)/6_5_eco_grt.odb: $$(call sums,$(TOP)/6_4_eco.odb $(TOP)/6_4_eco.spef flow/top/eco.tcl \
+                        $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) ECO_SOURCE=6_4_eco ECO_NAME=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_5_eco_grt.log flow/top/eco.tcl
+
+$(TOP)/6_5_eco.odb: $$(call sums,$(TOP)/6_5_eco_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
+	$(TOP_ENV) ECO_NAME=6_5_eco bash flow/top/eco_route.sh
+
+$(TOP)/6_5_eco.spef: $$(call sums,$(TOP)/6_5_eco.odb flow/top/route_extract.tcl flow/extract.tcl \
+                     $(TOP_COMMON))
+	$(TOP_ENV) STAGE=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_5_eco_extract.log flow/top/route_extract.tcl
+
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_5_eco.odb $(TOP)/6_5_eco.spef flow/top/final.tcl flow/extract.tcl \
                     $(TOP_LATE_COMMON))
-	$(TOP_LATE_ENV) ROUTED=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
+	$(TOP_LATE_ENV) ROUTED=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
 
 $(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/gds.py flow/settings.py \
                     $(TOP_CONFIG))

@@ -12,7 +12,8 @@ source flow/top/corners.tcl
 set ::clock_tree_built 1
 
 # Rounds: the first (6_3_eco) on the database of detailed routing, the
-# second (6_4_eco) on the first's routed database and its extraction
+# second (6_4_eco) on the first's routed database and its extraction, the
+# third (6_5_eco) likewise on the second's
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_2_route"}]
 set eco_name   [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_3_eco"}]
 set first_round [expr {$eco_name eq "6_3_eco"}]

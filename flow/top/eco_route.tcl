@@ -5,7 +5,7 @@
 # The router keeps the other wires and routes the nets without one on the
 # guides of the incremental global route (eco.tcl).
 source flow/settings.tcl
-# The ECO round: 6_3_eco, or 6_4_eco for the second
+# The ECO round: 6_3_eco, 6_4_eco for the second or 6_5_eco for the third
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "6_3_eco"}]
 read_db $::env(OUT_DIR)/${eco_name}_grt.odb
 
