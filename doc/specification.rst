@@ -568,9 +568,8 @@ none. Flat timing of run T9 read 393 ps at SS at the top buffer 138 um from
 lane 0's sec_data[225] (a BUFx5 1734 ohm inside the lane), where the top read
 215 ps; on the lane outputs where that resistance times the top's load
 passed 10 ps, flat timing read up to 3.0 times the product more than the
-top. The top's ECO stage puts a buffer at each lane
-output over the limit. A model
-written with one scalar for an ideal edge read 20 ps under the lane's own
+top. The top's ECO rounds put a buffer at the pin of each lane output
+whose load passes that limit less 20%. A model written with one scalar for an ideal edge read 20 ps under the lane's own
 timing at in_data[47], and the top drove that pin at 320 ps, which the
 scalar did not show: flat timing of run T8 read -23.7 ps there. A path that leaves a lane and returns to a lane within
 one cycle through the top (sec_valid to sec_ready, in_ready to in_valid, busy

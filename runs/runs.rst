@@ -35,7 +35,8 @@ T5     csc       GDS, whole sign-off     830e78c  -89.5       -380.7    -18.4   
 T6     csc       GDS, whole sign-off     f512d4d  -57.6       -113.1    -1.6      0         6      -          top_t6
 T7     csc       GDS, whole sign-off     26b9fa1  +5.4        0         +8.0      0         0      -          top_t7
 T8     csc       GDS, whole sign-off     e571dd7  +10.1       0         +6.8      0         0      -          top_t8
-T9     csc       GDS, whole sign-off     43ddb18  +10.1       0         +4.5      0         0      -          top_t9
+T9     csc       GDS, signed off         43ddb18  +10.1       0         +4.5      0         0      -          top_t9
+T10    csc       GDS, signed off         3a0b1dd  +10.2       0         +8.3      0         0      -          top_t10
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -75,7 +76,13 @@ fails on ports without a buffer); sign-off's own slack is +10.1 ps setup and
 routed database, with the lane's views of commit e182dcc, the port buffers
 of commit 1b26adb and a second ECO round (commit 43ddb18); its figures are
 the final stage's func report and the router's markers after the second
-round. Run S1 is the lane's
+round. Run T10 runs the second ECO round and what follows again on run T9's
+first round, with lane views that hold each output's load for the
+resistance behind its pin (commit 2c2ecb0), buffers at those lane outputs
+and a third ECO round (commit 3a0b1dd); its figures are the final stage's
+func report and the router's markers after the third round, and its whole
+sign-off run, made from commit 3a0b1dd, reads SIGNOFF PASS (sign-off's own
+slack +10.3 ps setup and +8.3 ps hold). Run S1 is the lane's
 synthesis with memories mapped word by word and sign-off's rtl check alone
 on its netlist. Run L11 is the lane from synthesis with that mapping and the sec_ready
 budget of 360 ps; its figures are sign-off's, and its whole sign-off run,

@@ -45,7 +45,7 @@ stages synth-lane floorplan-lane pdn-lane scan-lane place-lane scan-stitch-lane 
 # Top to GDS on the routed lane's views
 # ----------------------------------------------------------------------------
 stages synth-top lane-views floorplan-top place-top scan-stitch-top cts-top global-route-top \
-    route-top eco-top eco-route-top final-top gds-top views-top
+    route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top
 
 # ----------------------------------------------------------------------------
 # Sign-off runs, whole, with their figures recorded
