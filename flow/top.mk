@@ -198,7 +198,7 @@ $(TOP)/6_4_eco.spef: $$(call sums,$(TOP)/6_4_eco.odb flow/top/route_extract.tcl 
 # A third round on the second's routed database and extraction, for the
 # lane outputs whose load the second round's routing pushed over the model's
 # limit (run T10: lane 3's sec_data[125] from 19.0 to 25.4 fF against 24.0,
-# its route crowded by the lane output buffers of its neighbours)
+# next to the lane output buffers of its neighbours)
 $(TOP)/6_5_eco_grt.odb: $$(call sums,$(TOP)/6_4_eco.odb $(TOP)/6_4_eco.spef flow/top/eco.tcl \
                         $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) ECO_SOURCE=6_4_eco ECO_NAME=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_5_eco_grt.log flow/top/eco.tcl

@@ -16,8 +16,9 @@ resistance behind its pin, and a third ECO round. The lane's layout,
 netlist and sign-off report are run L11's; its views were written again
 from run L11's final database by flow/views.tcl of commit 2c2ecb0 (one
 corner a session). The ECO rounds and the stages after them ran with the
-flow of commit 3a0b1dd (the second round at 9d4069e, whose eco.tcl is the
-same). The ECO routings ran on twelve threads.
+flow of commit 3a0b1dd (the second round at 9d4069e, whose eco.tcl differs
+only in a comment). Later commits change only comments in flow/top/eco.tcl
+and flow/top.mk. The ECO routings ran on twelve threads.
 
 The first ECO round was not run again: in a run from the start, it would
 read the new views and buffer the same lane outputs in the first round.
@@ -102,8 +103,10 @@ lane output over its limit:
 
    u_lane3/sec_data[125]                  24.03   25.38   -1.35 (VIOLATED)
 
-That net read 19.0 fF in run T9, under the margin, and its route was
-crowded by the buffers of its neighbours (sec_data[122] to [131]). The
+That net read 19.0 fF in run T9, under the margin. Its pin lies among
+those of neighbours that were buffered (sec_data[122] to [131]), whose
+buffers stand at their pins; a detour around them is the likely cause, not
+traced further. The
 third round (6_5_eco), on the second's routed database and extraction, put
 2 lane output buffers (lane 3's sec_data[125] at 25.4 fF against 24.0, lane
 0's sec_data[224] at 36.9 against 39.6) and resized 10 hold buffers on
@@ -121,8 +124,8 @@ mode and +8.16 ps hold. Its routing ended with no marker after 5 passes in
    [INFO DRT-0199]   Number of violations = 7.
    [INFO DRT-0199]   Number of violations = 0.       (pass 4)
 
-Of the 88 lane output buffers, the farthest stands 3.4 um from its lane pin
-(second round's database).
+Of the second round's 86 lane output buffers, the farthest stands 3.4 um
+from its lane pin.
 
 5 Final stage
 =============

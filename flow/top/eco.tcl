@@ -267,10 +267,13 @@ puts "eco: $port_buffers port buffers"
 # at place14901/A on lane 0's sec_data[225], 138 um from the pin, where flat
 # timing read 393 ps. Each lane output whose load passes its limit less
 # LANE_OUTPUT_CAP_MARGIN gets a LANE_OUTPUT_BUFFER at its pin, which drives
-# all the net's other loads. The margin covers what routing and the final
-# stage's cell swaps add: in run T10's first attempt, which buffered only
-# the outputs over their limit, lane 3's sec_data[235] went from 25.1 to
-# 28.1 fF against 24.3, its route crowded by the new buffers.
+# all the net's other loads. Loads come from the extraction and limits from
+# the three models: in run T10's first attempt, which buffered the outputs
+# that report_check_types listed, that report left out lane 3's
+# sec_data[235] at 25.3 fF against 24.3, which the final stage read at 28.1.
+# The margin covers what routing and the final stage's cell swaps add; in
+# the second attempt lane 3's sec_data[125] still grew from 19.0 to 25.4 fF
+# against 24.0 in routing, next to the new buffers of its neighbours.
 proc lane_output_limits {} {
     set limits {}
     foreach corner $::corners {
