@@ -2,13 +2,25 @@
 # ============================================================================
 # signoff.sh : both levels to GDS, sign-off runs and own checks
 # ============================================================================
+# Work that does not depend on each other runs side by side:
+#   1. the lane to placement;
+#   2. the lane from placement to its views, beside the top to placement
+#      (the top places on views of the placed lane);
+#   3. the top from scan stitching to its views, beside the lane's sign-off
+#      run (SIDE_JOBS jobs) and its chain shift simulation;
+#   4. the top's sign-off run, beside flat timing and the top's simulations;
+#   5. the own checks, which read both sign-off runs' parasitics and activity.
+# A stage that fails stops the run; a sign-off run or check that fails is
+# listed at the end and the run exits 1.
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-12}
+SIDE_JOBS=${SIDE_JOBS:-3}
 LOGS=build/release
 mkdir -p "$LOGS"
-failed=()
+FAILED=$LOGS/failed_steps
+: > "$FAILED"
 
 # One make a stage, since a stage rule reaches the previous database through
 # its checksum and make will not chain that rule twice in one search
@@ -19,7 +31,7 @@ stages() {
         make NUM_THREADS="$THREADS" "$stage" > "$LOGS/$stage.log" 2>&1 || {
             tail -n 30 "$LOGS/$stage.log"
             echo "stage $stage failed"
-            exit 1
+            return 1
         }
     done
 }
@@ -30,40 +42,68 @@ step() {
     shift
     echo "$(date +%T) $name"
     if ! "$@" > "$LOGS/$name.log" 2>&1; then
-        failed+=("$name")
+        echo "$name" >> "$FAILED"
         tail -n 20 "$LOGS/$name.log"
     fi
 }
 
-# ----------------------------------------------------------------------------
-# Lane to GDS and its views
-# ----------------------------------------------------------------------------
-stages synth-lane floorplan-lane pdn-lane scan-lane place-lane scan-stitch-lane cts-lane \
-    global-route-lane route-lane eco-lane eco-route-lane final-lane views-lane
+# Waits for every listed job; fails if a stage in any of them failed
+join() {
+    local pid status=0
+    for pid in "$@"; do
+        wait "$pid" || status=1
+    done
+    [ $status -eq 0 ] || { echo "$(date +%T) stopped: a stage failed"; exit 1; }
+}
 
 # ----------------------------------------------------------------------------
-# Top to GDS on the routed lane's views
+# 1. Lane to placement
 # ----------------------------------------------------------------------------
-stages synth-top lane-views floorplan-top place-top scan-stitch-top cts-top global-route-top \
-    route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top
+stages synth-lane floorplan-lane pdn-lane scan-lane place-lane || exit 1
 
 # ----------------------------------------------------------------------------
-# Sign-off runs, whole, with their figures recorded
+# 2. Lane to GDS and its views, beside the top to placement
 # ----------------------------------------------------------------------------
-step signoff_csc_lane signoff run signoff/csc_lane.toml --record -j "$THREADS"
+stages scan-stitch-lane cts-lane global-route-lane route-lane eco-lane eco-route-lane \
+    final-lane views-lane &
+lane=$!
+stages synth-top lane-views floorplan-top place-top &
+top=$!
+join $lane $top
+
+# ----------------------------------------------------------------------------
+# 3. Top to GDS on the routed lane's views, beside the lane's sign-off run
+# ----------------------------------------------------------------------------
+(
+    step signoff_csc_lane signoff run signoff/csc_lane.toml --record -j "$SIDE_JOBS"
+    step scan_shift_lane make scan-shift-lane
+) &
+side=$!
+stages scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top \
+    eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top &
+top=$!
+join $top $side
+
+# ----------------------------------------------------------------------------
+# 4. Top sign-off run, beside flat timing and the top's simulations
+# ----------------------------------------------------------------------------
+(
+    step flat_timing make -f scripts/flat.mk flat-timing
+    step scan_shift_top make scan-shift-top
+    step reset_xcheck make reset-xcheck
+) &
+side=$!
 step signoff_csc signoff run signoff/csc.toml --record -j "$THREADS"
+join $side
 
 # ----------------------------------------------------------------------------
-# Own checks and simulations
+# 5. Own checks on both sign-off runs' parasitics and activity
 # ----------------------------------------------------------------------------
 step own_checks make own-checks
 step own_checks_selftest make own-checks-selftest
-step scan_shift make scan-shift-lane scan-shift-top
-step reset_xcheck make reset-xcheck
-step flat_timing make -f scripts/flat.mk flat-timing
 
 echo "$(date +%T) done"
-if [ ${#failed[@]} -gt 0 ]; then
-    echo "failed: ${failed[*]}"
+if [ -s "$FAILED" ]; then
+    echo "failed: $(tr '\n' ' ' < "$FAILED")"
     exit 1
 fi
