@@ -19,7 +19,7 @@ by itself, and found every stage before it up to date. Between 33b4b55 and
 a82d613 only scripts/signoff.sh and the README changed, and no stage reads
 either.
 
-The run is not finished. It was stopped in the top's second ECO round, for
+The run is not finished. It was stopped in the top's second ECO routing, for
 time, and resumes from that stage: every stage before it is kept in the
 build folder, and make reruns a stage only when the content of an input
 changes.
@@ -60,8 +60,8 @@ simulation on the final netlist passed (10 chains, 1,108 cycles shifted).
 Its mutant check lists the six survivors of run M2
 (runs/mutant_survivors.rst).
 
-3 Top, run T11, to the first ECO round
-======================================
+3 Top, run T11, to the second ECO round
+=======================================
 
 Unlike runs T7 to T10, run T11 places the top on views of run L11's placed
 lane, and its first ECO round reads the lane views that hold each output's
@@ -84,7 +84,14 @@ detailed routing        79          8 passes, 0 markers, peak 24.3 GB
 first ECO round with    4           44 port buffers, 80 lane output buffers,
                                     217 clock buffers of another flavour,
 extraction                          6 hold buffers resized; 294 cells, 357 nets
-first ECO routing       35 + ...    first attempt stopped on DRT-1231
+first ECO routing       35 + 42     attempts 1 and 2 stopped on DRT-1231
+                        + 49        attempt 3: 5 passes, 0 markers, peak
+                                    24.7 GB
+second ECO round with   3           1 lane output buffer, 6 clock buffers of
+extraction                          another flavour, 20 hold buffers resized;
+                                    45 cells, 85 nets; +0.28 ps setup, +8.14 ps
+                                    hold in func mode (the round's estimate)
+second ECO routing      (stopped)   stopped for time after about 30 minutes
 ======================  ==========  ==============================================
 
 The report at global route, in the flow's own mode with scan enable and test
@@ -105,19 +112,48 @@ repair on the extraction, with the new nets estimated). Detailed routing:
    [INFO DRT-0199]   Number of violations = 0.       (pass 7)
 
 The first round's own report after its changes still lists lane 0's
-sec_data[220] at 43.3 fF against 33.9: the round put a buffer at that pin,
-and the report reads the net's parasitics from the extraction before the
-buffer. The second round reads the new extraction.
+sec_data[220] at 43.3 fF against 33.9. The round had put a buffer at that
+pin, and the report most likely read the net's parasitics from the
+extraction before the buffer: the second round's report, on the new
+extraction, lists no pin over a slew or capacitance limit.
 
-The first attempt of the first ECO routing stopped after 35 minutes with
-DRT-1231 (u_steer.g_channel[2].buffer_data_reg[485]_reg/D has no access
-point), and flow/top/eco_route.sh routed again with that pin's net taken
-up, as it was written to do after run T6.
+The first ECO routing took three attempts. The first stopped after 35
+minutes of routing with DRT-1231 (u_steer.g_channel[2].buffer_data_reg[485]_reg/D
+has no access point), the second after 42 minutes with DRT-1231 on
+u_arbiter.fifo_rec_reg[110]_reg/SI; each time flow/top/eco_route.sh routed
+again from the ECO's database with the nets of those pins taken up, as it
+was written to do after run T6. Neither net was one that the ECO had
+touched. The third attempt ended with no marker:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 5851.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1449.
+   [INFO DRT-0199]   Number of violations = 1310.
+   [INFO DRT-0199]   Number of violations = 14.
+   [INFO DRT-0199]   Number of violations = 0.       (pass 4)
+
+Both pins are SDFHx1 registers in rows packed with buffers (a probe of
+the ECO's database lists hold, wire and load-slew buffers and, beside the
+second, a clock leaf buffer within a cell's width). Whether a cell that the
+round added, resized or swapped to another flavour took their access was
+not traced. In runs T7 to T10 each ECO routing needed one attempt; here the
+first round took up 357 nets (run T10's second round: 128) and the two
+failed attempts cost 77 minutes.
+
+The second round, on the first's routed database and extraction, put one
+lane output buffer, where the first round's routing had pushed a load over
+its limit less the margin, and its own estimate read +0.28 ps setup and
++8.14 ps hold in func mode.
 
 4 Open
 ======
 
-- The top's ECO rounds, final stage, GDS, views and sign-off run, flat
-  timing, the top's simulations and the own checks of this run.
+- The top's second ECO routing and what follows it: the third round, the
+  final stage, GDS, views and sign-off run, flat timing, the top's
+  simulations and the own checks of this run. They resume from the second
+  ECO routing on the kept build folder.
+- The cause of the lost pin access in the first ECO routing (DRT-1231 on
+  two registers whose nets the ECO had not touched).
 - The placement-time lane views (scripts/lane_views.tcl) are still written
   with one scalar constraint an input and without the output limits.

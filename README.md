@@ -45,7 +45,7 @@ What is closed and what is open:
 - The lane (run L11, runs/lane_l11.rst) is signed off: SIGNOFF PASS with 27 checks passing, among them rtl, slack, electrical, clocks, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. Its synthesis maps memories word by word (commit 1c00b6f), which closed the rtl item of run L10, and its sec_ready budget is 360 ps (commit 61c7e32), which the ECO met with a port buffer; the model's setup at sec_ready fell from 259.1 to 167.6 ps at SS. Its own checks pass: chains 0.13% apart, scan wiring 0.63%, utilization 53.8%, idle 0.57%, BIST 0.880 of the workload's power, and its 10 chains shift.
 - The top (run T10, runs/top_t10.rst) is signed off: SIGNOFF PASS with 28 checks passing, among them slack in every mode and corner, electrical, clocks, levels, lvs, drc, ir, routing, sdc, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros (sign-off's slack +10.3 ps setup and +8.3 ps hold); it ran from a checkout without the locked limits, and lock, run alone from the main checkout on the same build, passes. Run T10 runs the second ECO round and what follows again on run T9's first round (runs/top_t9.rst, runs/top_t8.rst: run T7's placement, the lane of run L11, port buffers, setup and hold tables in the lane's views). In run T9, flat timing read 392.7 ps at SS at place14901/A, 138 um from lane 0's sec_data[225], against 320, where the top read 215.0 ps: the lane model puts the resistance between an output's driver and its pin (1734 ohm there) into its driver, so the top charges its own wire through none. The lane views now hold each output's max_capacitance to its own wire plus 20 ps over that resistance (commit 2c2ecb0), and each ECO round buffers, at its pin, each lane output whose load passes that limit less 20% (88 buffers in all); a third ECO round (commit 3a0b1dd) takes the outputs that the second round's routing pushed over. All three ECO routings ended with no marker, and the final stage reads +10.2 ps setup at SS and +8.3 ps hold at FF.
 - The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T10 with run L11 all pass: chains 0.75% apart, scan wiring 2.83%, SLVT 17.55% of the block, channel 8.64 um, idle 6.37% of full load, BIST 0.829 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing (both levels' final netlists and SPEFs, every mode at SS and FF, judging setup, hold, slew and capacitance against Liberty's and the SDC's limits; commit b208909, with a bad input that it rejects) passes in every mode at both corners (hold +8.3 ps at FF); the worst lane output reads 217.8 ps at its first top load.
-- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. Runs L12 and T11 (runs/clean_l12_t11.rst) run it from a clean clone of commit 33b4b55 on twelve threads a stage. The lane of run L12 came out as run L11 to the byte (netlist, placement, routed database, DEF and timing models), read SIGNOFF PASS with 27 checks, and its 10 chains shift. The top of run T11, placed on the placed lane's views, routed with no marker; the run was stopped in the top's ECO rounds for time, so the top's ECO rounds, final stage, views and sign-off run, flat timing, the top's simulations and the own checks of this run are open. It resumes from that stage on the kept build folder, since stages rerun only when an input's content changes. The top's figures above remain run T10's, whose first ECO round is run T9's on run T7's placement. The top's placement-time lane views (scripts/lane_views.tcl, used up to detailed placement) are still written with one scalar constraint an input and without the output limits.
+- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing. Runs L12 and T11 (runs/clean_l12_t11.rst) run it from a clean clone of commit 33b4b55 on twelve threads a stage. The lane of run L12 came out as run L11 to the byte (netlist, placement, routed database, DEF and timing models), read SIGNOFF PASS with 27 checks, and its 10 chains shift. The top of run T11, placed on the placed lane's views, routed with no marker, and its first ECO round (80 lane output buffers) routed with no marker in its third attempt, after two attempts that stopped on pins without access (DRT-1231) on nets that the round had not touched; the run was stopped in the second ECO routing for time, so the top's ECO rounds, final stage, views and sign-off run, flat timing, the top's simulations and the own checks of this run are open. It resumes from that stage on the kept build folder, since stages rerun only when an input's content changes. The top's figures above remain run T10's, whose first ECO round is run T9's on run T7's placement. The top's placement-time lane views (scripts/lane_views.tcl, used up to detailed placement) are still written with one scalar constraint an input and without the output limits.
 - Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
