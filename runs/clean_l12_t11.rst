@@ -133,11 +133,23 @@ touched. The third attempt ended with no marker:
    [INFO DRT-0199]   Number of violations = 14.
    [INFO DRT-0199]   Number of violations = 0.       (pass 4)
 
-Both pins are SDFHx1 registers in rows packed with buffers (a probe of
-the ECO's database lists hold, wire and load-slew buffers and, beside the
-second, a clock leaf buffer within a cell's width). Whether a cell that the
-round added, resized or swapped to another flavour took their access was
-not traced. In runs T7 to T10 each ECO routing needed one attempt; here the
+Both pins are SDFHx1 registers in rows packed with buffers. The router's
+pin access step, run alone on the ECO's database (flow/probes/pin_access.tcl),
+gives each of them one preferred access point and leaves no signal pin of a
+standard cell without one:
+
+::
+
+   pin_access: u_steer.g_channel\[2\].buffer_data_reg\[485\]_reg/D 1 preferred access points
+   pin_access: u_arbiter.fifo_rec_reg\[110\]_reg/SI 1 preferred access points
+   pin_access: 0 signal pins of standard cells without a preferred access point
+
+The access is therefore lost inside the routing passes, not in pin access
+(both stops came in pass 2, the third). Within 3 um across and 1 um up or
+down of the two registers, the only cell that the round changed is a clock
+buffer swapped to SLVT (BUFx12), placed 3.6 um to the right of the first
+register and four rows above it. Nothing near the second changed. The cause was not traced
+further. In runs T7 to T10 each ECO routing needed one attempt; here the
 first round took up 357 nets (run T10's second round: 128) and the two
 failed attempts cost 77 minutes.
 
