@@ -117,7 +117,7 @@ LANE_LIBS      = $(foreach corner,slow typical fast,$(LANE_TIMING)/csc_lane_$(co
 TOP_LATE_ENV    = $(TOP_ENV) LANE_TIMING=$(LANE_TIMING)
 TOP_LATE_COMMON = flow/top/corners.tcl flow/corners.tcl $(TOP_PLACE_COMMON) $(LANE_LIBS)
 
-.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top image-top
+.PHONY: scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top clock-eco-top clock-route-top final-top gds-top views-top image-top
 
 scan-stitch-top:  $(TOP)/4_4_stitch.odb
 cts-top:          $(TOP)/5_cts.odb
@@ -129,6 +129,8 @@ eco2-top:         $(TOP)/6_4_eco_grt.odb
 eco2-route-top:   $(TOP)/6_4_eco.odb
 eco3-top:         $(TOP)/6_5_eco_grt.odb
 eco3-route-top:   $(TOP)/6_5_eco.odb
+clock-eco-top:    $(TOP)/6_6_clock_grt.odb
+clock-route-top:  $(TOP)/6_6_clock.odb
 final-top:        $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 views-top:        $(foreach corner,slow typical fast,$(TOP)/views/csc_$(corner).spef)
@@ -210,9 +212,28 @@ $(TOP)/6_5_eco.spef: $$(call sums,$(TOP)/6_5_eco.odb flow/top/route_extract.tcl 
                      $(TOP_COMMON))
 	$(TOP_ENV) STAGE=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_5_eco_extract.log flow/top/route_extract.tcl
 
-$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_5_eco.odb $(TOP)/6_5_eco.spef flow/top/final.tcl flow/extract.tcl \
+# Clock buffers whose clock pins pass 54 ps at TT, 90% of sign-off's 60,
+# move to their registers on the third round's routed database. With none
+# to move, the routed database goes on as it is.
+$(TOP)/6_6_clock_grt.odb: $$(call sums,$(TOP)/6_5_eco.odb $(TOP)/6_5_eco.spef flow/top/clock_eco.tcl \
+                          $(TOP_LATE_COMMON))
+	$(TOP_LATE_ENV) ECO_SOURCE=6_5_eco ECO_NAME=6_6_clock CLOCK_SLEW_TARGET_PS=54 \
+	$(OPENROAD) -log $(TOP)/logs/6_6_clock_grt.log flow/top/clock_eco.tcl
+
+$(TOP)/6_6_clock.odb: $$(call sums,$(TOP)/6_6_clock_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
+	if [ -s $(TOP)/reports/6_6_clock_moved.txt ]; then \
+	    $(TOP_ENV) ECO_NAME=6_6_clock bash flow/top/eco_route.sh; \
+	else \
+	    cp $(TOP)/6_5_eco.odb $@; \
+	fi
+
+$(TOP)/6_6_clock.spef: $$(call sums,$(TOP)/6_6_clock.odb flow/top/route_extract.tcl flow/extract.tcl \
+                       $(TOP_COMMON))
+	$(TOP_ENV) STAGE=6_6_clock $(OPENROAD) -log $(TOP)/logs/6_6_clock_extract.log flow/top/route_extract.tcl
+
+$(TOP)/6_final.odb: $$(call sums,$(TOP)/6_6_clock.odb $(TOP)/6_6_clock.spef flow/top/final.tcl flow/extract.tcl \
                     $(TOP_LATE_COMMON))
-	$(TOP_LATE_ENV) ROUTED=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
+	$(TOP_LATE_ENV) ROUTED=6_6_clock $(OPENROAD) -log $(TOP)/logs/6_final.log flow/top/final.tcl
 
 $(TOP)/6_final.gds: $$(call sums,$(TOP)/6_final.odb $(LANE_FINAL_GDS) flow/top/gds.py flow/settings.py \
                     $(TOP_CONFIG))

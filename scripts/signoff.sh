@@ -80,7 +80,7 @@ join $lane $top
 ) &
 side=$!
 stages scan-stitch-top cts-top global-route-top route-top eco-top eco-route-top \
-    eco2-top eco2-route-top eco3-top eco3-route-top final-top gds-top views-top &
+    eco2-top eco2-route-top eco3-top eco3-route-top clock-eco-top clock-route-top final-top gds-top views-top &
 top=$!
 join $top $side
 
