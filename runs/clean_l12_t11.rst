@@ -19,10 +19,20 @@ by itself, and found every stage before it up to date. Between 33b4b55 and
 a82d613 only scripts/signoff.sh and the README changed, and no stage reads
 either.
 
-The run is not finished. It was stopped in the top's second ECO routing, for
-time, and resumes from that stage: every stage before it is kept in the
-build folder, and make reruns a stage only when the content of an input
-changes.
+The run was stopped once, for time, in the top's second ECO routing, and
+resumed from that stage with scripts/signoff.sh of the same commit: every
+stage before it was kept in the build folder, and make reruns a stage only
+when the content of an input changes. The resumed run reran the lane's
+sign-off run and chain shift (both again passing, with the same figures)
+and took the top to its views, its sign-off run, flat timing, its
+simulations and the own checks.
+
+The lane reads SIGNOFF PASS. The top's sign-off run fails one check,
+clocks: 11 clock pins under one steering buffer read up to 66.3 ps of slew
+at TT against 60 (section 4). Every other check, flat timing, both chain
+shift simulations, the reset simulation and the own checks pass. Run T12
+(runs/top_t12.rst) continues from this run's routed database with a clock
+round for those pins.
 
 2 Lane, run L12
 ===============
@@ -60,8 +70,8 @@ simulation on the final netlist passed (10 chains, 1,108 cycles shifted).
 Its mutant check lists the six survivors of run M2
 (runs/mutant_survivors.rst).
 
-3 Top, run T11, to the second ECO round
-=======================================
+3 Top, run T11
+==============
 
 Unlike runs T7 to T10, run T11 places the top on views of run L11's placed
 lane, and its first ECO round reads the lane views that hold each output's
@@ -91,7 +101,13 @@ second ECO round with   3           1 lane output buffer, 6 clock buffers of
 extraction                          another flavour, 20 hold buffers resized;
                                     45 cells, 85 nets; +0.28 ps setup, +8.14 ps
                                     hold in func mode (the round's estimate)
-second ECO routing      (stopped)   stopped for time after about 30 minutes
+second ECO routing      46          4 passes, 0 markers, peak 24.4 GB
+third ECO round with    3           no change (0 cells, 0 nets)
+extraction
+third ECO routing       39          5 passes, 0 markers, peak 24.8 GB
+final stage             3           333 cells to SLVT; setup +2.97 ps at SS,
+                                    hold +4.77 ps at FF
+GDS and views           4
 ======================  ==========  ==============================================
 
 The report at global route, in the flow's own mode with scan enable and test
@@ -158,14 +174,117 @@ lane output buffer, where the first round's routing had pushed a load over
 its limit less the margin, and its own estimate read +0.28 ps setup and
 +8.14 ps hold in func mode.
 
-4 Open
+The second ECO routing ended with no marker in its first attempt:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1445.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 702.
+   [INFO DRT-0199]   Number of violations = 695.
+   [INFO DRT-0199]   Number of violations = 0.       (pass 3)
+
+The third round found nothing to change (no lane output over its limit
+less the margin, no pin over a slew or capacitance limit, and no clock
+buffer flavour to swap), yet its routing took 39 minutes. On the second
+routing's database, which that routing had left with no marker, the
+router's pass 0 counted 648 markers, and pass 4 ended with none. Which
+shapes the router reads differently after a database is written and read
+again was not traced. The final stage moved 333 cells on setup paths
+within 10 ps at SS to SLVT and read +2.97 ps setup at SS and +4.77 ps hold
+at FF in func mode (run T10: +10.2 and +8.3 ps).
+
+4 Sign-off run of the top
+=========================
+
+The top's sign-off run (`signoff run signoff/csc.toml --record -j 12`,
+76 minutes, beside flat timing and the top's simulations) fails one check:
+
+::
+
+   FAIL  clocks       35 of 40 items passed
+           fail slew/func/TT: 66.31 ps (at most 60), u_steer.g_channel[0].index_reg[8]_reg/CLK;
+                11 of 11196 pins over
+           (the same in bist, shift, capture and tap)
+   SIGNOFF FAIL csc (not signed off): 28 passed; failed: clocks
+   figures: synth_cells=51222 cell_area_um2=9479.5 wire_length_um=1.0665e+06 power_mw=301.79
+            setup_slack_ns=0.00319 hold_slack_ns=0.004775
+
+Slack passes in every mode and corner (105 of 105 items), and so do
+electrical, drc, lvs, ir, routing, sdc, equiv, gatesim, bench, coverage and
+mutants. Port skew passes at every corner (func at SS: 23.4 ps against
+44.4). A probe of the final database at TT (the typical Liberty with the
+final extraction) lists the clock pins over 54 ps:
+
+::
+
+   driver (BUFx12)                                   pins over 54 ps   worst    output slew
+   clkbuf_1_1_0_u_steer.g_channel[0].index_clk (L)   13 of 15          66.3 ps  19.4 ps
+   clkbuf_1_0_0_u_steer.g_channel[0].index_clk (R)    4 of 10          56.5 ps
+   delaybuf_29_clk (L)                                2 of 3           65.0 ps
+
+The first buffer is a branch of the tree under the steering's index
+clock gate. It stands at (122.6, 114.5) um, and its 15 registers lie at
+x = 108 to 114 um and y = 72 to 96 um, 20 to 43 um away, with 12.3 fF of
+wire. Its output slew is 19.4 ps, so the wire makes the slew, and a larger
+buffer or another flavour would not bring it under 60. In run T10 the
+same check passed on run T7's placement.
+
+5 Flat timing and simulations
+=============================
+
+Flat timing (both levels' final netlists and SPEFs) passes in every mode
+at both corners, and no pin is over its slew or capacitance limit:
+
+::
+
+   FLAT func    slow setup WNS  0.0 TNS 0.0  hold worst 4.8  failing 0  pass
+   FLAT func    fast setup WNS  0.0 TNS 0.0  hold worst 0.7  failing 0  pass
+   FLAT shift   fast setup WNS  0.0 TNS 0.0  hold worst 6.1  failing 0  pass
+   (bist and tap as func, capture as shift)
+   FLAT TIMING PASSED
+
+Its worst setup endpoint in func mode at SS is md_req_data[22] at +0.61 ps.
+flow/probes/lane_outputs.tcl read the worst slew at the top loads of each
+of the 1,524 lane outputs with a top load, flat and on the lane's timing
+model, at SS:
+
+::
+
+   worst flat       u_lane3/code_line[17] at _54577_/A      172.3 ps (model 154.2)
+   worst model      u_lane2/sec_data[31] at place13956/A    154.3 ps (flat 158.3)
+   largest gap      u_lane0/sec_data[225] at wire17050/A     96.7 ps flat, 54.4 model, +42.3
+
+Every lane output stays under the 320 ps limit, and the largest gap
+between flat and model timing, 42.3 ps, is inside the 60 ps that the
+views' 20 ps budget allows at the factor of 3.0 measured in run T9
+(runs/top_t10.rst, section 3). Run T10 read its worst lane output at
+217.8 ps. The top's chain shift simulation passed on the final netlist
+with the lanes (40 chains, 1,381 cycles shifted), and the four-state
+reset simulation passed (9 control outputs known from rising edge 4).
+
+6 Own checks
+============
+
+The own checks on run T11 with run L12 all pass:
+
+::
+
+   CHECK chain_balance PASS 40 chains, 1053 to 1061 flops, chain 3 0.75% below the longest
+   CHECK scan_wiring PASS 2.79%: 29755 um on 3442 scan-only nets of 1067074 um of signal wire
+   CHECK channel PASS 8.640 um widest, between u_lane2 and u_lane3
+   CHECK slvt_share PASS lane 19.59%, top 9.71%, block 17.56%
+   CHECK idle_power PASS 6.39%: idle 10.98 mW of 171.92 mW at full load
+   CHECK peak_power PASS workload 235.92 mW, all-macro BIST 195.59 mW, ratio 0.829
+   CHECK clock_slew N/A not applicable: no clock slew limit in the SDC
+
+The lane's own checks read as in run L11.
+
+7 Open
 ======
 
-- The top's second ECO routing and what follows it: the third round, the
-  final stage, GDS, views and sign-off run, flat timing, the top's
-  simulations and the own checks of this run. They resume from the second
-  ECO routing on the kept build folder.
+- The top's clock check (section 4), which run T12 takes up.
 - The cause of the lost pin access in the first ECO routing (DRT-1231 on
-  two registers whose nets the ECO had not touched).
+  two registers whose nets the ECO had not touched), and why a routing
+  with nothing to route starts from 648 markers.
 - The placement-time lane views (scripts/lane_views.tcl) are still written
   with one scalar constraint an input and without the output limits.

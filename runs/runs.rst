@@ -38,7 +38,7 @@ T8     csc       GDS, whole sign-off     e571dd7  +10.1       0         +6.8    
 T9     csc       GDS, signed off         43ddb18  +10.1       0         +4.5      0         0      -          top_t9
 T10    csc       GDS, signed off         3a0b1dd  +10.2       0         +8.3      0         0      -          top_t10
 L12    csc_lane  GDS, signed off         33b4b55  +7.9        0         +10.6     0         0      14,447     clean_l12_t11
-T11    csc       second ECO round        a82d613  +0.3        -         +8.1      0         0      -          clean_l12_t11
+T11    csc       GDS, whole sign-off     a82d613  +3.2        0         +4.8      0         0      -          clean_l12_t11
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -91,10 +91,10 @@ budget of 360 ps; its figures are sign-off's, and its whole sign-off run,
 made from commit 2fa87e9, reads SIGNOFF PASS.
 Runs L12 and T11 are `make signoff` from a clean clone of commit 33b4b55
 (scripts/signoff.sh of commit a82d613 from the lane's views on). Run L12
-is run L11 to the byte and its figures are sign-off's; run T11 was
-stopped in its second ECO routing, and its figures are the second ECO
-round's own estimate in func mode after its changes and the router's
-markers after the first ECO routing.
+is run L11 to the byte and its figures are sign-off's. Run T11 was stopped
+once in its second ECO routing and resumed there; its figures are
+sign-off's, whose run reads SIGNOFF FAIL with 28 checks passing (clocks
+fails on 11 clock pins at 66.3 ps of slew at TT against 60).
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
