@@ -282,7 +282,8 @@ The lane's own checks read as in run L11.
 7 Open
 ======
 
-- The top's clock check (section 4), which run T12 takes up.
+- The top's clock check (section 4), which run T12 passes after the clock
+  round (runs/top_t12.rst).
 - The cause of the lost pin access in the first ECO routing (DRT-1231 on
   two registers whose nets the ECO had not touched), and why a routing
   with nothing to route starts from 648 markers.

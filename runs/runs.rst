@@ -39,6 +39,7 @@ T9     csc       GDS, signed off         43ddb18  +10.1       0         +4.5    
 T10    csc       GDS, signed off         3a0b1dd  +10.2       0         +8.3      0         0      -          top_t10
 L12    csc_lane  GDS, signed off         33b4b55  +7.9        0         +10.6     0         0      14,447     clean_l12_t11
 T11    csc       GDS, whole sign-off     a82d613  +3.2        0         +4.8      0         0      -          clean_l12_t11
+T12    csc       GDS, signed off         08847e7  +3.7        0         +4.8      0         0      -          top_t12
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -95,6 +96,9 @@ is run L11 to the byte and its figures are sign-off's. Run T11 was stopped
 once in its second ECO routing and resumed there; its figures are
 sign-off's, whose run reads SIGNOFF FAIL with 28 checks passing (clocks
 fails on 11 clock pins at 66.3 ps of slew at TT against 60).
+Run T12 is run T11 from its third ECO routing on, with the clock round of
+commit 08847e7; its figures are sign-off's, whose run reads SIGNOFF PASS
+with 29 checks passing.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -1,19 +1,19 @@
 name,figure,value
 csc,bench_cycles_per_tile,2
 csc,bench_sector_latency_cycles,31
-csc,cell_area_um2,9490.87
+csc,cell_area_um2,9479.52
 csc,core_area_um2,130562
 csc,die_area_um2,130562
 csc,excepted_endpoints,1952
 csc,exceptions,20
-csc,hold_slack_ns,0.008342
+csc,hold_slack_ns,0.004775
 csc,max_delays_ns,5.8888
 csc,period_ns,0.8888
-csc,power_mw,301.643
-csc,setup_slack_ns,0.010308
+csc,power_mw,301.785
+csc,setup_slack_ns,0.003663
 csc,synth_cells,51222
-csc,timed_endpoints,123776
-csc,wire_length_um,1.0613e+06
+csc,timed_endpoints,123766
+csc,wire_length_um,1.06645e+06
 csc_lane,bench_cycles_per_tile,2
 csc_lane,bench_sector_latency_cycles,31
 csc_lane,cell_area_um2,8148.65
