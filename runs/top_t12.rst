@@ -14,8 +14,11 @@ routing on, with the clock round of commit 08847e7 between that routing and
 the final stage. Every stage before the clock round has the same inputs in
 both commits, so make reused them from the build folder of run T11. The
 final stage, GDS, views, the top's sign-off run, flat timing, the top's
-simulations and the own checks then ran as scripts/signoff.sh runs them,
-on twelve threads, with the lane of run L12.
+simulations and the own checks then ran on twelve threads with the lane of
+run L12. A driver outside the checkout ran the make targets and steps of
+scripts/signoff.sh from the clock round on, in its order, and did not
+repeat the lane's sign-off run and chain shift, whose inputs had not
+changed since run L12.
 
 2 Cause and fix
 ===============
