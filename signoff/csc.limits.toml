@@ -75,3 +75,7 @@ max = 2.0                      # a tile every 2 cycles at 2:1, over the workload
 [[goal]]
 figure = "bench_sector_latency_cycles"
 max = 40                       # last tile beat to first sector, without contention
+
+[[goal]]
+figure = "die_area_um2"
+max = 127000                   # two lanes of about 1.6:1 at 54% utilization beside the 84.672 um spine, one 8.64 um channel

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 23000                    # lane outline at 54% utilization (cells over core less macros and halos), one grid step and 1% growth
