@@ -52,7 +52,8 @@ images-lane:    runs/images/csc_lane_place.png runs/images/csc_lane_final.png
 check-lane: $(BUILD)/csc_lane/4_place.odb
 	FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
-# The check must fail on a lane whose SRAM is moved off the grid
+# The check must fail on a lane whose SRAM is moved off the grid, and on
+# the outline of 2.24:1
 check-floorplan-selftest: $(BUILD)/csc_lane/4_place.odb
 	@mkdir -p $(BUILD)/selftest
 	$(OPENROAD_PYTHON) tests/cases/floorplan_off_grid.py $< $(BUILD)/selftest/off_grid.odb
@@ -63,6 +64,14 @@ check-floorplan-selftest: $(BUILD)/csc_lane/4_place.odb
 	@grep -q "FLOORPLAN CHECK FAILED" $(BUILD)/selftest/off_grid.log
 	@grep -q "off the grid" $(BUILD)/selftest/off_grid.log
 	@echo "floorplan check rejects the off-grid SRAM"
+	$(OPENROAD_PYTHON) tests/cases/floorplan_tall.py $< $(BUILD)/selftest/tall.odb
+	@if FLOW_CONFIG=flow/csc_lane.mk $(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	    $(BUILD)/selftest/tall.odb > $(BUILD)/selftest/tall.log 2>&1; then \
+	    echo "floorplan check passed a lane of 2.24:1"; exit 1; \
+	fi
+	@grep -q "FLOORPLAN CHECK FAILED" $(BUILD)/selftest/tall.log
+	@grep -q "aspect 2.24:1 is outside 1.55 to 1.65" $(BUILD)/selftest/tall.log
+	@echo "floorplan check rejects the 2.24:1 outline"
 
 clean-lane:
 	rm -rf $(BUILD)/csc_lane
@@ -152,7 +161,7 @@ $(BUILD)/%/6_final.gds: $$(call sums,$(BUILD)/$$*/6_final.odb flow/gds.py flow/s
 # Views for the top: abstract, timing models a corner each, netlist, SPEF
 # ============================================================================
 
-$(BUILD)/csc_lane/views/csc_lane_%.lib: $(call sums,$(BUILD)/csc_lane/6_final.odb flow/views.tcl flow/extract.tcl flow/settings.tcl flow/csc_lane.mk $(SDC_csc_lane))
+$(BUILD)/csc_lane/views/csc_lane_%.lib: $(call sums,$(BUILD)/csc_lane/6_final.odb flow/views.tcl flow/lane_model.tcl flow/extract.tcl flow/settings.tcl flow/csc_lane.mk $(SDC_csc_lane))
 	@mkdir -p $(@D)
 	FLOW_CONFIG=flow/csc_lane.mk OUT_DIR=$(BUILD)/csc_lane NUM_THREADS=$(NUM_THREADS) CORNER=$* \
 	    $(OPENROAD) -log $(@D)/csc_lane_$*.log flow/views.tcl

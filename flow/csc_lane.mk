@@ -19,18 +19,19 @@ SCAN_EXCLUDE      =
 TAP_CELL          = TAPCELL_ASAP7_75t_L
 
 # Outline, in um; x on 1.728, y on 8.64
-DIE_WIDTH         = 100.224
-DIE_HEIGHT        = 224.64
+DIE_WIDTH         = 119.232
+DIE_HEIGHT        = 190.08
+ASPECT_RANGE      = 1.55 1.65
 GRID_X            = 1.728
 GRID_Y            = 8.64
 CORE_MARGIN_X     = 0.216
 CORE_MARGIN_Y     = 0.27
 
 # Macros: instance pattern, x, y and orientation, pins toward the channel
-MACRO_STAGING_0   = *stage0*  0.000  172.80  MY
-MACRO_STAGING_1   = *stage1*  65.664 172.80  R0
+MACRO_STAGING_0   = *stage0*  0.000  138.24  MY
+MACRO_STAGING_1   = *stage1*  84.672 138.24  R0
 MACRO_RESIDUAL_0  = *resid0*  0.000  0.000   MY
-MACRO_RESIDUAL_1  = *resid1*  65.664 0.000   R0
+MACRO_RESIDUAL_1  = *resid1*  84.672 0.000   R0
 MACRO_HALO        = 2.16
 PDN_MACRO_HALO    = 1.08
 M5_PITCH          = 2.7
@@ -39,7 +40,7 @@ TAP_DISTANCE      = 25
 # Pins: west edge, middle band, top to bottom
 PIN_EDGE          = west
 PIN_LAYER         = M4
-PIN_BAND          = 48.96 170.64
+PIN_BAND          = 48.96 136.08
 PIN_LENGTH        = 0.384
 PIN_GROUP_GAP     = 0.96
 PIN_DENSE_WIDTH   = 256
@@ -56,6 +57,7 @@ SUPPLY_PIN_LAYER  = M6
 PLACE_DENSITY     = 0.62
 HOLD_MARGIN_PS    = 15
 UTIL_TARGET_PCT   = 54
+UTIL_TOLERANCE_PCT = 1
 UTIL_LIMIT_PCT    = 70
 
 # Scan chains: bands in y, serpentine strips in each, latch at scan_out

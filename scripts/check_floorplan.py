@@ -72,6 +72,16 @@ for key, size in (("DIE_WIDTH", die.dx()), ("DIE_HEIGHT", die.dy())):
     if abs(um(size) - float(settings[key])) > 1e-3:
         miss(f"outline {key} is {um(size):.3f} um, planned {settings[key]}")
 
+# Aspect, and the port edge as the long edge
+aspect = max(die.dx(), die.dy()) / min(die.dx(), die.dy())
+aspect_low, aspect_high = (float(value) for value in settings["ASPECT_RANGE"].split())
+print(f"outline {um(die.dx()):.3f} x {um(die.dy()):.3f} um, aspect {aspect:.3f}:1")
+if not aspect_low <= aspect <= aspect_high:
+    miss(f"aspect {aspect:.2f}:1 is outside {aspect_low:g} to {aspect_high:g}")
+long_side = "y" if die.dy() > die.dx() else "x"
+if {"west": "y", "east": "y", "south": "x", "north": "x"}[settings["PIN_EDGE"]] != long_side:
+    miss(f"pin edge {settings['PIN_EDGE']} is not a long edge of the outline")
+
 # Macros: place, orientation, grid
 halo = round(float(settings["MACRO_HALO"]) * dbu)
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

@@ -203,9 +203,12 @@ check-scan_wiring-selftest:
 
 check-utilization-selftest:
 	@mkdir -p $(CHECK_SCRATCH)
-	$(OPENROAD_PYTHON) tests/cases/utilization_crowded.py $(LANE_ODB) $(CHECK_SCRATCH)/crowded.odb
+	$(OPENROAD_PYTHON) tests/cases/utilization_shifted.py $(LANE_ODB) 52 $(CHECK_SCRATCH)/sparse.odb
+	$(call expect_fail,utilization,sparse,$(OPENROAD_PYTHON) scripts/checks/utilization.py \
+	    $(CHECK_SCRATCH)/sparse.odb flow/csc_lane.mk,-2.0 points from the target)
+	$(OPENROAD_PYTHON) tests/cases/utilization_shifted.py $(LANE_ODB) 56 $(CHECK_SCRATCH)/crowded.odb
 	$(call expect_fail,utilization,crowded,$(OPENROAD_PYTHON) scripts/checks/utilization.py \
-	    $(CHECK_SCRATCH)/crowded.odb flow/csc_lane.mk,um2 of cells)
+	    $(CHECK_SCRATCH)/crowded.odb flow/csc_lane.mk,+2.0 points from the target)
 
 check-channel-selftest:
 	@mkdir -p $(CHECK_SCRATCH)

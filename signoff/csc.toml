@@ -112,176 +112,186 @@ reason = "IEEE 1149.1 asynchronous TAP reset of the TCK-domain flops; released w
 # ----------------------------------------------------------------------------
 [power]
 sources.VDD = [
-    ["M9",  14.000,   22.960], ["M9",  14.000,   26.960], ["M9",  14.000,   30.960], ["M9",  14.000,   34.960],
-    ["M9",  19.200,   22.960], ["M9",  19.200,   26.960], ["M9",  19.200,   30.960], ["M9",  19.200,   34.960],
-    ["M9",  24.400,   22.960], ["M9",  24.400,   26.960], ["M9",  24.400,   30.960], ["M9",  24.400,   34.960],
-    ["M9",  14.000,  122.960], ["M9",  14.000,  126.960], ["M9",  14.000,  130.960], ["M9",  14.000,  134.960],
-    ["M9",  19.200,  122.960], ["M9",  19.200,  126.960], ["M9",  19.200,  130.960], ["M9",  19.200,  134.960],
-    ["M9",  24.400,  122.960], ["M9",  24.400,  126.960], ["M9",  24.400,  130.960], ["M9",  24.400,  134.960],
-    ["M9",  14.000,  222.960], ["M9",  14.000,  226.960], ["M9",  14.000,  230.960], ["M9",  14.000,  234.960],
-    ["M9",  19.200,  222.960], ["M9",  19.200,  226.960], ["M9",  19.200,  230.960], ["M9",  19.200,  234.960],
-    ["M9",  24.400,  222.960], ["M9",  24.400,  226.960], ["M9",  24.400,  230.960], ["M9",  24.400,  234.960],
-    ["M9",  14.000,  322.960], ["M9",  14.000,  326.960], ["M9",  14.000,  330.960], ["M9",  14.000,  334.960],
-    ["M9",  19.200,  322.960], ["M9",  19.200,  326.960], ["M9",  19.200,  330.960], ["M9",  19.200,  334.960],
-    ["M9",  24.400,  322.960], ["M9",  24.400,  326.960], ["M9",  24.400,  330.960], ["M9",  24.400,  334.960],
-    ["M9",  14.000,  422.960], ["M9",  14.000,  426.960], ["M9",  14.000,  430.960], ["M9",  14.000,  434.960],
-    ["M9",  19.200,  422.960], ["M9",  19.200,  426.960], ["M9",  19.200,  430.960], ["M9",  19.200,  434.960],
-    ["M9",  24.400,  422.960], ["M9",  24.400,  426.960], ["M9",  24.400,  430.960], ["M9",  24.400,  434.960],
-    ["M9",  60.800,   72.960], ["M9",  60.800,   76.960], ["M9",  60.800,   80.960], ["M9",  60.800,   84.960],
-    ["M9",  66.000,   72.960], ["M9",  66.000,   76.960], ["M9",  66.000,   80.960], ["M9",  66.000,   84.960],
-    ["M9",  71.200,   72.960], ["M9",  71.200,   76.960], ["M9",  71.200,   80.960], ["M9",  71.200,   84.960],
-    ["M9",  60.800,  172.960], ["M9",  60.800,  176.960], ["M9",  60.800,  180.960], ["M9",  60.800,  184.960],
-    ["M9",  66.000,  172.960], ["M9",  66.000,  176.960], ["M9",  66.000,  180.960], ["M9",  66.000,  184.960],
-    ["M9",  71.200,  172.960], ["M9",  71.200,  176.960], ["M9",  71.200,  180.960], ["M9",  71.200,  184.960],
-    ["M9",  60.800,  272.960], ["M9",  60.800,  276.960], ["M9",  60.800,  280.960], ["M9",  60.800,  284.960],
-    ["M9",  66.000,  272.960], ["M9",  66.000,  276.960], ["M9",  66.000,  280.960], ["M9",  66.000,  284.960],
-    ["M9",  71.200,  272.960], ["M9",  71.200,  276.960], ["M9",  71.200,  280.960], ["M9",  71.200,  284.960],
-    ["M9",  60.800,  372.960], ["M9",  60.800,  376.960], ["M9",  60.800,  380.960], ["M9",  60.800,  384.960],
-    ["M9",  66.000,  372.960], ["M9",  66.000,  376.960], ["M9",  66.000,  380.960], ["M9",  66.000,  384.960],
-    ["M9",  71.200,  372.960], ["M9",  71.200,  376.960], ["M9",  71.200,  380.960], ["M9",  71.200,  384.960],
-    ["M9", 112.800,   22.960], ["M9", 112.800,   26.960], ["M9", 112.800,   30.960], ["M9", 112.800,   34.960],
-    ["M9", 118.000,   22.960], ["M9", 118.000,   26.960], ["M9", 118.000,   30.960], ["M9", 118.000,   34.960],
-    ["M9", 123.200,   22.960], ["M9", 123.200,   26.960], ["M9", 123.200,   30.960], ["M9", 123.200,   34.960],
-    ["M9", 112.800,  122.960], ["M9", 112.800,  126.960], ["M9", 112.800,  130.960], ["M9", 112.800,  134.960],
-    ["M9", 118.000,  122.960], ["M9", 118.000,  126.960], ["M9", 118.000,  130.960], ["M9", 118.000,  134.960],
-    ["M9", 123.200,  122.960], ["M9", 123.200,  126.960], ["M9", 123.200,  130.960], ["M9", 123.200,  134.960],
-    ["M9", 112.800,  222.960], ["M9", 112.800,  226.960], ["M9", 112.800,  230.960], ["M9", 112.800,  234.960],
-    ["M9", 118.000,  222.960], ["M9", 118.000,  226.960], ["M9", 118.000,  230.960], ["M9", 118.000,  234.960],
-    ["M9", 123.200,  222.960], ["M9", 123.200,  226.960], ["M9", 123.200,  230.960], ["M9", 123.200,  234.960],
-    ["M9", 112.800,  322.960], ["M9", 112.800,  326.960], ["M9", 112.800,  330.960], ["M9", 112.800,  334.960],
-    ["M9", 118.000,  322.960], ["M9", 118.000,  326.960], ["M9", 118.000,  330.960], ["M9", 118.000,  334.960],
-    ["M9", 123.200,  322.960], ["M9", 123.200,  326.960], ["M9", 123.200,  330.960], ["M9", 123.200,  334.960],
-    ["M9", 112.800,  422.960], ["M9", 112.800,  426.960], ["M9", 112.800,  430.960], ["M9", 112.800,  434.960],
-    ["M9", 118.000,  422.960], ["M9", 118.000,  426.960], ["M9", 118.000,  430.960], ["M9", 118.000,  434.960],
-    ["M9", 123.200,  422.960], ["M9", 123.200,  426.960], ["M9", 123.200,  430.960], ["M9", 123.200,  434.960],
-    ["M9", 159.980,   72.960], ["M9", 159.980,   76.960], ["M9", 159.980,   80.960], ["M9", 159.980,   84.960],
-    ["M9", 164.800,   72.960], ["M9", 164.800,   76.960], ["M9", 164.800,   80.960], ["M9", 164.800,   84.960],
-    ["M9", 170.000,   72.960], ["M9", 170.000,   76.960], ["M9", 170.000,   80.960], ["M9", 170.000,   84.960],
-    ["M9", 174.980,   72.960], ["M9", 174.980,   76.960], ["M9", 174.980,   80.960], ["M9", 174.980,   84.960],
-    ["M9", 159.980,  172.960], ["M9", 159.980,  176.960], ["M9", 159.980,  180.960], ["M9", 159.980,  184.960],
-    ["M9", 164.800,  172.960], ["M9", 164.800,  176.960], ["M9", 164.800,  180.960], ["M9", 164.800,  184.960],
-    ["M9", 170.000,  172.960], ["M9", 170.000,  176.960], ["M9", 170.000,  180.960], ["M9", 170.000,  184.960],
-    ["M9", 174.980,  172.960], ["M9", 174.980,  176.960], ["M9", 174.980,  180.960], ["M9", 174.980,  184.960],
-    ["M9", 159.980,  272.960], ["M9", 159.980,  276.960], ["M9", 159.980,  280.960], ["M9", 159.980,  284.960],
-    ["M9", 164.800,  272.960], ["M9", 164.800,  276.960], ["M9", 164.800,  280.960], ["M9", 164.800,  284.960],
-    ["M9", 170.000,  272.960], ["M9", 170.000,  276.960], ["M9", 170.000,  280.960], ["M9", 170.000,  284.960],
-    ["M9", 174.980,  272.960], ["M9", 174.980,  276.960], ["M9", 174.980,  280.960], ["M9", 174.980,  284.960],
-    ["M9", 159.980,  372.960], ["M9", 159.980,  376.960], ["M9", 159.980,  380.960], ["M9", 159.980,  384.960],
-    ["M9", 164.800,  372.960], ["M9", 164.800,  376.960], ["M9", 164.800,  380.960], ["M9", 164.800,  384.960],
-    ["M9", 170.000,  372.960], ["M9", 170.000,  376.960], ["M9", 170.000,  380.960], ["M9", 170.000,  384.960],
-    ["M9", 174.980,  372.960], ["M9", 174.980,  376.960], ["M9", 174.980,  380.960], ["M9", 174.980,  384.960],
-    ["M9", 211.600,   22.960], ["M9", 211.600,   26.960], ["M9", 211.600,   30.960], ["M9", 211.600,   34.960],
-    ["M9", 216.800,   22.960], ["M9", 216.800,   26.960], ["M9", 216.800,   30.960], ["M9", 216.800,   34.960],
-    ["M9", 222.000,   22.960], ["M9", 222.000,   26.960], ["M9", 222.000,   30.960], ["M9", 222.000,   34.960],
-    ["M9", 211.600,  122.960], ["M9", 211.600,  126.960], ["M9", 211.600,  130.960], ["M9", 211.600,  134.960],
-    ["M9", 216.800,  122.960], ["M9", 216.800,  126.960], ["M9", 216.800,  130.960], ["M9", 216.800,  134.960],
-    ["M9", 222.000,  122.960], ["M9", 222.000,  126.960], ["M9", 222.000,  130.960], ["M9", 222.000,  134.960],
-    ["M9", 211.600,  222.960], ["M9", 211.600,  226.960], ["M9", 211.600,  230.960], ["M9", 211.600,  234.960],
-    ["M9", 216.800,  222.960], ["M9", 216.800,  226.960], ["M9", 216.800,  230.960], ["M9", 216.800,  234.960],
-    ["M9", 222.000,  222.960], ["M9", 222.000,  226.960], ["M9", 222.000,  230.960], ["M9", 222.000,  234.960],
-    ["M9", 211.600,  322.960], ["M9", 211.600,  326.960], ["M9", 211.600,  330.960], ["M9", 211.600,  334.960],
-    ["M9", 216.800,  322.960], ["M9", 216.800,  326.960], ["M9", 216.800,  330.960], ["M9", 216.800,  334.960],
-    ["M9", 222.000,  322.960], ["M9", 222.000,  326.960], ["M9", 222.000,  330.960], ["M9", 222.000,  334.960],
-    ["M9", 211.600,  422.960], ["M9", 211.600,  426.960], ["M9", 211.600,  430.960], ["M9", 211.600,  434.960],
-    ["M9", 216.800,  422.960], ["M9", 216.800,  426.960], ["M9", 216.800,  430.960], ["M9", 216.800,  434.960],
-    ["M9", 222.000,  422.960], ["M9", 222.000,  426.960], ["M9", 222.000,  430.960], ["M9", 222.000,  434.960],
-    ["M9", 263.600,   72.960], ["M9", 263.600,   76.960], ["M9", 263.600,   80.960], ["M9", 263.600,   84.960],
-    ["M9", 268.800,   72.960], ["M9", 268.800,   76.960], ["M9", 268.800,   80.960], ["M9", 268.800,   84.960],
-    ["M9", 274.000,   72.960], ["M9", 274.000,   76.960], ["M9", 274.000,   80.960], ["M9", 274.000,   84.960],
-    ["M9", 263.600,  172.960], ["M9", 263.600,  176.960], ["M9", 263.600,  180.960], ["M9", 263.600,  184.960],
-    ["M9", 268.800,  172.960], ["M9", 268.800,  176.960], ["M9", 268.800,  180.960], ["M9", 268.800,  184.960],
-    ["M9", 274.000,  172.960], ["M9", 274.000,  176.960], ["M9", 274.000,  180.960], ["M9", 274.000,  184.960],
-    ["M9", 263.600,  272.960], ["M9", 263.600,  276.960], ["M9", 263.600,  280.960], ["M9", 263.600,  284.960],
-    ["M9", 268.800,  272.960], ["M9", 268.800,  276.960], ["M9", 268.800,  280.960], ["M9", 268.800,  284.960],
-    ["M9", 274.000,  272.960], ["M9", 274.000,  276.960], ["M9", 274.000,  280.960], ["M9", 274.000,  284.960],
-    ["M9", 263.600,  372.960], ["M9", 263.600,  376.960], ["M9", 263.600,  380.960], ["M9", 263.600,  384.960],
-    ["M9", 268.800,  372.960], ["M9", 268.800,  376.960], ["M9", 268.800,  380.960], ["M9", 268.800,  384.960],
-    ["M9", 274.000,  372.960], ["M9", 274.000,  376.960], ["M9", 274.000,  380.960], ["M9", 274.000,  384.960]
+    ["M9",  14.000,   13.400], ["M9",  14.000,   17.400], ["M9",  14.000,   21.400], ["M9",  14.000,   25.400],
+    ["M9",   3.600,   13.400], ["M9",   3.600,   17.400], ["M9",   3.600,   21.400], ["M9",   3.600,   25.400],
+    ["M9",   8.800,   13.400], ["M9",   8.800,   17.400], ["M9",   8.800,   21.400], ["M9",   8.800,   25.400],
+    ["M9",  14.000,  113.400], ["M9",  14.000,  117.400], ["M9",  14.000,  121.400], ["M9",  14.000,  125.400],
+    ["M9",   3.600,  113.400], ["M9",   3.600,  117.400], ["M9",   3.600,  121.400], ["M9",   3.600,  125.400],
+    ["M9",   8.800,  113.400], ["M9",   8.800,  117.400], ["M9",   8.800,  121.400], ["M9",   8.800,  125.400],
+    ["M9",  14.000,  213.400], ["M9",  14.000,  217.400], ["M9",  14.000,  221.400], ["M9",  14.000,  225.400],
+    ["M9",   3.600,  213.400], ["M9",   3.600,  217.400], ["M9",   3.600,  221.400], ["M9",   3.600,  225.400],
+    ["M9",   8.800,  213.400], ["M9",   8.800,  217.400], ["M9",   8.800,  221.400], ["M9",   8.800,  225.400],
+    ["M9",  14.000,  313.400], ["M9",  14.000,  317.400], ["M9",  14.000,  321.400], ["M9",  14.000,  325.400],
+    ["M9",   3.600,  313.400], ["M9",   3.600,  317.400], ["M9",   3.600,  321.400], ["M9",   3.600,  325.400],
+    ["M9",   8.800,  313.400], ["M9",   8.800,  317.400], ["M9",   8.800,  321.400], ["M9",   8.800,  325.400],
+    ["M9",  55.600,   63.400], ["M9",  55.600,   67.400], ["M9",  55.600,   71.400], ["M9",  55.600,   75.400],
+    ["M9",  60.800,   63.400], ["M9",  60.800,   67.400], ["M9",  60.800,   71.400], ["M9",  60.800,   75.400],
+    ["M9",  66.000,   63.400], ["M9",  66.000,   67.400], ["M9",  66.000,   71.400], ["M9",  66.000,   75.400],
+    ["M9",  55.600,  163.400], ["M9",  55.600,  167.400], ["M9",  55.600,  171.400], ["M9",  55.600,  175.400],
+    ["M9",  60.800,  163.400], ["M9",  60.800,  167.400], ["M9",  60.800,  171.400], ["M9",  60.800,  175.400],
+    ["M9",  66.000,  163.400], ["M9",  66.000,  167.400], ["M9",  66.000,  171.400], ["M9",  66.000,  175.400],
+    ["M9",  55.600,  263.400], ["M9",  55.600,  267.400], ["M9",  55.600,  271.400], ["M9",  55.600,  275.400],
+    ["M9",  60.800,  263.400], ["M9",  60.800,  267.400], ["M9",  60.800,  271.400], ["M9",  60.800,  275.400],
+    ["M9",  66.000,  263.400], ["M9",  66.000,  267.400], ["M9",  66.000,  271.400], ["M9",  66.000,  275.400],
+    ["M9",  55.600,  363.400], ["M9",  55.600,  367.400], ["M9",  55.600,  371.400], ["M9",  55.600,  375.400],
+    ["M9",  60.800,  363.400], ["M9",  60.800,  367.400], ["M9",  60.800,  371.400], ["M9",  60.800,  375.400],
+    ["M9",  66.000,  363.400], ["M9",  66.000,  367.400], ["M9",  66.000,  371.400], ["M9",  66.000,  375.400],
+    ["M9", 102.520,   13.400], ["M9", 102.520,   17.400], ["M9", 102.520,   21.400], ["M9", 102.520,   25.400],
+    ["M9", 107.600,   13.400], ["M9", 107.600,   17.400], ["M9", 107.600,   21.400], ["M9", 107.600,   25.400],
+    ["M9", 112.800,   13.400], ["M9", 112.800,   17.400], ["M9", 112.800,   21.400], ["M9", 112.800,   25.400],
+    ["M9", 117.520,   13.400], ["M9", 117.520,   17.400], ["M9", 117.520,   21.400], ["M9", 117.520,   25.400],
+    ["M9", 102.520,  113.400], ["M9", 102.520,  117.400], ["M9", 102.520,  121.400], ["M9", 102.520,  125.400],
+    ["M9", 107.600,  113.400], ["M9", 107.600,  117.400], ["M9", 107.600,  121.400], ["M9", 107.600,  125.400],
+    ["M9", 112.800,  113.400], ["M9", 112.800,  117.400], ["M9", 112.800,  121.400], ["M9", 112.800,  125.400],
+    ["M9", 117.520,  113.400], ["M9", 117.520,  117.400], ["M9", 117.520,  121.400], ["M9", 117.520,  125.400],
+    ["M9", 102.520,  213.400], ["M9", 102.520,  217.400], ["M9", 102.520,  221.400], ["M9", 102.520,  225.400],
+    ["M9", 107.600,  213.400], ["M9", 107.600,  217.400], ["M9", 107.600,  221.400], ["M9", 107.600,  225.400],
+    ["M9", 112.800,  213.400], ["M9", 112.800,  217.400], ["M9", 112.800,  221.400], ["M9", 112.800,  225.400],
+    ["M9", 117.520,  213.400], ["M9", 117.520,  217.400], ["M9", 117.520,  221.400], ["M9", 117.520,  225.400],
+    ["M9", 102.520,  313.400], ["M9", 102.520,  317.400], ["M9", 102.520,  321.400], ["M9", 102.520,  325.400],
+    ["M9", 107.600,  313.400], ["M9", 107.600,  317.400], ["M9", 107.600,  321.400], ["M9", 107.600,  325.400],
+    ["M9", 112.800,  313.400], ["M9", 112.800,  317.400], ["M9", 112.800,  321.400], ["M9", 112.800,  325.400],
+    ["M9", 117.520,  313.400], ["M9", 117.520,  317.400], ["M9", 117.520,  321.400], ["M9", 117.520,  325.400],
+    ["M9", 154.400,   63.400], ["M9", 154.400,   67.400], ["M9", 154.400,   71.400], ["M9", 154.400,   75.400],
+    ["M9", 159.600,   63.400], ["M9", 159.600,   67.400], ["M9", 159.600,   71.400], ["M9", 159.600,   75.400],
+    ["M9", 164.800,   63.400], ["M9", 164.800,   67.400], ["M9", 164.800,   71.400], ["M9", 164.800,   75.400],
+    ["M9", 154.400,  163.400], ["M9", 154.400,  167.400], ["M9", 154.400,  171.400], ["M9", 154.400,  175.400],
+    ["M9", 159.600,  163.400], ["M9", 159.600,  167.400], ["M9", 159.600,  171.400], ["M9", 159.600,  175.400],
+    ["M9", 164.800,  163.400], ["M9", 164.800,  167.400], ["M9", 164.800,  171.400], ["M9", 164.800,  175.400],
+    ["M9", 154.400,  263.400], ["M9", 154.400,  267.400], ["M9", 154.400,  271.400], ["M9", 154.400,  275.400],
+    ["M9", 159.600,  263.400], ["M9", 159.600,  267.400], ["M9", 159.600,  271.400], ["M9", 159.600,  275.400],
+    ["M9", 164.800,  263.400], ["M9", 164.800,  267.400], ["M9", 164.800,  271.400], ["M9", 164.800,  275.400],
+    ["M9", 154.400,  363.400], ["M9", 154.400,  367.400], ["M9", 154.400,  371.400], ["M9", 154.400,  375.400],
+    ["M9", 159.600,  363.400], ["M9", 159.600,  367.400], ["M9", 159.600,  371.400], ["M9", 159.600,  375.400],
+    ["M9", 164.800,  363.400], ["M9", 164.800,  367.400], ["M9", 164.800,  371.400], ["M9", 164.800,  375.400],
+    ["M9", 206.400,   13.400], ["M9", 206.400,   17.400], ["M9", 206.400,   21.400], ["M9", 206.400,   25.400],
+    ["M9", 211.600,   13.400], ["M9", 211.600,   17.400], ["M9", 211.600,   21.400], ["M9", 211.600,   25.400],
+    ["M9", 216.800,   13.400], ["M9", 216.800,   17.400], ["M9", 216.800,   21.400], ["M9", 216.800,   25.400],
+    ["M9", 206.400,  113.400], ["M9", 206.400,  117.400], ["M9", 206.400,  121.400], ["M9", 206.400,  125.400],
+    ["M9", 211.600,  113.400], ["M9", 211.600,  117.400], ["M9", 211.600,  121.400], ["M9", 211.600,  125.400],
+    ["M9", 216.800,  113.400], ["M9", 216.800,  117.400], ["M9", 216.800,  121.400], ["M9", 216.800,  125.400],
+    ["M9", 206.400,  213.400], ["M9", 206.400,  217.400], ["M9", 206.400,  221.400], ["M9", 206.400,  225.400],
+    ["M9", 211.600,  213.400], ["M9", 211.600,  217.400], ["M9", 211.600,  221.400], ["M9", 211.600,  225.400],
+    ["M9", 216.800,  213.400], ["M9", 216.800,  217.400], ["M9", 216.800,  221.400], ["M9", 216.800,  225.400],
+    ["M9", 206.400,  313.400], ["M9", 206.400,  317.400], ["M9", 206.400,  321.400], ["M9", 206.400,  325.400],
+    ["M9", 211.600,  313.400], ["M9", 211.600,  317.400], ["M9", 211.600,  321.400], ["M9", 211.600,  325.400],
+    ["M9", 216.800,  313.400], ["M9", 216.800,  317.400], ["M9", 216.800,  321.400], ["M9", 216.800,  325.400],
+    ["M9", 253.200,   63.400], ["M9", 253.200,   67.400], ["M9", 253.200,   71.400], ["M9", 253.200,   75.400],
+    ["M9", 258.400,   63.400], ["M9", 258.400,   67.400], ["M9", 258.400,   71.400], ["M9", 258.400,   75.400],
+    ["M9", 263.600,   63.400], ["M9", 263.600,   67.400], ["M9", 263.600,   71.400], ["M9", 263.600,   75.400],
+    ["M9", 253.200,  163.400], ["M9", 253.200,  167.400], ["M9", 253.200,  171.400], ["M9", 253.200,  175.400],
+    ["M9", 258.400,  163.400], ["M9", 258.400,  167.400], ["M9", 258.400,  171.400], ["M9", 258.400,  175.400],
+    ["M9", 263.600,  163.400], ["M9", 263.600,  167.400], ["M9", 263.600,  171.400], ["M9", 263.600,  175.400],
+    ["M9", 253.200,  263.400], ["M9", 253.200,  267.400], ["M9", 253.200,  271.400], ["M9", 253.200,  275.400],
+    ["M9", 258.400,  263.400], ["M9", 258.400,  267.400], ["M9", 258.400,  271.400], ["M9", 258.400,  275.400],
+    ["M9", 263.600,  263.400], ["M9", 263.600,  267.400], ["M9", 263.600,  271.400], ["M9", 263.600,  275.400],
+    ["M9", 253.200,  363.400], ["M9", 253.200,  367.400], ["M9", 253.200,  371.400], ["M9", 253.200,  375.400],
+    ["M9", 258.400,  363.400], ["M9", 258.400,  367.400], ["M9", 258.400,  371.400], ["M9", 258.400,  375.400],
+    ["M9", 263.600,  363.400], ["M9", 263.600,  367.400], ["M9", 263.600,  371.400], ["M9", 263.600,  375.400],
+    ["M9", 305.200,   13.400], ["M9", 305.200,   17.400], ["M9", 305.200,   21.400], ["M9", 305.200,   25.400],
+    ["M9", 310.400,   13.400], ["M9", 310.400,   17.400], ["M9", 310.400,   21.400], ["M9", 310.400,   25.400],
+    ["M9", 315.600,   13.400], ["M9", 315.600,   17.400], ["M9", 315.600,   21.400], ["M9", 315.600,   25.400],
+    ["M9", 305.200,  113.400], ["M9", 305.200,  117.400], ["M9", 305.200,  121.400], ["M9", 305.200,  125.400],
+    ["M9", 310.400,  113.400], ["M9", 310.400,  117.400], ["M9", 310.400,  121.400], ["M9", 310.400,  125.400],
+    ["M9", 315.600,  113.400], ["M9", 315.600,  117.400], ["M9", 315.600,  121.400], ["M9", 315.600,  125.400],
+    ["M9", 305.200,  213.400], ["M9", 305.200,  217.400], ["M9", 305.200,  221.400], ["M9", 305.200,  225.400],
+    ["M9", 310.400,  213.400], ["M9", 310.400,  217.400], ["M9", 310.400,  221.400], ["M9", 310.400,  225.400],
+    ["M9", 315.600,  213.400], ["M9", 315.600,  217.400], ["M9", 315.600,  221.400], ["M9", 315.600,  225.400],
+    ["M9", 305.200,  313.400], ["M9", 305.200,  317.400], ["M9", 305.200,  321.400], ["M9", 305.200,  325.400],
+    ["M9", 310.400,  313.400], ["M9", 310.400,  317.400], ["M9", 310.400,  321.400], ["M9", 310.400,  325.400],
+    ["M9", 315.600,  313.400], ["M9", 315.600,  317.400], ["M9", 315.600,  321.400], ["M9", 315.600,  325.400]
 ]
 sources.VSS = [
-    ["M9",  11.400,   72.960], ["M9",  11.400,   76.960], ["M9",  11.400,   80.960], ["M9",  11.400,   84.960],
-    ["M9",  16.600,   72.960], ["M9",  16.600,   76.960], ["M9",  16.600,   80.960], ["M9",  16.600,   84.960],
-    ["M9",  21.800,   72.960], ["M9",  21.800,   76.960], ["M9",  21.800,   80.960], ["M9",  21.800,   84.960],
-    ["M9",  11.400,  172.960], ["M9",  11.400,  176.960], ["M9",  11.400,  180.960], ["M9",  11.400,  184.960],
-    ["M9",  16.600,  172.960], ["M9",  16.600,  176.960], ["M9",  16.600,  180.960], ["M9",  16.600,  184.960],
-    ["M9",  21.800,  172.960], ["M9",  21.800,  176.960], ["M9",  21.800,  180.960], ["M9",  21.800,  184.960],
-    ["M9",  11.400,  272.960], ["M9",  11.400,  276.960], ["M9",  11.400,  280.960], ["M9",  11.400,  284.960],
-    ["M9",  16.600,  272.960], ["M9",  16.600,  276.960], ["M9",  16.600,  280.960], ["M9",  16.600,  284.960],
-    ["M9",  21.800,  272.960], ["M9",  21.800,  276.960], ["M9",  21.800,  280.960], ["M9",  21.800,  284.960],
-    ["M9",  11.400,  372.960], ["M9",  11.400,  376.960], ["M9",  11.400,  380.960], ["M9",  11.400,  384.960],
-    ["M9",  16.600,  372.960], ["M9",  16.600,  376.960], ["M9",  16.600,  380.960], ["M9",  16.600,  384.960],
-    ["M9",  21.800,  372.960], ["M9",  21.800,  376.960], ["M9",  21.800,  380.960], ["M9",  21.800,  384.960],
-    ["M9",  63.400,   22.960], ["M9",  63.400,   26.960], ["M9",  63.400,   30.960], ["M9",  63.400,   34.960],
-    ["M9",  68.600,   22.960], ["M9",  68.600,   26.960], ["M9",  68.600,   30.960], ["M9",  68.600,   34.960],
-    ["M9",  73.800,   22.960], ["M9",  73.800,   26.960], ["M9",  73.800,   30.960], ["M9",  73.800,   34.960],
-    ["M9",  63.400,  122.960], ["M9",  63.400,  126.960], ["M9",  63.400,  130.960], ["M9",  63.400,  134.960],
-    ["M9",  68.600,  122.960], ["M9",  68.600,  126.960], ["M9",  68.600,  130.960], ["M9",  68.600,  134.960],
-    ["M9",  73.800,  122.960], ["M9",  73.800,  126.960], ["M9",  73.800,  130.960], ["M9",  73.800,  134.960],
-    ["M9",  63.400,  222.960], ["M9",  63.400,  226.960], ["M9",  63.400,  230.960], ["M9",  63.400,  234.960],
-    ["M9",  68.600,  222.960], ["M9",  68.600,  226.960], ["M9",  68.600,  230.960], ["M9",  68.600,  234.960],
-    ["M9",  73.800,  222.960], ["M9",  73.800,  226.960], ["M9",  73.800,  230.960], ["M9",  73.800,  234.960],
-    ["M9",  63.400,  322.960], ["M9",  63.400,  326.960], ["M9",  63.400,  330.960], ["M9",  63.400,  334.960],
-    ["M9",  68.600,  322.960], ["M9",  68.600,  326.960], ["M9",  68.600,  330.960], ["M9",  68.600,  334.960],
-    ["M9",  73.800,  322.960], ["M9",  73.800,  326.960], ["M9",  73.800,  330.960], ["M9",  73.800,  334.960],
-    ["M9",  63.400,  422.960], ["M9",  63.400,  426.960], ["M9",  63.400,  430.960], ["M9",  63.400,  434.960],
-    ["M9",  68.600,  422.960], ["M9",  68.600,  426.960], ["M9",  68.600,  430.960], ["M9",  68.600,  434.960],
-    ["M9",  73.800,  422.960], ["M9",  73.800,  426.960], ["M9",  73.800,  430.960], ["M9",  73.800,  434.960],
-    ["M9", 110.280,   72.960], ["M9", 110.280,   76.960], ["M9", 110.280,   80.960], ["M9", 110.280,   84.960],
-    ["M9", 115.400,   72.960], ["M9", 115.400,   76.960], ["M9", 115.400,   80.960], ["M9", 115.400,   84.960],
-    ["M9", 120.600,   72.960], ["M9", 120.600,   76.960], ["M9", 120.600,   80.960], ["M9", 120.600,   84.960],
-    ["M9", 125.280,   72.960], ["M9", 125.280,   76.960], ["M9", 125.280,   80.960], ["M9", 125.280,   84.960],
-    ["M9", 110.280,  172.960], ["M9", 110.280,  176.960], ["M9", 110.280,  180.960], ["M9", 110.280,  184.960],
-    ["M9", 115.400,  172.960], ["M9", 115.400,  176.960], ["M9", 115.400,  180.960], ["M9", 115.400,  184.960],
-    ["M9", 120.600,  172.960], ["M9", 120.600,  176.960], ["M9", 120.600,  180.960], ["M9", 120.600,  184.960],
-    ["M9", 125.280,  172.960], ["M9", 125.280,  176.960], ["M9", 125.280,  180.960], ["M9", 125.280,  184.960],
-    ["M9", 110.280,  272.960], ["M9", 110.280,  276.960], ["M9", 110.280,  280.960], ["M9", 110.280,  284.960],
-    ["M9", 115.400,  272.960], ["M9", 115.400,  276.960], ["M9", 115.400,  280.960], ["M9", 115.400,  284.960],
-    ["M9", 120.600,  272.960], ["M9", 120.600,  276.960], ["M9", 120.600,  280.960], ["M9", 120.600,  284.960],
-    ["M9", 125.280,  272.960], ["M9", 125.280,  276.960], ["M9", 125.280,  280.960], ["M9", 125.280,  284.960],
-    ["M9", 110.280,  372.960], ["M9", 110.280,  376.960], ["M9", 110.280,  380.960], ["M9", 110.280,  384.960],
-    ["M9", 115.400,  372.960], ["M9", 115.400,  376.960], ["M9", 115.400,  380.960], ["M9", 115.400,  384.960],
-    ["M9", 120.600,  372.960], ["M9", 120.600,  376.960], ["M9", 120.600,  380.960], ["M9", 120.600,  384.960],
-    ["M9", 125.280,  372.960], ["M9", 125.280,  376.960], ["M9", 125.280,  380.960], ["M9", 125.280,  384.960],
-    ["M9", 162.200,   22.960], ["M9", 162.200,   26.960], ["M9", 162.200,   30.960], ["M9", 162.200,   34.960],
-    ["M9", 167.400,   22.960], ["M9", 167.400,   26.960], ["M9", 167.400,   30.960], ["M9", 167.400,   34.960],
-    ["M9", 172.600,   22.960], ["M9", 172.600,   26.960], ["M9", 172.600,   30.960], ["M9", 172.600,   34.960],
-    ["M9", 162.200,  122.960], ["M9", 162.200,  126.960], ["M9", 162.200,  130.960], ["M9", 162.200,  134.960],
-    ["M9", 167.400,  122.960], ["M9", 167.400,  126.960], ["M9", 167.400,  130.960], ["M9", 167.400,  134.960],
-    ["M9", 172.600,  122.960], ["M9", 172.600,  126.960], ["M9", 172.600,  130.960], ["M9", 172.600,  134.960],
-    ["M9", 162.200,  222.960], ["M9", 162.200,  226.960], ["M9", 162.200,  230.960], ["M9", 162.200,  234.960],
-    ["M9", 167.400,  222.960], ["M9", 167.400,  226.960], ["M9", 167.400,  230.960], ["M9", 167.400,  234.960],
-    ["M9", 172.600,  222.960], ["M9", 172.600,  226.960], ["M9", 172.600,  230.960], ["M9", 172.600,  234.960],
-    ["M9", 162.200,  322.960], ["M9", 162.200,  326.960], ["M9", 162.200,  330.960], ["M9", 162.200,  334.960],
-    ["M9", 167.400,  322.960], ["M9", 167.400,  326.960], ["M9", 167.400,  330.960], ["M9", 167.400,  334.960],
-    ["M9", 172.600,  322.960], ["M9", 172.600,  326.960], ["M9", 172.600,  330.960], ["M9", 172.600,  334.960],
-    ["M9", 162.200,  422.960], ["M9", 162.200,  426.960], ["M9", 162.200,  430.960], ["M9", 162.200,  434.960],
-    ["M9", 167.400,  422.960], ["M9", 167.400,  426.960], ["M9", 167.400,  430.960], ["M9", 167.400,  434.960],
-    ["M9", 172.600,  422.960], ["M9", 172.600,  426.960], ["M9", 172.600,  430.960], ["M9", 172.600,  434.960],
-    ["M9", 214.200,   72.960], ["M9", 214.200,   76.960], ["M9", 214.200,   80.960], ["M9", 214.200,   84.960],
-    ["M9", 219.400,   72.960], ["M9", 219.400,   76.960], ["M9", 219.400,   80.960], ["M9", 219.400,   84.960],
-    ["M9", 224.600,   72.960], ["M9", 224.600,   76.960], ["M9", 224.600,   80.960], ["M9", 224.600,   84.960],
-    ["M9", 214.200,  172.960], ["M9", 214.200,  176.960], ["M9", 214.200,  180.960], ["M9", 214.200,  184.960],
-    ["M9", 219.400,  172.960], ["M9", 219.400,  176.960], ["M9", 219.400,  180.960], ["M9", 219.400,  184.960],
-    ["M9", 224.600,  172.960], ["M9", 224.600,  176.960], ["M9", 224.600,  180.960], ["M9", 224.600,  184.960],
-    ["M9", 214.200,  272.960], ["M9", 214.200,  276.960], ["M9", 214.200,  280.960], ["M9", 214.200,  284.960],
-    ["M9", 219.400,  272.960], ["M9", 219.400,  276.960], ["M9", 219.400,  280.960], ["M9", 219.400,  284.960],
-    ["M9", 224.600,  272.960], ["M9", 224.600,  276.960], ["M9", 224.600,  280.960], ["M9", 224.600,  284.960],
-    ["M9", 214.200,  372.960], ["M9", 214.200,  376.960], ["M9", 214.200,  380.960], ["M9", 214.200,  384.960],
-    ["M9", 219.400,  372.960], ["M9", 219.400,  376.960], ["M9", 219.400,  380.960], ["M9", 219.400,  384.960],
-    ["M9", 224.600,  372.960], ["M9", 224.600,  376.960], ["M9", 224.600,  380.960], ["M9", 224.600,  384.960],
-    ["M9", 261.000,   22.960], ["M9", 261.000,   26.960], ["M9", 261.000,   30.960], ["M9", 261.000,   34.960],
-    ["M9", 266.200,   22.960], ["M9", 266.200,   26.960], ["M9", 266.200,   30.960], ["M9", 266.200,   34.960],
-    ["M9", 271.400,   22.960], ["M9", 271.400,   26.960], ["M9", 271.400,   30.960], ["M9", 271.400,   34.960],
-    ["M9", 261.000,  122.960], ["M9", 261.000,  126.960], ["M9", 261.000,  130.960], ["M9", 261.000,  134.960],
-    ["M9", 266.200,  122.960], ["M9", 266.200,  126.960], ["M9", 266.200,  130.960], ["M9", 266.200,  134.960],
-    ["M9", 271.400,  122.960], ["M9", 271.400,  126.960], ["M9", 271.400,  130.960], ["M9", 271.400,  134.960],
-    ["M9", 261.000,  222.960], ["M9", 261.000,  226.960], ["M9", 261.000,  230.960], ["M9", 261.000,  234.960],
-    ["M9", 266.200,  222.960], ["M9", 266.200,  226.960], ["M9", 266.200,  230.960], ["M9", 266.200,  234.960],
-    ["M9", 271.400,  222.960], ["M9", 271.400,  226.960], ["M9", 271.400,  230.960], ["M9", 271.400,  234.960],
-    ["M9", 261.000,  322.960], ["M9", 261.000,  326.960], ["M9", 261.000,  330.960], ["M9", 261.000,  334.960],
-    ["M9", 266.200,  322.960], ["M9", 266.200,  326.960], ["M9", 266.200,  330.960], ["M9", 266.200,  334.960],
-    ["M9", 271.400,  322.960], ["M9", 271.400,  326.960], ["M9", 271.400,  330.960], ["M9", 271.400,  334.960],
-    ["M9", 261.000,  422.960], ["M9", 261.000,  426.960], ["M9", 261.000,  430.960], ["M9", 261.000,  434.960],
-    ["M9", 266.200,  422.960], ["M9", 266.200,  426.960], ["M9", 266.200,  430.960], ["M9", 266.200,  434.960],
-    ["M9", 271.400,  422.960], ["M9", 271.400,  426.960], ["M9", 271.400,  430.960], ["M9", 271.400,  434.960]
+    ["M9",  11.400,   63.400], ["M9",  11.400,   67.400], ["M9",  11.400,   71.400], ["M9",  11.400,   75.400],
+    ["M9",  16.600,   63.400], ["M9",  16.600,   67.400], ["M9",  16.600,   71.400], ["M9",  16.600,   75.400],
+    ["M9",   6.200,   63.400], ["M9",   6.200,   67.400], ["M9",   6.200,   71.400], ["M9",   6.200,   75.400],
+    ["M9",  11.400,  163.400], ["M9",  11.400,  167.400], ["M9",  11.400,  171.400], ["M9",  11.400,  175.400],
+    ["M9",  16.600,  163.400], ["M9",  16.600,  167.400], ["M9",  16.600,  171.400], ["M9",  16.600,  175.400],
+    ["M9",   6.200,  163.400], ["M9",   6.200,  167.400], ["M9",   6.200,  171.400], ["M9",   6.200,  175.400],
+    ["M9",  11.400,  263.400], ["M9",  11.400,  267.400], ["M9",  11.400,  271.400], ["M9",  11.400,  275.400],
+    ["M9",  16.600,  263.400], ["M9",  16.600,  267.400], ["M9",  16.600,  271.400], ["M9",  16.600,  275.400],
+    ["M9",   6.200,  263.400], ["M9",   6.200,  267.400], ["M9",   6.200,  271.400], ["M9",   6.200,  275.400],
+    ["M9",  11.400,  363.400], ["M9",  11.400,  367.400], ["M9",  11.400,  371.400], ["M9",  11.400,  375.400],
+    ["M9",  16.600,  363.400], ["M9",  16.600,  367.400], ["M9",  16.600,  371.400], ["M9",  16.600,  375.400],
+    ["M9",   6.200,  363.400], ["M9",   6.200,  367.400], ["M9",   6.200,  371.400], ["M9",   6.200,  375.400],
+    ["M9",  53.000,   13.400], ["M9",  53.000,   17.400], ["M9",  53.000,   21.400], ["M9",  53.000,   25.400],
+    ["M9",  58.200,   13.400], ["M9",  58.200,   17.400], ["M9",  58.200,   21.400], ["M9",  58.200,   25.400],
+    ["M9",  63.400,   13.400], ["M9",  63.400,   17.400], ["M9",  63.400,   21.400], ["M9",  63.400,   25.400],
+    ["M9",  53.000,  113.400], ["M9",  53.000,  117.400], ["M9",  53.000,  121.400], ["M9",  53.000,  125.400],
+    ["M9",  58.200,  113.400], ["M9",  58.200,  117.400], ["M9",  58.200,  121.400], ["M9",  58.200,  125.400],
+    ["M9",  63.400,  113.400], ["M9",  63.400,  117.400], ["M9",  63.400,  121.400], ["M9",  63.400,  125.400],
+    ["M9",  53.000,  213.400], ["M9",  53.000,  217.400], ["M9",  53.000,  221.400], ["M9",  53.000,  225.400],
+    ["M9",  58.200,  213.400], ["M9",  58.200,  217.400], ["M9",  58.200,  221.400], ["M9",  58.200,  225.400],
+    ["M9",  63.400,  213.400], ["M9",  63.400,  217.400], ["M9",  63.400,  221.400], ["M9",  63.400,  225.400],
+    ["M9",  53.000,  313.400], ["M9",  53.000,  317.400], ["M9",  53.000,  321.400], ["M9",  53.000,  325.400],
+    ["M9",  58.200,  313.400], ["M9",  58.200,  317.400], ["M9",  58.200,  321.400], ["M9",  58.200,  325.400],
+    ["M9",  63.400,  313.400], ["M9",  63.400,  317.400], ["M9",  63.400,  321.400], ["M9",  63.400,  325.400],
+    ["M9", 105.000,   63.400], ["M9", 105.000,   67.400], ["M9", 105.000,   71.400], ["M9", 105.000,   75.400],
+    ["M9", 110.200,   63.400], ["M9", 110.200,   67.400], ["M9", 110.200,   71.400], ["M9", 110.200,   75.400],
+    ["M9", 115.400,   63.400], ["M9", 115.400,   67.400], ["M9", 115.400,   71.400], ["M9", 115.400,   75.400],
+    ["M9", 105.000,  163.400], ["M9", 105.000,  167.400], ["M9", 105.000,  171.400], ["M9", 105.000,  175.400],
+    ["M9", 110.200,  163.400], ["M9", 110.200,  167.400], ["M9", 110.200,  171.400], ["M9", 110.200,  175.400],
+    ["M9", 115.400,  163.400], ["M9", 115.400,  167.400], ["M9", 115.400,  171.400], ["M9", 115.400,  175.400],
+    ["M9", 105.000,  263.400], ["M9", 105.000,  267.400], ["M9", 105.000,  271.400], ["M9", 105.000,  275.400],
+    ["M9", 110.200,  263.400], ["M9", 110.200,  267.400], ["M9", 110.200,  271.400], ["M9", 110.200,  275.400],
+    ["M9", 115.400,  263.400], ["M9", 115.400,  267.400], ["M9", 115.400,  271.400], ["M9", 115.400,  275.400],
+    ["M9", 105.000,  363.400], ["M9", 105.000,  367.400], ["M9", 105.000,  371.400], ["M9", 105.000,  375.400],
+    ["M9", 110.200,  363.400], ["M9", 110.200,  367.400], ["M9", 110.200,  371.400], ["M9", 110.200,  375.400],
+    ["M9", 115.400,  363.400], ["M9", 115.400,  367.400], ["M9", 115.400,  371.400], ["M9", 115.400,  375.400],
+    ["M9", 152.220,   13.400], ["M9", 152.220,   17.400], ["M9", 152.220,   21.400], ["M9", 152.220,   25.400],
+    ["M9", 157.000,   13.400], ["M9", 157.000,   17.400], ["M9", 157.000,   21.400], ["M9", 157.000,   25.400],
+    ["M9", 162.200,   13.400], ["M9", 162.200,   17.400], ["M9", 162.200,   21.400], ["M9", 162.200,   25.400],
+    ["M9", 167.220,   13.400], ["M9", 167.220,   17.400], ["M9", 167.220,   21.400], ["M9", 167.220,   25.400],
+    ["M9", 152.220,  113.400], ["M9", 152.220,  117.400], ["M9", 152.220,  121.400], ["M9", 152.220,  125.400],
+    ["M9", 157.000,  113.400], ["M9", 157.000,  117.400], ["M9", 157.000,  121.400], ["M9", 157.000,  125.400],
+    ["M9", 162.200,  113.400], ["M9", 162.200,  117.400], ["M9", 162.200,  121.400], ["M9", 162.200,  125.400],
+    ["M9", 167.220,  113.400], ["M9", 167.220,  117.400], ["M9", 167.220,  121.400], ["M9", 167.220,  125.400],
+    ["M9", 152.220,  213.400], ["M9", 152.220,  217.400], ["M9", 152.220,  221.400], ["M9", 152.220,  225.400],
+    ["M9", 157.000,  213.400], ["M9", 157.000,  217.400], ["M9", 157.000,  221.400], ["M9", 157.000,  225.400],
+    ["M9", 162.200,  213.400], ["M9", 162.200,  217.400], ["M9", 162.200,  221.400], ["M9", 162.200,  225.400],
+    ["M9", 167.220,  213.400], ["M9", 167.220,  217.400], ["M9", 167.220,  221.400], ["M9", 167.220,  225.400],
+    ["M9", 152.220,  313.400], ["M9", 152.220,  317.400], ["M9", 152.220,  321.400], ["M9", 152.220,  325.400],
+    ["M9", 157.000,  313.400], ["M9", 157.000,  317.400], ["M9", 157.000,  321.400], ["M9", 157.000,  325.400],
+    ["M9", 162.200,  313.400], ["M9", 162.200,  317.400], ["M9", 162.200,  321.400], ["M9", 162.200,  325.400],
+    ["M9", 167.220,  313.400], ["M9", 167.220,  317.400], ["M9", 167.220,  321.400], ["M9", 167.220,  325.400],
+    ["M9", 203.800,   63.400], ["M9", 203.800,   67.400], ["M9", 203.800,   71.400], ["M9", 203.800,   75.400],
+    ["M9", 209.000,   63.400], ["M9", 209.000,   67.400], ["M9", 209.000,   71.400], ["M9", 209.000,   75.400],
+    ["M9", 214.200,   63.400], ["M9", 214.200,   67.400], ["M9", 214.200,   71.400], ["M9", 214.200,   75.400],
+    ["M9", 203.800,  163.400], ["M9", 203.800,  167.400], ["M9", 203.800,  171.400], ["M9", 203.800,  175.400],
+    ["M9", 209.000,  163.400], ["M9", 209.000,  167.400], ["M9", 209.000,  171.400], ["M9", 209.000,  175.400],
+    ["M9", 214.200,  163.400], ["M9", 214.200,  167.400], ["M9", 214.200,  171.400], ["M9", 214.200,  175.400],
+    ["M9", 203.800,  263.400], ["M9", 203.800,  267.400], ["M9", 203.800,  271.400], ["M9", 203.800,  275.400],
+    ["M9", 209.000,  263.400], ["M9", 209.000,  267.400], ["M9", 209.000,  271.400], ["M9", 209.000,  275.400],
+    ["M9", 214.200,  263.400], ["M9", 214.200,  267.400], ["M9", 214.200,  271.400], ["M9", 214.200,  275.400],
+    ["M9", 203.800,  363.400], ["M9", 203.800,  367.400], ["M9", 203.800,  371.400], ["M9", 203.800,  375.400],
+    ["M9", 209.000,  363.400], ["M9", 209.000,  367.400], ["M9", 209.000,  371.400], ["M9", 209.000,  375.400],
+    ["M9", 214.200,  363.400], ["M9", 214.200,  367.400], ["M9", 214.200,  371.400], ["M9", 214.200,  375.400],
+    ["M9", 255.800,   13.400], ["M9", 255.800,   17.400], ["M9", 255.800,   21.400], ["M9", 255.800,   25.400],
+    ["M9", 261.000,   13.400], ["M9", 261.000,   17.400], ["M9", 261.000,   21.400], ["M9", 261.000,   25.400],
+    ["M9", 266.200,   13.400], ["M9", 266.200,   17.400], ["M9", 266.200,   21.400], ["M9", 266.200,   25.400],
+    ["M9", 255.800,  113.400], ["M9", 255.800,  117.400], ["M9", 255.800,  121.400], ["M9", 255.800,  125.400],
+    ["M9", 261.000,  113.400], ["M9", 261.000,  117.400], ["M9", 261.000,  121.400], ["M9", 261.000,  125.400],
+    ["M9", 266.200,  113.400], ["M9", 266.200,  117.400], ["M9", 266.200,  121.400], ["M9", 266.200,  125.400],
+    ["M9", 255.800,  213.400], ["M9", 255.800,  217.400], ["M9", 255.800,  221.400], ["M9", 255.800,  225.400],
+    ["M9", 261.000,  213.400], ["M9", 261.000,  217.400], ["M9", 261.000,  221.400], ["M9", 261.000,  225.400],
+    ["M9", 266.200,  213.400], ["M9", 266.200,  217.400], ["M9", 266.200,  221.400], ["M9", 266.200,  225.400],
+    ["M9", 255.800,  313.400], ["M9", 255.800,  317.400], ["M9", 255.800,  321.400], ["M9", 255.800,  325.400],
+    ["M9", 261.000,  313.400], ["M9", 261.000,  317.400], ["M9", 261.000,  321.400], ["M9", 261.000,  325.400],
+    ["M9", 266.200,  313.400], ["M9", 266.200,  317.400], ["M9", 266.200,  321.400], ["M9", 266.200,  325.400],
+    ["M9", 302.620,   63.400], ["M9", 302.620,   67.400], ["M9", 302.620,   71.400], ["M9", 302.620,   75.400],
+    ["M9", 307.800,   63.400], ["M9", 307.800,   67.400], ["M9", 307.800,   71.400], ["M9", 307.800,   75.400],
+    ["M9", 313.000,   63.400], ["M9", 313.000,   67.400], ["M9", 313.000,   71.400], ["M9", 313.000,   75.400],
+    ["M9", 317.620,   63.400], ["M9", 317.620,   67.400], ["M9", 317.620,   71.400], ["M9", 317.620,   75.400],
+    ["M9", 302.620,  163.400], ["M9", 302.620,  167.400], ["M9", 302.620,  171.400], ["M9", 302.620,  175.400],
+    ["M9", 307.800,  163.400], ["M9", 307.800,  167.400], ["M9", 307.800,  171.400], ["M9", 307.800,  175.400],
+    ["M9", 313.000,  163.400], ["M9", 313.000,  167.400], ["M9", 313.000,  171.400], ["M9", 313.000,  175.400],
+    ["M9", 317.620,  163.400], ["M9", 317.620,  167.400], ["M9", 317.620,  171.400], ["M9", 317.620,  175.400],
+    ["M9", 302.620,  263.400], ["M9", 302.620,  267.400], ["M9", 302.620,  271.400], ["M9", 302.620,  275.400],
+    ["M9", 307.800,  263.400], ["M9", 307.800,  267.400], ["M9", 307.800,  271.400], ["M9", 307.800,  275.400],
+    ["M9", 313.000,  263.400], ["M9", 313.000,  267.400], ["M9", 313.000,  271.400], ["M9", 313.000,  275.400],
+    ["M9", 317.620,  263.400], ["M9", 317.620,  267.400], ["M9", 317.620,  271.400], ["M9", 317.620,  275.400],
+    ["M9", 302.620,  363.400], ["M9", 302.620,  367.400], ["M9", 302.620,  371.400], ["M9", 302.620,  375.400],
+    ["M9", 307.800,  363.400], ["M9", 307.800,  367.400], ["M9", 307.800,  371.400], ["M9", 307.800,  375.400],
+    ["M9", 313.000,  363.400], ["M9", 313.000,  367.400], ["M9", 313.000,  371.400], ["M9", 313.000,  375.400],
+    ["M9", 317.620,  363.400], ["M9", 317.620,  367.400], ["M9", 317.620,  371.400], ["M9", 317.620,  375.400]
 ]

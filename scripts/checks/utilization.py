@@ -16,12 +16,12 @@ if len(sys.argv) != 3:
     print("usage: openroad -python scripts/checks/utilization.py DATABASE SETTINGS")
     sys.exit(2)
 settings = read_settings(sys.argv[2])
-limit = float(settings["UTIL_LIMIT_PCT"])
 target = float(settings["UTIL_TARGET_PCT"])
+tolerance = float(settings["UTIL_TOLERANCE_PCT"])
 
 
 def finish(verdict, figure):
-    print(f"CHECK utilization {verdict} {figure} (limit {limit:g}%, target {target:g}%)")
+    print(f"CHECK utilization {verdict} {figure} (target {target:g}% within {tolerance:g} point)")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
@@ -88,4 +88,4 @@ utilization = 100.0 * cell_area / free
 figure = (f"{utilization:.1f}%: {cell_area / dbu ** 2:.0f} um2 of cells in {free / dbu ** 2:.0f} um2, outline "
           f"{outline.dx() * outline.dy() / dbu ** 2:.0f} um2 less {blocked / dbu ** 2:.0f} um2 of macros and halos, "
           f"{utilization - target:+.1f} points from the target")
-finish("PASS" if utilization <= limit else "FAIL", figure)
+finish("PASS" if abs(utilization - target) <= tolerance else "FAIL", figure)
