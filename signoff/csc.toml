@@ -113,16 +113,20 @@ reason = "IEEE 1149.1 asynchronous TAP reset of the TCK-domain flops; released w
 [power]
 sources.VDD = [
     ["M9",  14.000,   13.400], ["M9",  14.000,   17.400], ["M9",  14.000,   21.400], ["M9",  14.000,   25.400],
-    ["M9",   3.600,   13.400], ["M9",   3.600,   17.400], ["M9",   3.600,   21.400], ["M9",   3.600,   25.400],
+    ["M9",  18.984,   13.400], ["M9",  18.984,   17.400], ["M9",  18.984,   21.400], ["M9",  18.984,   25.400],
+    ["M9",   3.984,   13.400], ["M9",   3.984,   17.400], ["M9",   3.984,   21.400], ["M9",   3.984,   25.400],
     ["M9",   8.800,   13.400], ["M9",   8.800,   17.400], ["M9",   8.800,   21.400], ["M9",   8.800,   25.400],
     ["M9",  14.000,  113.400], ["M9",  14.000,  117.400], ["M9",  14.000,  121.400], ["M9",  14.000,  125.400],
-    ["M9",   3.600,  113.400], ["M9",   3.600,  117.400], ["M9",   3.600,  121.400], ["M9",   3.600,  125.400],
+    ["M9",  18.984,  113.400], ["M9",  18.984,  117.400], ["M9",  18.984,  121.400], ["M9",  18.984,  125.400],
+    ["M9",   3.984,  113.400], ["M9",   3.984,  117.400], ["M9",   3.984,  121.400], ["M9",   3.984,  125.400],
     ["M9",   8.800,  113.400], ["M9",   8.800,  117.400], ["M9",   8.800,  121.400], ["M9",   8.800,  125.400],
     ["M9",  14.000,  213.400], ["M9",  14.000,  217.400], ["M9",  14.000,  221.400], ["M9",  14.000,  225.400],
-    ["M9",   3.600,  213.400], ["M9",   3.600,  217.400], ["M9",   3.600,  221.400], ["M9",   3.600,  225.400],
+    ["M9",  18.984,  213.400], ["M9",  18.984,  217.400], ["M9",  18.984,  221.400], ["M9",  18.984,  225.400],
+    ["M9",   3.984,  213.400], ["M9",   3.984,  217.400], ["M9",   3.984,  221.400], ["M9",   3.984,  225.400],
     ["M9",   8.800,  213.400], ["M9",   8.800,  217.400], ["M9",   8.800,  221.400], ["M9",   8.800,  225.400],
     ["M9",  14.000,  313.400], ["M9",  14.000,  317.400], ["M9",  14.000,  321.400], ["M9",  14.000,  325.400],
-    ["M9",   3.600,  313.400], ["M9",   3.600,  317.400], ["M9",   3.600,  321.400], ["M9",   3.600,  325.400],
+    ["M9",  18.984,  313.400], ["M9",  18.984,  317.400], ["M9",  18.984,  321.400], ["M9",  18.984,  325.400],
+    ["M9",   3.984,  313.400], ["M9",   3.984,  317.400], ["M9",   3.984,  321.400], ["M9",   3.984,  325.400],
     ["M9",   8.800,  313.400], ["M9",   8.800,  317.400], ["M9",   8.800,  321.400], ["M9",   8.800,  325.400],
     ["M9",  55.600,   63.400], ["M9",  55.600,   67.400], ["M9",  55.600,   71.400], ["M9",  55.600,   75.400],
     ["M9",  60.800,   63.400], ["M9",  60.800,   67.400], ["M9",  60.800,   71.400], ["M9",  60.800,   75.400],
@@ -136,22 +140,18 @@ sources.VDD = [
     ["M9",  55.600,  363.400], ["M9",  55.600,  367.400], ["M9",  55.600,  371.400], ["M9",  55.600,  375.400],
     ["M9",  60.800,  363.400], ["M9",  60.800,  367.400], ["M9",  60.800,  371.400], ["M9",  60.800,  375.400],
     ["M9",  66.000,  363.400], ["M9",  66.000,  367.400], ["M9",  66.000,  371.400], ["M9",  66.000,  375.400],
-    ["M9", 102.520,   13.400], ["M9", 102.520,   17.400], ["M9", 102.520,   21.400], ["M9", 102.520,   25.400],
     ["M9", 107.600,   13.400], ["M9", 107.600,   17.400], ["M9", 107.600,   21.400], ["M9", 107.600,   25.400],
     ["M9", 112.800,   13.400], ["M9", 112.800,   17.400], ["M9", 112.800,   21.400], ["M9", 112.800,   25.400],
-    ["M9", 117.520,   13.400], ["M9", 117.520,   17.400], ["M9", 117.520,   21.400], ["M9", 117.520,   25.400],
-    ["M9", 102.520,  113.400], ["M9", 102.520,  117.400], ["M9", 102.520,  121.400], ["M9", 102.520,  125.400],
+    ["M9", 118.000,   13.400], ["M9", 118.000,   17.400], ["M9", 118.000,   21.400], ["M9", 118.000,   25.400],
     ["M9", 107.600,  113.400], ["M9", 107.600,  117.400], ["M9", 107.600,  121.400], ["M9", 107.600,  125.400],
     ["M9", 112.800,  113.400], ["M9", 112.800,  117.400], ["M9", 112.800,  121.400], ["M9", 112.800,  125.400],
-    ["M9", 117.520,  113.400], ["M9", 117.520,  117.400], ["M9", 117.520,  121.400], ["M9", 117.520,  125.400],
-    ["M9", 102.520,  213.400], ["M9", 102.520,  217.400], ["M9", 102.520,  221.400], ["M9", 102.520,  225.400],
+    ["M9", 118.000,  113.400], ["M9", 118.000,  117.400], ["M9", 118.000,  121.400], ["M9", 118.000,  125.400],
     ["M9", 107.600,  213.400], ["M9", 107.600,  217.400], ["M9", 107.600,  221.400], ["M9", 107.600,  225.400],
     ["M9", 112.800,  213.400], ["M9", 112.800,  217.400], ["M9", 112.800,  221.400], ["M9", 112.800,  225.400],
-    ["M9", 117.520,  213.400], ["M9", 117.520,  217.400], ["M9", 117.520,  221.400], ["M9", 117.520,  225.400],
-    ["M9", 102.520,  313.400], ["M9", 102.520,  317.400], ["M9", 102.520,  321.400], ["M9", 102.520,  325.400],
+    ["M9", 118.000,  213.400], ["M9", 118.000,  217.400], ["M9", 118.000,  221.400], ["M9", 118.000,  225.400],
     ["M9", 107.600,  313.400], ["M9", 107.600,  317.400], ["M9", 107.600,  321.400], ["M9", 107.600,  325.400],
     ["M9", 112.800,  313.400], ["M9", 112.800,  317.400], ["M9", 112.800,  321.400], ["M9", 112.800,  325.400],
-    ["M9", 117.520,  313.400], ["M9", 117.520,  317.400], ["M9", 117.520,  321.400], ["M9", 117.520,  325.400],
+    ["M9", 118.000,  313.400], ["M9", 118.000,  317.400], ["M9", 118.000,  321.400], ["M9", 118.000,  325.400],
     ["M9", 154.400,   63.400], ["M9", 154.400,   67.400], ["M9", 154.400,   71.400], ["M9", 154.400,   75.400],
     ["M9", 159.600,   63.400], ["M9", 159.600,   67.400], ["M9", 159.600,   71.400], ["M9", 159.600,   75.400],
     ["M9", 164.800,   63.400], ["M9", 164.800,   67.400], ["M9", 164.800,   71.400], ["M9", 164.800,   75.400],
@@ -176,18 +176,22 @@ sources.VDD = [
     ["M9", 206.400,  313.400], ["M9", 206.400,  317.400], ["M9", 206.400,  321.400], ["M9", 206.400,  325.400],
     ["M9", 211.600,  313.400], ["M9", 211.600,  317.400], ["M9", 211.600,  321.400], ["M9", 211.600,  325.400],
     ["M9", 216.800,  313.400], ["M9", 216.800,  317.400], ["M9", 216.800,  321.400], ["M9", 216.800,  325.400],
-    ["M9", 253.200,   63.400], ["M9", 253.200,   67.400], ["M9", 253.200,   71.400], ["M9", 253.200,   75.400],
+    ["M9", 253.784,   63.400], ["M9", 253.784,   67.400], ["M9", 253.784,   71.400], ["M9", 253.784,   75.400],
     ["M9", 258.400,   63.400], ["M9", 258.400,   67.400], ["M9", 258.400,   71.400], ["M9", 258.400,   75.400],
     ["M9", 263.600,   63.400], ["M9", 263.600,   67.400], ["M9", 263.600,   71.400], ["M9", 263.600,   75.400],
-    ["M9", 253.200,  163.400], ["M9", 253.200,  167.400], ["M9", 253.200,  171.400], ["M9", 253.200,  175.400],
+    ["M9", 268.784,   63.400], ["M9", 268.784,   67.400], ["M9", 268.784,   71.400], ["M9", 268.784,   75.400],
+    ["M9", 253.784,  163.400], ["M9", 253.784,  167.400], ["M9", 253.784,  171.400], ["M9", 253.784,  175.400],
     ["M9", 258.400,  163.400], ["M9", 258.400,  167.400], ["M9", 258.400,  171.400], ["M9", 258.400,  175.400],
     ["M9", 263.600,  163.400], ["M9", 263.600,  167.400], ["M9", 263.600,  171.400], ["M9", 263.600,  175.400],
-    ["M9", 253.200,  263.400], ["M9", 253.200,  267.400], ["M9", 253.200,  271.400], ["M9", 253.200,  275.400],
+    ["M9", 268.784,  163.400], ["M9", 268.784,  167.400], ["M9", 268.784,  171.400], ["M9", 268.784,  175.400],
+    ["M9", 253.784,  263.400], ["M9", 253.784,  267.400], ["M9", 253.784,  271.400], ["M9", 253.784,  275.400],
     ["M9", 258.400,  263.400], ["M9", 258.400,  267.400], ["M9", 258.400,  271.400], ["M9", 258.400,  275.400],
     ["M9", 263.600,  263.400], ["M9", 263.600,  267.400], ["M9", 263.600,  271.400], ["M9", 263.600,  275.400],
-    ["M9", 253.200,  363.400], ["M9", 253.200,  367.400], ["M9", 253.200,  371.400], ["M9", 253.200,  375.400],
+    ["M9", 268.784,  263.400], ["M9", 268.784,  267.400], ["M9", 268.784,  271.400], ["M9", 268.784,  275.400],
+    ["M9", 253.784,  363.400], ["M9", 253.784,  367.400], ["M9", 253.784,  371.400], ["M9", 253.784,  375.400],
     ["M9", 258.400,  363.400], ["M9", 258.400,  367.400], ["M9", 258.400,  371.400], ["M9", 258.400,  375.400],
     ["M9", 263.600,  363.400], ["M9", 263.600,  367.400], ["M9", 263.600,  371.400], ["M9", 263.600,  375.400],
+    ["M9", 268.784,  363.400], ["M9", 268.784,  367.400], ["M9", 268.784,  371.400], ["M9", 268.784,  375.400],
     ["M9", 305.200,   13.400], ["M9", 305.200,   17.400], ["M9", 305.200,   21.400], ["M9", 305.200,   25.400],
     ["M9", 310.400,   13.400], ["M9", 310.400,   17.400], ["M9", 310.400,   21.400], ["M9", 310.400,   25.400],
     ["M9", 315.600,   13.400], ["M9", 315.600,   17.400], ["M9", 315.600,   21.400], ["M9", 315.600,   25.400],
@@ -214,18 +218,18 @@ sources.VSS = [
     ["M9",  11.400,  363.400], ["M9",  11.400,  367.400], ["M9",  11.400,  371.400], ["M9",  11.400,  375.400],
     ["M9",  16.600,  363.400], ["M9",  16.600,  367.400], ["M9",  16.600,  371.400], ["M9",  16.600,  375.400],
     ["M9",   6.200,  363.400], ["M9",   6.200,  367.400], ["M9",   6.200,  371.400], ["M9",   6.200,  375.400],
-    ["M9",  53.000,   13.400], ["M9",  53.000,   17.400], ["M9",  53.000,   21.400], ["M9",  53.000,   25.400],
     ["M9",  58.200,   13.400], ["M9",  58.200,   17.400], ["M9",  58.200,   21.400], ["M9",  58.200,   25.400],
     ["M9",  63.400,   13.400], ["M9",  63.400,   17.400], ["M9",  63.400,   21.400], ["M9",  63.400,   25.400],
-    ["M9",  53.000,  113.400], ["M9",  53.000,  117.400], ["M9",  53.000,  121.400], ["M9",  53.000,  125.400],
+    ["M9",  68.600,   13.400], ["M9",  68.600,   17.400], ["M9",  68.600,   21.400], ["M9",  68.600,   25.400],
     ["M9",  58.200,  113.400], ["M9",  58.200,  117.400], ["M9",  58.200,  121.400], ["M9",  58.200,  125.400],
     ["M9",  63.400,  113.400], ["M9",  63.400,  117.400], ["M9",  63.400,  121.400], ["M9",  63.400,  125.400],
-    ["M9",  53.000,  213.400], ["M9",  53.000,  217.400], ["M9",  53.000,  221.400], ["M9",  53.000,  225.400],
+    ["M9",  68.600,  113.400], ["M9",  68.600,  117.400], ["M9",  68.600,  121.400], ["M9",  68.600,  125.400],
     ["M9",  58.200,  213.400], ["M9",  58.200,  217.400], ["M9",  58.200,  221.400], ["M9",  58.200,  225.400],
     ["M9",  63.400,  213.400], ["M9",  63.400,  217.400], ["M9",  63.400,  221.400], ["M9",  63.400,  225.400],
-    ["M9",  53.000,  313.400], ["M9",  53.000,  317.400], ["M9",  53.000,  321.400], ["M9",  53.000,  325.400],
+    ["M9",  68.600,  213.400], ["M9",  68.600,  217.400], ["M9",  68.600,  221.400], ["M9",  68.600,  225.400],
     ["M9",  58.200,  313.400], ["M9",  58.200,  317.400], ["M9",  58.200,  321.400], ["M9",  58.200,  325.400],
     ["M9",  63.400,  313.400], ["M9",  63.400,  317.400], ["M9",  63.400,  321.400], ["M9",  63.400,  325.400],
+    ["M9",  68.600,  313.400], ["M9",  68.600,  317.400], ["M9",  68.600,  321.400], ["M9",  68.600,  325.400],
     ["M9", 105.000,   63.400], ["M9", 105.000,   67.400], ["M9", 105.000,   71.400], ["M9", 105.000,   75.400],
     ["M9", 110.200,   63.400], ["M9", 110.200,   67.400], ["M9", 110.200,   71.400], ["M9", 110.200,   75.400],
     ["M9", 115.400,   63.400], ["M9", 115.400,   67.400], ["M9", 115.400,   71.400], ["M9", 115.400,   75.400],
@@ -238,34 +242,34 @@ sources.VSS = [
     ["M9", 105.000,  363.400], ["M9", 105.000,  367.400], ["M9", 105.000,  371.400], ["M9", 105.000,  375.400],
     ["M9", 110.200,  363.400], ["M9", 110.200,  367.400], ["M9", 110.200,  371.400], ["M9", 110.200,  375.400],
     ["M9", 115.400,  363.400], ["M9", 115.400,  367.400], ["M9", 115.400,  371.400], ["M9", 115.400,  375.400],
-    ["M9", 152.220,   13.400], ["M9", 152.220,   17.400], ["M9", 152.220,   21.400], ["M9", 152.220,   25.400],
     ["M9", 157.000,   13.400], ["M9", 157.000,   17.400], ["M9", 157.000,   21.400], ["M9", 157.000,   25.400],
     ["M9", 162.200,   13.400], ["M9", 162.200,   17.400], ["M9", 162.200,   21.400], ["M9", 162.200,   25.400],
-    ["M9", 167.220,   13.400], ["M9", 167.220,   17.400], ["M9", 167.220,   21.400], ["M9", 167.220,   25.400],
-    ["M9", 152.220,  113.400], ["M9", 152.220,  117.400], ["M9", 152.220,  121.400], ["M9", 152.220,  125.400],
+    ["M9", 167.400,   13.400], ["M9", 167.400,   17.400], ["M9", 167.400,   21.400], ["M9", 167.400,   25.400],
     ["M9", 157.000,  113.400], ["M9", 157.000,  117.400], ["M9", 157.000,  121.400], ["M9", 157.000,  125.400],
     ["M9", 162.200,  113.400], ["M9", 162.200,  117.400], ["M9", 162.200,  121.400], ["M9", 162.200,  125.400],
-    ["M9", 167.220,  113.400], ["M9", 167.220,  117.400], ["M9", 167.220,  121.400], ["M9", 167.220,  125.400],
-    ["M9", 152.220,  213.400], ["M9", 152.220,  217.400], ["M9", 152.220,  221.400], ["M9", 152.220,  225.400],
+    ["M9", 167.400,  113.400], ["M9", 167.400,  117.400], ["M9", 167.400,  121.400], ["M9", 167.400,  125.400],
     ["M9", 157.000,  213.400], ["M9", 157.000,  217.400], ["M9", 157.000,  221.400], ["M9", 157.000,  225.400],
     ["M9", 162.200,  213.400], ["M9", 162.200,  217.400], ["M9", 162.200,  221.400], ["M9", 162.200,  225.400],
-    ["M9", 167.220,  213.400], ["M9", 167.220,  217.400], ["M9", 167.220,  221.400], ["M9", 167.220,  225.400],
-    ["M9", 152.220,  313.400], ["M9", 152.220,  317.400], ["M9", 152.220,  321.400], ["M9", 152.220,  325.400],
+    ["M9", 167.400,  213.400], ["M9", 167.400,  217.400], ["M9", 167.400,  221.400], ["M9", 167.400,  225.400],
     ["M9", 157.000,  313.400], ["M9", 157.000,  317.400], ["M9", 157.000,  321.400], ["M9", 157.000,  325.400],
     ["M9", 162.200,  313.400], ["M9", 162.200,  317.400], ["M9", 162.200,  321.400], ["M9", 162.200,  325.400],
-    ["M9", 167.220,  313.400], ["M9", 167.220,  317.400], ["M9", 167.220,  321.400], ["M9", 167.220,  325.400],
-    ["M9", 203.800,   63.400], ["M9", 203.800,   67.400], ["M9", 203.800,   71.400], ["M9", 203.800,   75.400],
+    ["M9", 167.400,  313.400], ["M9", 167.400,  317.400], ["M9", 167.400,  321.400], ["M9", 167.400,  325.400],
+    ["M9", 204.084,   63.400], ["M9", 204.084,   67.400], ["M9", 204.084,   71.400], ["M9", 204.084,   75.400],
     ["M9", 209.000,   63.400], ["M9", 209.000,   67.400], ["M9", 209.000,   71.400], ["M9", 209.000,   75.400],
     ["M9", 214.200,   63.400], ["M9", 214.200,   67.400], ["M9", 214.200,   71.400], ["M9", 214.200,   75.400],
-    ["M9", 203.800,  163.400], ["M9", 203.800,  167.400], ["M9", 203.800,  171.400], ["M9", 203.800,  175.400],
+    ["M9", 219.084,   63.400], ["M9", 219.084,   67.400], ["M9", 219.084,   71.400], ["M9", 219.084,   75.400],
+    ["M9", 204.084,  163.400], ["M9", 204.084,  167.400], ["M9", 204.084,  171.400], ["M9", 204.084,  175.400],
     ["M9", 209.000,  163.400], ["M9", 209.000,  167.400], ["M9", 209.000,  171.400], ["M9", 209.000,  175.400],
     ["M9", 214.200,  163.400], ["M9", 214.200,  167.400], ["M9", 214.200,  171.400], ["M9", 214.200,  175.400],
-    ["M9", 203.800,  263.400], ["M9", 203.800,  267.400], ["M9", 203.800,  271.400], ["M9", 203.800,  275.400],
+    ["M9", 219.084,  163.400], ["M9", 219.084,  167.400], ["M9", 219.084,  171.400], ["M9", 219.084,  175.400],
+    ["M9", 204.084,  263.400], ["M9", 204.084,  267.400], ["M9", 204.084,  271.400], ["M9", 204.084,  275.400],
     ["M9", 209.000,  263.400], ["M9", 209.000,  267.400], ["M9", 209.000,  271.400], ["M9", 209.000,  275.400],
     ["M9", 214.200,  263.400], ["M9", 214.200,  267.400], ["M9", 214.200,  271.400], ["M9", 214.200,  275.400],
-    ["M9", 203.800,  363.400], ["M9", 203.800,  367.400], ["M9", 203.800,  371.400], ["M9", 203.800,  375.400],
+    ["M9", 219.084,  263.400], ["M9", 219.084,  267.400], ["M9", 219.084,  271.400], ["M9", 219.084,  275.400],
+    ["M9", 204.084,  363.400], ["M9", 204.084,  367.400], ["M9", 204.084,  371.400], ["M9", 204.084,  375.400],
     ["M9", 209.000,  363.400], ["M9", 209.000,  367.400], ["M9", 209.000,  371.400], ["M9", 209.000,  375.400],
     ["M9", 214.200,  363.400], ["M9", 214.200,  367.400], ["M9", 214.200,  371.400], ["M9", 214.200,  375.400],
+    ["M9", 219.084,  363.400], ["M9", 219.084,  367.400], ["M9", 219.084,  371.400], ["M9", 219.084,  375.400],
     ["M9", 255.800,   13.400], ["M9", 255.800,   17.400], ["M9", 255.800,   21.400], ["M9", 255.800,   25.400],
     ["M9", 261.000,   13.400], ["M9", 261.000,   17.400], ["M9", 261.000,   21.400], ["M9", 261.000,   25.400],
     ["M9", 266.200,   13.400], ["M9", 266.200,   17.400], ["M9", 266.200,   21.400], ["M9", 266.200,   25.400],
@@ -278,20 +282,16 @@ sources.VSS = [
     ["M9", 255.800,  313.400], ["M9", 255.800,  317.400], ["M9", 255.800,  321.400], ["M9", 255.800,  325.400],
     ["M9", 261.000,  313.400], ["M9", 261.000,  317.400], ["M9", 261.000,  321.400], ["M9", 261.000,  325.400],
     ["M9", 266.200,  313.400], ["M9", 266.200,  317.400], ["M9", 266.200,  321.400], ["M9", 266.200,  325.400],
-    ["M9", 302.620,   63.400], ["M9", 302.620,   67.400], ["M9", 302.620,   71.400], ["M9", 302.620,   75.400],
     ["M9", 307.800,   63.400], ["M9", 307.800,   67.400], ["M9", 307.800,   71.400], ["M9", 307.800,   75.400],
     ["M9", 313.000,   63.400], ["M9", 313.000,   67.400], ["M9", 313.000,   71.400], ["M9", 313.000,   75.400],
-    ["M9", 317.620,   63.400], ["M9", 317.620,   67.400], ["M9", 317.620,   71.400], ["M9", 317.620,   75.400],
-    ["M9", 302.620,  163.400], ["M9", 302.620,  167.400], ["M9", 302.620,  171.400], ["M9", 302.620,  175.400],
+    ["M9", 318.200,   63.400], ["M9", 318.200,   67.400], ["M9", 318.200,   71.400], ["M9", 318.200,   75.400],
     ["M9", 307.800,  163.400], ["M9", 307.800,  167.400], ["M9", 307.800,  171.400], ["M9", 307.800,  175.400],
     ["M9", 313.000,  163.400], ["M9", 313.000,  167.400], ["M9", 313.000,  171.400], ["M9", 313.000,  175.400],
-    ["M9", 317.620,  163.400], ["M9", 317.620,  167.400], ["M9", 317.620,  171.400], ["M9", 317.620,  175.400],
-    ["M9", 302.620,  263.400], ["M9", 302.620,  267.400], ["M9", 302.620,  271.400], ["M9", 302.620,  275.400],
+    ["M9", 318.200,  163.400], ["M9", 318.200,  167.400], ["M9", 318.200,  171.400], ["M9", 318.200,  175.400],
     ["M9", 307.800,  263.400], ["M9", 307.800,  267.400], ["M9", 307.800,  271.400], ["M9", 307.800,  275.400],
     ["M9", 313.000,  263.400], ["M9", 313.000,  267.400], ["M9", 313.000,  271.400], ["M9", 313.000,  275.400],
-    ["M9", 317.620,  263.400], ["M9", 317.620,  267.400], ["M9", 317.620,  271.400], ["M9", 317.620,  275.400],
-    ["M9", 302.620,  363.400], ["M9", 302.620,  367.400], ["M9", 302.620,  371.400], ["M9", 302.620,  375.400],
+    ["M9", 318.200,  263.400], ["M9", 318.200,  267.400], ["M9", 318.200,  271.400], ["M9", 318.200,  275.400],
     ["M9", 307.800,  363.400], ["M9", 307.800,  367.400], ["M9", 307.800,  371.400], ["M9", 307.800,  375.400],
     ["M9", 313.000,  363.400], ["M9", 313.000,  367.400], ["M9", 313.000,  371.400], ["M9", 313.000,  375.400],
-    ["M9", 317.620,  363.400], ["M9", 317.620,  367.400], ["M9", 317.620,  371.400], ["M9", 317.620,  375.400]
+    ["M9", 318.200,  363.400], ["M9", 318.200,  367.400], ["M9", 318.200,  371.400], ["M9", 318.200,  375.400]
 ]
