@@ -42,7 +42,7 @@ $(TOP)/1_synth.v: $$(call sums,$(RTL_csc) flow/top/synth.tcl $(TOP_COMMON))
 # Lane views: abstract and one timing model a corner, each in its own session
 # ============================================================================
 
-$(LANE_VIEWS)/csc_lane_%.lib: $$(call sums,$(LANE_DB) scripts/lane_views.tcl flow/settings.tcl \
+$(LANE_VIEWS)/csc_lane_%.lib: $$(call sums,$(LANE_DB) scripts/lane_views.tcl flow/lane_model.tcl flow/settings.tcl \
                               flow/csc_lane.mk $$(SDC_csc_lane))
 	@mkdir -p $(TOP)/logs
 	FLOW_CONFIG=flow/csc_lane.mk CORNER=$* VIEW_DIR=$(LANE_VIEWS) LANE_DB=$(LANE_DB) \
@@ -156,7 +156,8 @@ $(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl flow/top/t
 # Routing: global with repair and antennas, then detailed
 # ============================================================================
 
-$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/trim.tcl $(TOP_LATE_COMMON))
+$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/trim.tcl \
+                     flow/top/port_buffers.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/top/global_route.tcl
 
 $(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/top/detail_route.tcl $(TOP_COMMON))
@@ -171,14 +172,23 @@ $(TOP)/6_2_route.spef: $$(call sums,$(TOP)/6_2_route.odb flow/top/route_extract.
                        $(TOP_COMMON))
 	$(TOP_ENV) STAGE=6_2_route $(OPENROAD) -log $(TOP)/logs/6_2_route_extract.log flow/top/route_extract.tcl
 
+# A round that changed no cell, net or via keeps every wire, so its database
+# goes on unrouted: the router would still work through the whole die for
+# about 40 minutes (run T11's third round)
+eco_route = if [ -s $(TOP)/reports/$(1)_changes.txt ]; then \
+	    $(TOP_ENV) ECO_NAME=$(1) bash flow/top/eco_route.sh; \
+	else \
+	    echo "$(1): nothing changed, database copied"; cp $(TOP)/$(1)_grt.odb $@; \
+	fi
+
 # ECO on the routed database: slew, hold and setup on the routed parasitics,
 # then the touched nets routed again
 $(TOP)/6_3_eco_grt.odb: $$(call sums,$(TOP)/6_2_route.odb $(TOP)/6_2_route.spef flow/top/eco.tcl \
-                        $(TOP_LATE_COMMON))
+                        flow/top/port_buffers.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_3_eco_grt.log flow/top/eco.tcl
 
 $(TOP)/6_3_eco.odb: $$(call sums,$(TOP)/6_3_eco_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
-	$(TOP_ENV) bash flow/top/eco_route.sh
+	$(call eco_route,6_3_eco)
 
 $(TOP)/6_3_eco.spef: $$(call sums,$(TOP)/6_3_eco.odb flow/top/route_extract.tcl flow/extract.tcl \
                      $(TOP_COMMON))
@@ -187,11 +197,11 @@ $(TOP)/6_3_eco.spef: $$(call sums,$(TOP)/6_3_eco.odb flow/top/route_extract.tcl 
 # A second ECO round on the first's routed database and extraction, where
 # the slew repeaters read the nets that the first round changed
 $(TOP)/6_4_eco_grt.odb: $$(call sums,$(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/top/eco.tcl \
-                        $(TOP_LATE_COMMON))
+                        flow/top/port_buffers.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) ECO_SOURCE=6_3_eco ECO_NAME=6_4_eco $(OPENROAD) -log $(TOP)/logs/6_4_eco_grt.log flow/top/eco.tcl
 
 $(TOP)/6_4_eco.odb: $$(call sums,$(TOP)/6_4_eco_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
-	$(TOP_ENV) ECO_NAME=6_4_eco bash flow/top/eco_route.sh
+	$(call eco_route,6_4_eco)
 
 $(TOP)/6_4_eco.spef: $$(call sums,$(TOP)/6_4_eco.odb flow/top/route_extract.tcl flow/extract.tcl \
                      $(TOP_COMMON))
@@ -202,11 +212,11 @@ $(TOP)/6_4_eco.spef: $$(call sums,$(TOP)/6_4_eco.odb flow/top/route_extract.tcl 
 # limit (run T10: lane 3's sec_data[125] from 19.0 to 25.4 fF against 24.0,
 # next to the lane output buffers of its neighbours)
 $(TOP)/6_5_eco_grt.odb: $$(call sums,$(TOP)/6_4_eco.odb $(TOP)/6_4_eco.spef flow/top/eco.tcl \
-                        $(TOP_LATE_COMMON))
+                        flow/top/port_buffers.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) ECO_SOURCE=6_4_eco ECO_NAME=6_5_eco $(OPENROAD) -log $(TOP)/logs/6_5_eco_grt.log flow/top/eco.tcl
 
 $(TOP)/6_5_eco.odb: $$(call sums,$(TOP)/6_5_eco_grt.odb flow/top/eco_route.tcl flow/top/eco_route.sh $(TOP_COMMON))
-	$(TOP_ENV) ECO_NAME=6_5_eco bash flow/top/eco_route.sh
+	$(call eco_route,6_5_eco)
 
 $(TOP)/6_5_eco.spef: $$(call sums,$(TOP)/6_5_eco.odb flow/top/route_extract.tcl flow/extract.tcl \
                      $(TOP_COMMON))
