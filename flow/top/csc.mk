@@ -77,6 +77,7 @@ PORT_BUFFER       = BUFx6f_ASAP7_75t_R
 # Buffer at a lane output over the lane model's capacitance limit (eco.tcl)
 LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
 LANE_OUTPUT_CAP_MARGIN = 0.2
+LANE_OUTPUT_CAP_MARGIN_GRT = 0.3
 
 # Scan chains: each through one lane chain, then a top segment cut from a
 # serpentine of each clock branch in rows of the given height, given to the
@@ -102,3 +103,5 @@ TCK_LEAF_SPAN     = 30
 LOCKUP_CLOCK_SPAN = 30
 # Register on an inner clock net farther from its driver moves to a leaf
 INNER_SINK_SPAN   = 30
+# Leaf buffer with a load farther than this moves to the middle of its loads
+LEAF_SPAN         = 20

@@ -415,6 +415,72 @@ foreach move $inner_moves {
 }
 puts "inner sinks: [llength $inner_moves] registers moved to a leaf"
 
+# ============================================================================
+# Leaf buffers at their loads
+# ============================================================================
+
+# The tree builder leaves a leaf buffer where its level of the tree put it,
+# not among the registers it clocks: in run T11 the buffer of 15 steering
+# registers under u_steer.g_channel[0].index_clk stood 20 to 43 um from
+# them (54.8 um at most in its clock tree stage), and sign-off read 66.3 ps
+# of clock slew at TT against 60. Each leaf buffer with a load farther than
+# LEAF_SPAN um moves to the middle of its loads' box; the lockup latches'
+# buffers keep their place half way to the latch. Legalization follows with
+# the stage's last detailed placement.
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_lockup_* [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$leaf || ![llength $xs]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    foreach x $xs y $ys {
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far <= $::cfg(LEAF_SPAN) * $dbu} {
+        continue
+    }
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation [expr {$middle_x - [$master getWidth] / 2}] [expr {$middle_y - [$master getHeight] / 2}]
+    set near 0
+    foreach x $xs y $ys {
+        set near [expr {max($near, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+    puts [format "leaf buffer: %s, %d loads, %.1f um at most, %.1f um in the middle" [$inst getName] \
+        [llength $xs] [expr {$far / double($dbu)}] [expr {$near / double($dbu)}]]
+    incr leaf_moves
+}
+puts "leaf buffers: $leaf_moves moved to their loads"
+
 set ::clock_tree_built 1
 read_constraints flow
 estimate_parasitics -placement
