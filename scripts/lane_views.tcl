@@ -20,19 +20,12 @@ foreach lib $macro_libs {
 }
 read_db $::env(LANE_DB)
 
-# Parasitics
-source $platform_dir/setRC.tcl
-if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
-    read_spef $::env(LANE_SPEF)
-} else {
-    estimate_parasitics -placement
-}
-
 # Constraints without driving cells or case analysis
 # write_timing_model adds an input's driving cell into every arc (25 ps at
 # the clock port), and case analysis would drop the test arcs that the top's
 # other modes time. Both commands are ignored while the lane's SDC is read,
 # in every file that it sources.
+source $platform_dir/setRC.tcl
 proc set_driving_cell  {args} {}
 proc set_case_analysis {args} {}
 set ::clock_tree_built [expr {[info exists ::env(LANE_CLOCK_BUILT)] && $::env(LANE_CLOCK_BUILT)}]
@@ -44,12 +37,21 @@ read_sdc $::env(LANE_SDC)
 if {!$::clock_tree_built} {
     clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$first_tag \
         -buf_list "BUFx4_ASAP7_75t_$first_tag BUFx8_ASAP7_75t_$first_tag BUFx12_ASAP7_75t_$first_tag"
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
-# Views
-write_timing_model -library_name csc_lane_$corner -cell_name csc_lane $view_dir/csc_lane_$corner.lib
+# Placement parasitics, written out for the outputs' resistance inside the
+# lane, then the model with the routed lane's input tables and pin limits.
+# Until run T12 this view held one scalar constraint an input and no output
+# limit, so the top placed and repaired without the limits that its later
+# stages read from the routed lane.
+set spef $view_dir/csc_lane_${corner}_placed.spef
+estimate_parasitics -placement -spef_file $spef
+
+# The chains are stitched after placement, so in the placed lane scan_in
+# reaches no register and scan_out no arc
+set unmodelled_ports {scan_in* scan_out*}
+source flow/lane_model.tcl
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/csc_lane.lef
 }
