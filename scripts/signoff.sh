@@ -90,7 +90,7 @@ join $top $side
 (
     step flat_timing make -f scripts/flat.mk flat-timing
     step scan_shift_top make scan-shift-top
-    step reset_xcheck make reset-xcheck
+    step reset_xcheck make reset-xcheck-final
 ) &
 side=$!
 step signoff_csc signoff run signoff/csc.toml --record -j "$THREADS"

@@ -18,7 +18,7 @@ SIM_LANE_MODELS := --model $(SIM_CELLS) --model macros/fakeram7_64x256.sv
 SIM_TOP_MODELS  := $(SIM_LANE_MODELS) --model scripts/sim/fakeram_top.v
 SIM_NETLIST      = SIM_ODB=$(1) SIM_NETLIST=$(2) openroad -no_init -no_splash -exit -threads 4 scripts/sim/netlist.tcl
 
-.PHONY: scan-shift-lane scan-shift-top reset-xcheck \
+.PHONY: scan-shift-lane scan-shift-top reset-xcheck reset-xcheck-final \
         scan-shift-lane-selftest scan-shift-top-selftest reset-xcheck-selftest
 
 # ============================================================================
@@ -61,9 +61,9 @@ scan-shift-top: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
 # Reset: control outputs of the synthesized top known after reset
 # ============================================================================
 
-# reset_xcheck(top netlist, work folder)
+# reset_xcheck(top netlist, work folder[, lane netlist])
 reset_xcheck = mkdir -p $(2) && rm -f $(2)/reset_xcheck.log && \
-	iverilog -g2012 -s reset_xcheck_tb -o $(2)/reset_xcheck.vvp tb/reset_xcheck_tb.sv $(1) $(RESET_LANE) \
+	iverilog -g2012 -s reset_xcheck_tb -o $(2)/reset_xcheck.vvp tb/reset_xcheck_tb.sv $(1) $(if $(3),$(3),$(RESET_LANE)) \
 	    $(SIM_CELLS) macros/fakeram7_64x256.sv scripts/sim/fakeram_top.v && \
 	vvp -n $(2)/reset_xcheck.vvp > $(2)/reset_xcheck.log 2>&1; \
 	status=$$?; cat $(2)/reset_xcheck.log; \
@@ -72,6 +72,10 @@ reset_xcheck = mkdir -p $(2) && rm -f $(2)/reset_xcheck.log && \
 
 reset-xcheck: $(SIM_CELLS)
 	@$(call reset_xcheck,$(RESET_TOP),$(SIM_DIR)/reset)
+
+# The same bench on the final netlists of both levels
+reset-xcheck-final: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
+	@$(call reset_xcheck,$(SIM_DIR)/csc.v,$(SIM_DIR)/reset_final,$(SIM_DIR)/csc_lane.v)
 
 # ============================================================================
 # Self-tests: each check must fail on its bad netlist with the expected line
