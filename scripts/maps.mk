@@ -1,0 +1,74 @@
+# ============================================================================
+# maps.mk : chain, pin and unit area maps from the layouts
+# ============================================================================
+
+BUILD ?= build
+
+MAP_RUN         ?= T12 (lane L12)
+MAP_DIR         ?= $(BUILD)/maps
+MAP_SELFTEST    ?= $(BUILD)/selftest/maps
+MAP_TOP_ODB     ?= $(BUILD)/csc/6_final.odb
+MAP_LANE_ODB    ?= $(BUILD)/csc_lane/6_final.odb
+MAP_TOP_CHAINS  ?= $(BUILD)/csc/reports/scan_chains.txt
+MAP_LANE_CHAINS ?= $(BUILD)/csc_lane/reports/scan_chains.txt
+
+MAP_PYTHON := openroad -python -no_splash -exit -threads 2
+
+# chain_map(top database, output)
+chain_map = $(MAP_PYTHON) scripts/maps/chain_map.py --top-db $(1) --lane-db $(MAP_LANE_ODB) \
+	--top-chains $(MAP_TOP_CHAINS) --lane-chains $(MAP_LANE_CHAINS) --run "$(MAP_RUN)" --out $(2)
+
+.PHONY: maps check-maps check-maps-selftest chain-map check-chain-map check-chain-map-selftest
+
+maps: chain-map
+check-maps: check-chain-map
+check-maps-selftest: check-chain-map-selftest
+
+# ============================================================================
+# Maps into the build folder
+# ============================================================================
+
+chain-map:
+	@mkdir -p $(MAP_DIR)
+	$(call chain_map,$(MAP_TOP_ODB),$(MAP_DIR)/chain_map.rst) > $(MAP_DIR)/chain_map.log 2>&1 \
+	    || { tail -3 $(MAP_DIR)/chain_map.log; exit 1; }
+	@grep "^chain map:" $(MAP_DIR)/chain_map.log
+
+# ============================================================================
+# Checks: the committed documents equal a fresh run
+# ============================================================================
+
+check-chain-map: chain-map
+	python3 scripts/maps/compare.py doc/chain_map.rst $(MAP_DIR)/chain_map.rst
+
+# ============================================================================
+# Self-tests: each check must fail on its bad input with the expected line
+# ============================================================================
+
+# map_expect_fail(check, bad input, log, command, expected line)
+map_expect_fail = @mkdir -p $(MAP_SELFTEST); \
+	if ( $(4) ) > $(3) 2>&1; then \
+	    echo "$(1) passed $(2)"; exit 1; \
+	fi; \
+	if ! grep -qxF "$(strip $(5))" $(3); then \
+	    tail -5 $(3); echo "$(1) failed $(2) without the line: $(strip $(5))"; exit 1; \
+	fi; \
+	echo "$(1) rejects $(2)"
+
+# map_changed(check, fresh map, row pattern): the map with one figure of the
+# row changed must differ at that row's line
+define map_changed
+python3 tests/cases/map_changed.py $(MAP_SELFTEST)/$(2) $(MAP_SELFTEST)/changed_$(2) '$(3)' \
+    > $(MAP_SELFTEST)/changed_$(2).line
+$(call map_expect_fail,$(1),changed_$(2),$(MAP_SELFTEST)/changed_$(2).log,python3 scripts/maps/compare.py \
+    $(MAP_SELFTEST)/changed_$(2) $(MAP_SELFTEST)/$(2),MAP CHECK FAILED: $(MAP_SELFTEST)/changed_$(2) differs \
+from $(MAP_SELFTEST)/$(2) at line $$(cat $(MAP_SELFTEST)/changed_$(2).line))
+endef
+
+check-chain-map-selftest:
+	@mkdir -p $(MAP_SELFTEST)
+	$(call chain_map,$(MAP_TOP_ODB),$(MAP_SELFTEST)/chain_map.rst) > $(MAP_SELFTEST)/chain_map.log 2>&1
+	$(call map_changed,check-chain-map,chain_map.rst,^3 +scan_in\[3\] )
+	$(call map_expect_fail,chain-map,a missing top database,$(MAP_SELFTEST)/chain_map_missing.log,\
+	    $(call chain_map,$(MAP_SELFTEST)/missing.odb,$(MAP_SELFTEST)/chain_map_missing.rst),\
+	    CHAIN MAP FAILED: no database $(MAP_SELFTEST)/missing.odb)
