@@ -11,18 +11,22 @@ MAP_TOP_ODB     ?= $(BUILD)/csc/6_final.odb
 MAP_LANE_ODB    ?= $(BUILD)/csc_lane/6_final.odb
 MAP_TOP_CHAINS  ?= $(BUILD)/csc/reports/scan_chains.txt
 MAP_LANE_CHAINS ?= $(BUILD)/csc_lane/reports/scan_chains.txt
+MAP_BUMPS       ?= $(BUILD)/csc/reports/bumps.toml
 
 MAP_PYTHON := openroad -python -no_splash -exit -threads 2
 
-# chain_map(top database, output)
+# chain_map(top database, output), pin_map(top database, output)
 chain_map = $(MAP_PYTHON) scripts/maps/chain_map.py --top-db $(1) --lane-db $(MAP_LANE_ODB) \
 	--top-chains $(MAP_TOP_CHAINS) --lane-chains $(MAP_LANE_CHAINS) --run "$(MAP_RUN)" --out $(2)
+pin_map = $(MAP_PYTHON) scripts/maps/pin_map.py --top-db $(1) --lane-db $(MAP_LANE_ODB) \
+	--bumps $(MAP_BUMPS) --run "$(MAP_RUN)" --out $(2)
 
-.PHONY: maps check-maps check-maps-selftest chain-map check-chain-map check-chain-map-selftest
+.PHONY: maps check-maps check-maps-selftest chain-map check-chain-map check-chain-map-selftest \
+        pin-map check-pin-map check-pin-map-selftest
 
-maps: chain-map
-check-maps: check-chain-map
-check-maps-selftest: check-chain-map-selftest
+maps: chain-map pin-map
+check-maps: check-chain-map check-pin-map
+check-maps-selftest: check-chain-map-selftest check-pin-map-selftest
 
 # ============================================================================
 # Maps into the build folder
@@ -34,12 +38,21 @@ chain-map:
 	    || { tail -3 $(MAP_DIR)/chain_map.log; exit 1; }
 	@grep "^chain map:" $(MAP_DIR)/chain_map.log
 
+pin-map:
+	@mkdir -p $(MAP_DIR)
+	$(call pin_map,$(MAP_TOP_ODB),$(MAP_DIR)/pin_map.rst) > $(MAP_DIR)/pin_map.log 2>&1 \
+	    || { tail -3 $(MAP_DIR)/pin_map.log; exit 1; }
+	@grep "^pin map:" $(MAP_DIR)/pin_map.log
+
 # ============================================================================
 # Checks: the committed documents equal a fresh run
 # ============================================================================
 
 check-chain-map: chain-map
 	python3 scripts/maps/compare.py doc/chain_map.rst $(MAP_DIR)/chain_map.rst
+
+check-pin-map: pin-map
+	python3 scripts/maps/compare.py doc/pin_map.rst $(MAP_DIR)/pin_map.rst
 
 # ============================================================================
 # Self-tests: each check must fail on its bad input with the expected line
@@ -72,3 +85,11 @@ check-chain-map-selftest:
 	$(call map_expect_fail,chain-map,a missing top database,$(MAP_SELFTEST)/chain_map_missing.log,\
 	    $(call chain_map,$(MAP_SELFTEST)/missing.odb,$(MAP_SELFTEST)/chain_map_missing.rst),\
 	    CHAIN MAP FAILED: no database $(MAP_SELFTEST)/missing.odb)
+
+check-pin-map-selftest:
+	@mkdir -p $(MAP_SELFTEST)
+	$(call pin_map,$(MAP_TOP_ODB),$(MAP_SELFTEST)/pin_map.rst) > $(MAP_SELFTEST)/pin_map.log 2>&1
+	$(call map_changed,check-pin-map,pin_map.rst,^west +M4 +sec_ready )
+	$(call map_expect_fail,pin-map,a missing top database,$(MAP_SELFTEST)/pin_map_missing.log,\
+	    $(call pin_map,$(MAP_SELFTEST)/missing.odb,$(MAP_SELFTEST)/pin_map_missing.rst),\
+	    PIN MAP FAILED: no database $(MAP_SELFTEST)/missing.odb)
