@@ -12,21 +12,28 @@ MAP_LANE_ODB    ?= $(BUILD)/csc_lane/6_final.odb
 MAP_TOP_CHAINS  ?= $(BUILD)/csc/reports/scan_chains.txt
 MAP_LANE_CHAINS ?= $(BUILD)/csc_lane/reports/scan_chains.txt
 MAP_BUMPS       ?= $(BUILD)/csc/reports/bumps.toml
+MAP_TOP_SYNTH   ?= $(BUILD)/csc/1_synth.v
+MAP_LANE_SYNTH  ?= $(BUILD)/csc_lane/1_synth.v
+MAP_SIGNOFF     ?= $(wildcard $(BUILD)/signoff/csc_lane/report.json $(BUILD)/signoff/csc/report.json)
 
 MAP_PYTHON := openroad -python -no_splash -exit -threads 2
+comma := ,
 
-# chain_map(top database, output), pin_map(top database, output)
+# chain_map(top database, output), pin_map(top database, output), unit_area(lane netlist, output)
 chain_map = $(MAP_PYTHON) scripts/maps/chain_map.py --top-db $(1) --lane-db $(MAP_LANE_ODB) \
 	--top-chains $(MAP_TOP_CHAINS) --lane-chains $(MAP_LANE_CHAINS) --run "$(MAP_RUN)" --out $(2)
 pin_map = $(MAP_PYTHON) scripts/maps/pin_map.py --top-db $(1) --lane-db $(MAP_LANE_ODB) \
 	--bumps $(MAP_BUMPS) --run "$(MAP_RUN)" --out $(2)
+unit_area = python3 scripts/maps/unit_area.py --lane $(1) --top $(MAP_TOP_SYNTH) \
+	--lane-rtl rtl/lane/csc_lane.sv --top-rtl rtl/top/csc.sv --run "$(MAP_RUN)" --out $(2) \
+	$(if $(MAP_SIGNOFF),--signoff $(MAP_SIGNOFF))
 
 .PHONY: maps check-maps check-maps-selftest chain-map check-chain-map check-chain-map-selftest \
-        pin-map check-pin-map check-pin-map-selftest
+        pin-map check-pin-map check-pin-map-selftest unit-area check-unit-area check-unit-area-selftest
 
-maps: chain-map pin-map
-check-maps: check-chain-map check-pin-map
-check-maps-selftest: check-chain-map-selftest check-pin-map-selftest
+maps: chain-map pin-map unit-area
+check-maps: check-chain-map check-pin-map check-unit-area
+check-maps-selftest: check-chain-map-selftest check-pin-map-selftest check-unit-area-selftest
 
 # ============================================================================
 # Maps into the build folder
@@ -44,6 +51,10 @@ pin-map:
 	    || { tail -3 $(MAP_DIR)/pin_map.log; exit 1; }
 	@grep "^pin map:" $(MAP_DIR)/pin_map.log
 
+unit-area:
+	@mkdir -p $(MAP_DIR)
+	$(call unit_area,$(MAP_LANE_SYNTH),$(MAP_DIR)/unit_area.rst)
+
 # ============================================================================
 # Checks: the committed documents equal a fresh run
 # ============================================================================
@@ -53,6 +64,9 @@ check-chain-map: chain-map
 
 check-pin-map: pin-map
 	python3 scripts/maps/compare.py doc/pin_map.rst $(MAP_DIR)/pin_map.rst
+
+check-unit-area: unit-area
+	python3 scripts/maps/compare.py doc/unit_area.rst $(MAP_DIR)/unit_area.rst
 
 # ============================================================================
 # Self-tests: each check must fail on its bad input with the expected line
@@ -93,3 +107,15 @@ check-pin-map-selftest:
 	$(call map_expect_fail,pin-map,a missing top database,$(MAP_SELFTEST)/pin_map_missing.log,\
 	    $(call pin_map,$(MAP_SELFTEST)/missing.odb,$(MAP_SELFTEST)/pin_map_missing.rst),\
 	    PIN MAP FAILED: no database $(MAP_SELFTEST)/missing.odb)
+
+check-unit-area-selftest:
+	@mkdir -p $(MAP_SELFTEST)
+	$(call unit_area,$(MAP_LANE_SYNTH),$(MAP_SELFTEST)/unit_area.rst) > $(MAP_SELFTEST)/unit_area.log 2>&1
+	$(call map_changed,check-unit-area,unit_area.rst,^u_predictor )
+	$(call map_expect_fail,unit-area,a missing lane netlist,$(MAP_SELFTEST)/unit_area_missing.log,\
+	    $(call unit_area,$(MAP_SELFTEST)/missing.v,$(MAP_SELFTEST)/unit_area_missing.rst),\
+	    UNIT AREA FAILED: no netlist $(MAP_SELFTEST)/missing.v)
+	$(call map_expect_fail,unit-area,a sign-off report of 1 cell,$(MAP_SELFTEST)/unit_area_signoff.log,\
+	    $(call unit_area,$(MAP_LANE_SYNTH),$(MAP_SELFTEST)/unit_area_signoff.rst) --signoff tests/cases/unit_area_signoff.json,\
+	    UNIT AREA FAILED: csc_lane: $$(sed -n 's/^unit area: lane \([0-9]*\) cells.*/\1/p' $(MAP_SELFTEST)/unit_area.log) \
+cells counted$(comma) sign-off's synth_cells is 1 (tests/cases/unit_area_signoff.json))
