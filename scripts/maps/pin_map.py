@@ -224,7 +224,8 @@ text += (f"The lane outline is {um(lane_width)} x {um(lane_height)} um. Its {len
          f"lie on the {' and '.join(edges)} edge on {' and '.join(layers)}, with pin shapes of "
          f"{shapes(lane_signals)} um. The pins are listed from the top of the edge down in the following "
          f"table.\n\n")
-text += rst.table(["Edge", "Layer", "Port", "Dir", "Bits", "Pins", "y from", "y to"], lane_rows) + "\n"
+axis = along(edges[0]) if len({along(edge) for edge in edges}) == 1 else "position"
+text += rst.table(["Edge", "Layer", "Port", "Dir", "Bits", "Pins", f"{axis} from", f"{axis} to"], lane_rows) + "\n"
 text += ("The lane's supply pins are its straps, listed in the following table. The top's straps "
          "meet them across the whole lane.\n\n")
 text += rst.table(["Net", "Edge", "Layer", "Shapes", "Position"], supply_rows(lane_pins)) + "\n"
