@@ -9,7 +9,8 @@
 #   3. the top from scan stitching to its views, beside the lane's sign-off
 #      run (SIDE_JOBS jobs) and its chain shift simulation;
 #   4. the top's sign-off run, beside flat timing and the top's simulations;
-#   5. the own checks, which read both sign-off runs' parasitics and activity.
+#   5. the own checks, which read both sign-off runs' parasitics and activity,
+#      and the chain, pin and unit maps against the committed ones.
 # A stage that fails stops the run; a sign-off run or check that fails is
 # listed at the end and the run exits 1.
 set -u
@@ -101,6 +102,8 @@ join $side
 # ----------------------------------------------------------------------------
 step own_checks make own-checks
 step own_checks_selftest make own-checks-selftest
+step maps make check-maps
+step maps_selftest make check-maps-selftest
 
 echo "$(date +%T) done"
 if [ -s "$FAILED" ]; then
