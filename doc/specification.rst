@@ -60,6 +60,35 @@ Because the write channels are exactly full at 2:1, the write arbiter grants
 two sectors in every cycle in which two lanes offer one. A sector's address
 travels beside its data, and a tile's index travels beside its first beat.
 
+The planned size is about 58,000 synthesized cells a lane and 51,000 at the
+top, without the SRAMs. The first plan estimated 26,000 and 17,000, which
+counted the datapath but not the registers that hold whole tiles and
+sectors while they wait. Most of the area is such storage, as the table
+below shows, and halving PREDICTOR_WIDTH saves only 3% of the lane (run
+L1), so the width stays at 32.
+
+The largest units hold the following.
+
+==============  ================================================================
+Unit            What holds its area
+==============  ================================================================
+u_output        the sector FIFO (8 slots of 339 bits, 2,712 flops) and the
+                256 sec_data output registers, with the multiplexers that write
+                and read the slots
+u_packer        four 256-bit stream registers and the 128-bit group widths,
+                with the shift-and-merge logic that packs the residuals
+u_predictor     the 256-bit residual and prediction registers and the
+                128-bit group and row registers, with the subtractors
+u_steer         the beat buffers of the four channels (3,072 flops) and the
+                held tiles' bases (1,024 flops)
+u_cache         the code queue's line addresses (864 flops) and the open
+                lines' data (512 flops)
+u_arbiter       the record FIFO (1,364 flops) and the two 256-bit write data
+                registers
+==============  ================================================================
+
+.. include:: unit_area.rst
+
 3 Tile format and compression
 =============================
 
@@ -834,32 +863,44 @@ on M7 only, which the lane does not use.
 --------------
 
 Lane utilization is the standard-cell area, taps, clock buffers and repair
-buffers included and fill excluded, over the lane's core less its macros and
-their halos. It is measured on the final layout. The utilization reported by
-the sign-off command counts the macros and is a different figure. The core is
-the whole lane outline, and each macro has a 2 um halo on the two sides that
-face the lane's cells.
+buffers included and fill excluded, over the lane outline less its macros and
+their halos. It is measured on the final layout by the project's utilization
+check, which passes 54% within one point. The utilization reported by the
+sign-off command counts the macros and is a different figure. The figure is
+taken on the outline, not on the core, because the core stops only 0.216 um
+(x) and 0.27 um (y) inside the outline. Each macro has a 2.16 um halo, of
+which only the sides that face the lane's cells count, because each macro
+stands on two outline edges.
 
-The first outline is derived in the following table.
+The lane is about 1.6:1 with every port on its long west edge. Its outline is
+derived in the following table from the cells of the final layout of run L11
+and the growth from placement to the final layout in run L12.
 
 ============================  ====================  ==============================================
 Figure                        Value                 Derivation
 ============================  ====================  ==============================================
-cells before growth           3,900 um2             26,000 cells x 0.15 um2
-cells after growth            5,070 to 5,655 um2    30 to 45% for scan, repair and SRAM hold
-                                                    buffers
+cells                         8,223 um2             final layout of run L11, taps and repair
+                                                    buffers included
 macros                        6,224 um2             4 x 33.25 x 46.8 um
-halos                         656 um2               4 x 2 um x (33.25 + 46.8 um), with corners
-outline                       100.224 x 164.16 um   58 x 1.728 um by 19 x 8.64 um, 16,453 um2
-area for cells                9,572 um2             outline less macros and halos
-utilization                   53 to 59%             54% at 33% growth
+macros with halos             7,219 um2             2.16 um on the two inner sides, plus the
+                                                    strips between the east and north macros
+                                                    and the outline
+area at 54%                   22,447 um2            8,223 / 0.54 + 7,219 um2
+outline                       119.232 x 190.08 um   69 x 1.728 um by 22 x 8.64 um, 22,663 um2
+aspect                        1.59:1                within 1.55 to 1.65
+utilization                   53.2%                 8,223 / (22,663 - 7,219) um2
+growth after placement        6.6%                  run L12, 7,717 um2 placed, 8,223 um2 final
 ============================  ====================  ==============================================
 
-The outline was set again from the first placed netlist. That netlist has
-54,316 cells and 7,468 um2 of standard cells with taps and repair buffers,
-about twice the estimate, which would need 81.9% of the planned outline. The
-lane keeps its width, which the facing macros set, and grows in y to 26 grid
-steps, 100.224 x 224.64 um (about 2.2:1), where placement gives 49.1%.
+The two outlines on the grid nearest 54% are 117.504 x 190.08 um (54.4%) and
+119.232 x 190.08 um (53.2%). The first placement on the new outline gave
+7,786 um2 of cells, which at run L12's growth become about 8,300 um2. That
+is 54.9% of the narrower outline, 0.1 point inside the tolerance, and 53.7%
+of the wider one, which holds for about 110 um2 fewer or 190 um2 more cells. The
+wider outline is therefore used. Runs L1 to L12 used
+100.224 x 224.64 um (2.24:1), which held the width that two facing macros
+had set and grew only in y when the cells came out at twice the first
+estimate of 26,000 cells.
 
 12.4 Placement
 --------------
@@ -869,36 +910,49 @@ The placement of the four lanes and the spine is as follows.
 ==========================  ===================  ===================  ===========
 Region                      x (um)               y (um)               Orientation
 ==========================  ===================  ===================  ===========
-u_lane0 (south-west)        0 to 100.224         0 to 224.64          MY
-u_lane1 (north-west)        0 to 100.224         233.28 to 457.92     MY
-spine                       100.224 to 184.896   0 to 457.92
-u_lane2 (south-east)        184.896 to 285.12    0 to 224.64          R0
-u_lane3 (north-east)        184.896 to 285.12    233.28 to 457.92     R0
+u_lane0 (south-west)        0 to 119.232         0 to 190.08          MY
+u_lane1 (north-west)        0 to 119.232         198.72 to 388.8      MY
+spine                       119.232 to 203.904   0 to 388.8
+u_lane2 (south-east)        203.904 to 323.136   0 to 190.08          R0
+u_lane3 (north-east)        203.904 to 323.136   198.72 to 388.8      R0
 ==========================  ===================  ===================  ===========
 
-The die is 285.12 x 457.92 um (130,563 um2). The channel between stacked lanes
+The die is 323.136 x 388.8 um (125,635 um2), within the goal of 127,000 um2. The channel between stacked lanes
 is one grid step, 8.64 um, within the specification's limit of 12 um.
 
 12.5 Lane
 ---------
 
-Inside the lane (drawn in R0) the two staging macros face each other across a
-channel of 32.414 um at the north end, and the two residual macros do the same
-at the south end. On the 1.728 um grid the channel can only be 32.414 or
-34.142 um, and the wider one does not fit the width. In each pair the west macro is mirrored, so both pin
-edges face the channel. Each macro's y is a multiple of the M4 pitch, which
-keeps its pins on the lane's tracks, and no macro is mirrored in y for the
-same reason. The macros stand at (0, 172.8) MY and (65.664, 172.8) R0 for
-staging and at (0, 0) MY and (65.664, 0) R0 for the residuals, each with a
-2.16 um halo. The logic fills the middle band, 126 um high across the whole
-width, and the two channels between the macros.
+The four macros stand in the lane's corners, each on two outline edges, so
+that each has a halo on two sides only. A macro away from the edges would
+have halos on three or four sides and block up to 1,920 um2. The staging
+macros take the north corners, next to the input stage that writes them and
+above the input pins, and the residual macros take the south corners, where
+the predictor writes them and the packer reads them on its way to the output
+pins below the middle of the west edge. In each pair the west macro is
+mirrored, so both pin edges face the logic between them. Each macro's origin
+is on the 1.728 x 8.64 um grid, which also keeps its pins on the lane's M4
+tracks, and no macro is mirrored in y for the same reason. The macro
+placement is given in the following table.
 
-Data flows from the input stage near the staging macros, through the
-predictor in the middle band, to the packer near the residual macros and then
-back to the port edge. The ports sit in the middle band of the west edge
-on M4, inputs above outputs, with clk between the two groups.
+================  ===========  =================  ===========  ======================
+Macro             Use          Origin (um)        Orientation  Pin edge faces
+================  ===========  =================  ===========  ======================
+u_stage0.u_macro  staging 0    (0, 138.24)        MY           east
+u_stage1.u_macro  staging 1    (84.672, 138.24)   R0           west
+u_resid0.u_macro  residual 0   (0, 0)             MY           east
+u_resid1.u_macro  residual 1   (84.672, 0)        R0           west
+================  ===========  =================  ===========  ======================
 
-The lane's pins fit the middle band as shown below.
+The two macros of each pair face each other across a channel of 51.42 um,
+in which the input stage (north) and the packer (south) sit. The predictor
+fills the middle band, 87.12 um high across the whole width between the
+halos. On the 1.728 um grid the east macros stand 1.31 um from the east
+edge and the north macros 5.04 um from the north edge.
+
+The ports sit on M4 in the middle of the west edge, between the west macros'
+halos (48.96 to 136.08 um), inputs above outputs, with clk between the two
+groups. The lane's pins fit that band as shown below.
 
 ==========  =====  ========================================================
 Direction   Pins   Contents
@@ -906,7 +960,8 @@ Direction   Pins   Contents
 input       354    clk, clk_en, rst_n, tile beats and fields, sec_ready,
                    BIST run and mask, scan_in, scan_en, test_mode
 output      381    busy, in_ready, sectors, codes, BIST results, scan_out
-total       735    against 1,470 M4 and 1,102 M6 tracks
+total       735    two M4 tracks each, 70.56 um, and 7.68 um between the
+                   nine groups, against 87.12 um of band
 ==========  =====  ========================================================
 
 12.6 Spine
@@ -962,7 +1017,7 @@ west   scan, TAP, clk, rst_n                 89     315 on M4 and M6 in the 8.64
 
 The west pins must enter through the channel between the west lanes, because
 the top has only M7 over a lane and M7 runs north to south. The channel's
-centre lies at the die's mid-height (228.96 um), so the clock trunk runs from
+centre lies at the die's mid-height (194.4 um), so the clock trunk runs from
 the clk pin straight east along the channel to the die centre, from which the
 four lanes' clk pins are about equally far. The die center lies in
 the cache logic, where the cache's branch leaves the trunk.
