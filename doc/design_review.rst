@@ -145,3 +145,58 @@ R19  tileN_ready comes from a flop, and the    medium    The packet is accepted,
      completion.
 ===  ========================================  ========  ======================================  ========================
 
+
+3 Findings on the first signed-off layout
+=========================================
+
+The layouts of runs L11, L12, T11 and T12, both signed off, were read
+against the specification's targets (run records, sections 2, 12 and 13,
+the pending list, the sign-off figures and the layout pictures). Findings L1
+to L7 come from that reading, and L8 and L9 from an arithmetic check of the
+revised floorplan against its budgets. The findings, their fixes and the
+runs that show them fixed are listed in the following table. A run that has
+not yet shown a fix is named as open.
+
+===  ========================================  ========  ======================================  ========================
+Id   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ========================
+L1   The lane is 100.224 x 224.64 um, 2.24:1,  high      Outline 119.232 x 190.08 um (1.59:1)    floorplan check with the
+     against about 1.6:1 with every port on              on the grid, macros in the corners      2.24:1 outline as its bad
+     the long edge. Only its height grew                 with pin edges facing their logic,      input (make
+     when the cells came out at twice the                die 323.136 x 388.8 um, goals of        check-floorplan-selftest);
+     estimate.                                           23,000 and 127,000 um2 (12.3 to         both sign-off runs with
+                                                         12.5).                                  goals (open)
+L2   The planned size is off by more than      medium    Planned size about 58,000 cells a       unit table from the
+     two (57,739 and 51,236 synthesized                  lane and 51,000 at the top, with a      synthesized netlists
+     cells against 26,000 and 17,000).                   table by unit; nothing padded or cut    (make check-unit-area)
+                                                         (2).
+L3   The top does not converge before          high      A round with nothing to change copies   stage times, markers and
+     detailed routing. Run T11 needed three              its database; leaf clock buffers move   ECO counts in the record
+     ECO rounds and run T12 a clock round,               to their loads in the clock tree        of the clean build
+     each ECO routing took about 40 minutes              stage; port and lane output buffers     (open)
+     from several hundred markers, and                   at global route; placement-time lane
+     DRT-1231 stopped two attempts.                      views with the output limits.
+L4   Margins are thin: +3.7 ps setup and       medium    Closure on the new floorplan aims at    sign-off and flat timing
+     +4.8 ps hold at sign-off, +0.08 and                 +10 ps setup at SS and +5 ps hold at    of the clean build (open)
+     +1.2 ps in flat timing.                             FF beyond the uncertainty.
+L5   Run T12 is run T11's build folder plus    high      One make signoff from a clean clone     record of that build
+     a clock round with later stages driven              of one commit, resumed only at the      (open)
+     by hand.                                            same commit.
+L6   README figures from older runs: port      medium    Every row from the clean build; the     README target table
+     budgets from run T2, the reset                      reset simulation on the final           (open)
+     simulation on synthesized netlists, IR              netlists (make reset-xcheck-final);
+     drop with no figure, no aspect row.                 IR per rail in mV and percent.
+L7   No netlist bench runs BIST through the    high      A netlist bench runs and reads each     make signoff of the
+     TAP on the final netlists.                          of the 19 macros alone and all at       release build (open)
+                                                         once through the TAP, failing on a
+                                                         planted fault.
+L8   The first goal of 22,700 um2 left room    medium    Goals of 23,000 and 127,000 um2; the    utilization check with
+     for one outline only, and a macro off               macros on the outline edges; the        bad inputs at 52% and 56%
+     the edges would need about 22,910 um2.              utilization check judges 54% within     (make
+     The utilization check passed anything               one point.                              check-utilization-selftest)
+     up to 70%.
+L9   The M8 and M9 straps were sized from      medium    Straps sized from the measured power,   top ir check at placement
+     the 1.4 W/mm2 planning estimate, while              at the widest that the spacing rule     and at sign-off (open)
+     run T12 drew about 2.4 W/mm2 on the new             allows at the 5.2 um pitch; 56 bumps
+     die; the bump count there is 56.                    (13.1).
+===  ========================================  ========  ======================================  ========================
