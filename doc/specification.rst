@@ -971,9 +971,9 @@ The steering sits at the south end by the tile pins, and the write arbiter
 and the metadata channel registers at the north end. The cache with its three
 SRAMs takes the middle section, between the port regions of the lower and
 upper lanes, centred on the die's mid-height. There the way 0 data macro
-stands at the west side, mirrored, at (102.168, 186.96), and the way 1 data
-macro at the east side at (166.016, 186.96), so both pin edges face the cache
-logic between them. The tag macro stands at (134.2, 186.96) with its pin edge
+stands at the west side, mirrored, at (121.176, 152.4), and the way 1 data
+macro at the east side at (185.024, 152.4), so both pin edges face the cache
+logic between them. The tag macro stands at (153.208, 152.4) with its pin edge
 facing west. The west pins
 cross the way 0 macro on M6 and end in the cache logic at the channel's
 height, where the TAP, the top BIST engine, the reset synchronizer and the
@@ -996,7 +996,9 @@ total                                    1,350  1,094 of them data and address
 =======================================  =====  ==================================
 
 The macros block M1 to M4 only, so the wires run over the cache on M5 and
-M7. At half of those tracks, about 18 wires per um, they need about 74 um.
+M7. The new lane outline leaves these wires and the spine's width as they
+were, because the lanes' port edges and the spine keep their widths and
+arrangement. At half of those tracks, about 18 wires per um, they need about 74 um.
 The spine is therefore 84.672 um wide (49 x 1.728 um). Its 17,000 cells at
 33% growth and 54% would need only about 6,300 um2, or 19 um of width over
 the die height, and its macros another 3,511 um2.
@@ -1049,10 +1051,19 @@ M9     vertical    top              straps fed by the bumps
 =====  ==========  ===============  ==================================================
 
 Signals are routed on M1 to M6 in the lane and on M1 to M7 at the top. With
-VDD and VSS alternating, 54 bumps (6 x 9, 16 um pads) cover the die, 27 a
-rail, or one bump of each rail per 4,836 um2. Each bump is fed as its full pad footprint on the M9 straps, and the
-M8 and M9 straps are sized from the power estimate of the first synthesis.
-The top's straps are as follows.
+VDD and VSS alternating, 56 bumps (7 x 8, 16 um pads) cover the die, 28 a
+rail, or one bump of each rail per 4,487 um2. Each bump is fed as its full
+pad footprint on the M9 straps.
+
+The M8 and M9 straps are sized from the power that sign-off measured, not
+from the planning estimate. Run T12 drew 301.8 mW at the workload, about
+2.4 W/mm2 on the die of section 12.4, or 479 mA a rail at 0.63 V and 599 mA
+at 1.25 times peak. The planning estimate of 1.4 W/mm2 had set a pitch of
+10.4 um, at which the drop was 2.93% against the top's share of 2.1% (run
+T5). At the 5.2 um pitch the straps are as wide as the spacing rule allows:
+M8 and M9 wires over 1 um wide need 1.0 um to their neighbours along a long
+run, so a VDD and a VSS strap of 1.6 um with 1.0 um beside each fill the
+pitch. The top's straps are as follows.
 
 =====  ========  ========  =====================================================
 Layer  Width     Pitch     Note
@@ -1063,8 +1074,10 @@ M8     1.6 um    5.2 um    a VDD and a VSS strap a pitch, 1.0 um apart
 M9     1.6 um    5.2 um    a VDD and a VSS strap a pitch, 1.0 um apart
 =====  ========  ========  =====================================================
 
-At a pitch of 10.4 um on M8 and M9, the top's drop was 2.93% against its
-share of 2.1% (run T5).
+With these straps the top's drop was 1.96% on the die of run T12 (285.12 x
+457.92 um, 54 bumps). The new die carries about 4% more current per unit
+area from 8% more bumps per unit area, so the drop is expected at or below
+that figure, and the top's ir check is run on the placed top before routing.
 
 13.2 Peak power
 ---------------
