@@ -59,6 +59,9 @@ check-utilization:
 check-channel:
 	$(OPENROAD_PYTHON) scripts/checks/channel.py $(TOP_ODB) flow/top/csc.mk
 
+check-spine:
+	$(OPENROAD_PYTHON) scripts/checks/spine.py $(TOP_ODB) flow/top/csc.mk
+
 check-slvt_share:
 	$(OPENROAD_PYTHON) scripts/checks/slvt_share.py $(LANE_ODB) $(TOP_ODB)
 
