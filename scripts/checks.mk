@@ -22,7 +22,7 @@ CHECK_TCL = FLOW_CONFIG=$(1) CHECK_ARGS="$(2)" $(OPENROAD)
 # generated(file, target): the target that makes the file, if it is one of ours
 generated = $(if $(filter $(BUILD)/power/%,$(1)),$(2))
 
-OWN_CHECKS := chain_balance scan_wiring utilization channel slvt_share idle_power peak_power clock_slew
+OWN_CHECKS := chain_balance scan_wiring utilization channel spine slvt_share idle_power peak_power clock_slew
 
 .PHONY: own-checks own-checks-selftest $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-selftest) \
         check-chain_balance-lane check-chain_balance-top check-scan_wiring-lane check-scan_wiring-top \
@@ -218,6 +218,12 @@ check-channel-selftest:
 	$(OPENROAD_PYTHON) tests/cases/channel_wide.py $(TOP_ODB) $(CHECK_SCRATCH)/channel_wide.odb
 	$(call expect_fail,channel,channel_wide,$(OPENROAD_PYTHON) scripts/checks/channel.py \
 	    $(CHECK_SCRATCH)/channel_wide.odb flow/top/csc.mk,um widest)
+
+check-spine-selftest:
+	@mkdir -p $(CHECK_SCRATCH)
+	$(OPENROAD_PYTHON) tests/cases/spine_crowded.py $(TOP_ODB) 75 $(CHECK_SCRATCH)/spine_crowded.odb
+	$(call expect_fail,spine,spine_crowded,$(OPENROAD_PYTHON) scripts/checks/spine.py \
+	    $(CHECK_SCRATCH)/spine_crowded.odb flow/top/csc.mk,75.0% cell utilization.*cell utilization over the limit)
 
 check-slvt_share-selftest:
 	@mkdir -p $(CHECK_SCRATCH)
