@@ -143,8 +143,8 @@ for inst in block.getInsts():
         cell_area += master.getWidth() * master.getHeight()
         cell_count += 1
 utilization = 100.0 * cell_area / free
-print(f"cells {cell_count} of {cell_area / dbu ** 2:.0f} um2 in {free / dbu ** 2:.0f} um2, spine "
-      f"{spine_area / dbu ** 2:.0f} um2 less {blocked / dbu ** 2:.0f} um2 of SRAMs and halos")
+print(f"cells: {cell_count}, {cell_area / dbu ** 2:.0f} um2 in {free / dbu ** 2:.0f} um2 free (spine "
+      f"{spine_area / dbu ** 2:.0f} um2 less {blocked / dbu ** 2:.0f} um2 of SRAMs and halos)")
 
 # Tracks of the vertical layers across the spine
 tracks = {}
