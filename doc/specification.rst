@@ -982,8 +982,11 @@ last flops of the top's chain segments sit.
 The spine carries the beats of the two upper lanes north from the steering
 and the sectors and codes of the two lower lanes north to the write arbiter.
 Its width is set by these wires, which are estimated at mid-height in the
-following table. The placed top has 2,037 nets across the die's centre line,
-about 54% of the M5 and M7 tracks there.
+following table. The project's spine check (make check-spine) counts the
+nets across the die's centre line inside the spine against its 3,087 M5
+and M7 tracks. It estimates 2,056 nets (66.6%) from the pins of the placed
+top on the new floorplan and reads 1,413 routed nets (45.8%) on the routed
+top of run T12, where 656 more cross the line on M3.
 
 =======================================  =====  ==================================
 Path                                     Wires  Content
