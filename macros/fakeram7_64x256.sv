@@ -17,8 +17,11 @@ module fakeram7_64x256 (
   integer     fault_word2;
   integer     fault_bit;
   integer     fault_value;
+  string      fault_instance;
 
-  // Stuck-at faults for BIST tests, one bit at one or two words
+  // Stuck-at faults for BIST tests, one bit at one or two words. With
+  // +sram_fault_instance only the macro of that hierarchical name is faulty,
+  // without it every macro is.
   initial begin
     fault_word  = -1;
     fault_word2 = -1;
@@ -39,6 +42,10 @@ module fakeram7_64x256 (
         fault_bit = 0;
       end
       stuck_mask = ~(256'd1 << fault_bit);
+    end
+    if ($value$plusargs("sram_fault_instance=%s", fault_instance) && fault_instance != $sformatf("%m")) begin
+      fault_word  = -1;
+      fault_word2 = -1;
     end
   end
 
