@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : scan shift and reset simulations of the netlists
+# sim.mk : scan shift, reset and BIST simulations of the netlists
 # ============================================================================
 
 BUILD ?= build
@@ -18,8 +18,9 @@ SIM_LANE_MODELS := --model $(SIM_CELLS) --model macros/fakeram7_64x256.sv
 SIM_TOP_MODELS  := $(SIM_LANE_MODELS) --model scripts/sim/fakeram_top.v
 SIM_NETLIST      = SIM_ODB=$(1) SIM_NETLIST=$(2) openroad -no_init -no_splash -exit -threads 4 scripts/sim/netlist.tcl
 
-.PHONY: scan-shift-lane scan-shift-top reset-xcheck \
-        scan-shift-lane-selftest scan-shift-top-selftest reset-xcheck-selftest
+.PHONY: scan-shift-lane scan-shift-top reset-xcheck bist-netlist \
+        scan-shift-lane-selftest scan-shift-top-selftest reset-xcheck-selftest bist-netlist-selftest \
+        bist-netlist-selftest-lane bist-netlist-selftest-cache
 
 # ============================================================================
 # Models and netlists
@@ -74,6 +75,28 @@ reset-xcheck: $(SIM_CELLS)
 	@$(call reset_xcheck,$(RESET_TOP),$(SIM_DIR)/reset)
 
 # ============================================================================
+# BIST: every macro alone and all at once through the TAP, final netlists
+# ============================================================================
+
+BIST_IMAGE   := $(SIM_DIR)/bist/bist_netlist.vvp
+BIST_TIMEOUT ?= 2400
+
+$(BIST_IMAGE): tb/bist_netlist_tb.sv $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v $(SIM_CELLS) \
+               macros/fakeram7_64x256.sv scripts/sim/fakeram_top.v
+	@mkdir -p $(@D)
+	iverilog -g2012 -s bist_netlist_tb -o $@ $^ > $(@D)/compile.log 2>&1 || { cat $(@D)/compile.log; exit 1; }
+
+# bist_netlist(log, plusargs)
+bist_netlist = mkdir -p $(dir $(1)) && rm -f $(1); \
+	timeout $(BIST_TIMEOUT) vvp -n $(BIST_IMAGE) $(2) > $(1) 2>&1; \
+	status=$$?; test $$status -ne 124 || echo "BIST NETLIST FAIL: no verdict in $(BIST_TIMEOUT) s" >> $(1); \
+	cat $(1); \
+	test $$status -eq 0 && grep -q "^BIST NETLIST PASS" $(1) && ! grep -q "BIST NETLIST FAIL" $(1)
+
+bist-netlist: $(BIST_IMAGE)
+	@$(call bist_netlist,$(SIM_DIR)/bist/bist_netlist.log,)
+
+# ============================================================================
 # Self-tests: each check must fail on its bad netlist with the expected line
 # ============================================================================
 
@@ -116,3 +139,19 @@ reset-xcheck-selftest: $(SIM_CELLS)
 	python3 tests/cases/reset_removed.py $(RESET_TOP) core_rst_n_reg md_req_valid_reg $(SIM_SELFTEST)/reset_removed.v
 	$(call sim_expect_fail,reset-xcheck,reset_removed.v,$(SIM_SELFTEST)/reset_removed.log,\
 	    $(call reset_xcheck,$(SIM_SELFTEST)/reset_removed.v,$(SIM_SELFTEST)/reset_removed),RESET XCHECK FAIL: md_req_valid is x)
+
+# A stuck bit in one macro's model: that macro alone must read failing, at
+# the faulty word, in its own run and in the run of all 19
+BIST_STUCK      = $(shell sed -n 's/^$(1) *//p' tests/cases/bist_stuck_bits.txt)
+BIST_LANE_LINE  = ^BIST NETLIST FAIL: 2 of 20 runs failed; fail read from macro 6 (lane 1 residual SRAM 0) at word 37$$
+BIST_CACHE_LINE = ^BIST NETLIST FAIL: 2 of 20 runs failed; fail read from macro 17 (cache data way 1) at word 200$$
+
+bist-netlist-selftest: bist-netlist-selftest-lane bist-netlist-selftest-cache
+
+bist-netlist-selftest-lane: $(BIST_IMAGE)
+	$(call sim_expect_fail,bist-netlist,a stuck bit in lane 1 residual SRAM 0,$(SIM_SELFTEST)/bist_lane.log,$(call \
+	    bist_netlist,$(SIM_SELFTEST)/bist_lane/run.log,$(call BIST_STUCK,lane)),$(BIST_LANE_LINE))
+
+bist-netlist-selftest-cache: $(BIST_IMAGE)
+	$(call sim_expect_fail,bist-netlist,a stuck bit in cache data way 1,$(SIM_SELFTEST)/bist_cache.log,$(call \
+	    bist_netlist,$(SIM_SELFTEST)/bist_cache/run.log,$(call BIST_STUCK,cache)),$(BIST_CACHE_LINE))
