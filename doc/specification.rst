@@ -767,6 +767,121 @@ BYPASS and IDCODE, and the BIST data registers. There is no boundary-scan
 register, because the block's ports are internal to the GPU, so EXTEST and
 SAMPLE/PRELOAD are not offered and their codes select BYPASS.
 
+10.3.1 Instructions
+^^^^^^^^^^^^^^^^^^^
+
+Capture-IR loads 0001. trst_n and the Test-Logic-Reset state set the
+instruction to IDCODE. The instruction codes are listed in the following
+table.
+
+======  ===========  ======  ==============
+Code    Register     Length  Access
+======  ===========  ======  ==============
+0001    IDCODE       32      read
+0010    BIST_CTRL    20      read and write
+0011    BIST_STATUS  38      read
+0100    BIST_ADDR    152     read
+others  BYPASS       1       read
+======  ===========  ======  ==============
+
+The selected register is loaded at Capture-DR and shifted out on tdo least
+significant bit first, with tdi entering at its most significant bit. Only
+BIST_CTRL takes the shifted value, at Update-DR. tdo changes on the falling
+edge of tck and is 0 outside Shift-IR and Shift-DR.
+
+10.3.2 Data registers
+^^^^^^^^^^^^^^^^^^^^^
+
+The fields of the data registers are given in the following table. IDCODE
+reads 0x0C5C0001. The reset of BIST_STATUS and BIST_ADDR is that of the BIST
+results, which the start of a run also clears.
+
+===========  =========  ============  ============  ======================================
+Register     Bits       Field         Reset         Content
+===========  =========  ============  ============  ======================================
+IDCODE       [31:28]    version       0x0           constant
+IDCODE       [27:12]    part          0xC5C0        constant
+IDCODE       [11:1]     manufacturer  0x000         constant, for the integrator to set
+IDCODE       [0]        marker        1             constant
+BIST_CTRL    [18:0]     mask          0 (trst_n)    macros of the run, table below
+BIST_CTRL    [19]       start         0 (trst_n)    a run starts on its rise, seen in clk
+BIST_STATUS  [18:0]     done          0 (rst_n)     macro tested in the last run, 0 until
+                                                    the run's done has crossed into TCK
+BIST_STATUS  [37:19]    fail          0 (rst_n)     fault found in the last run, defined
+                                                    once done is read
+BIST_ADDR    [8i+7:8i]  address i     0 (rst_n)     first failing word of macro i, 0 where
+                                                    it passed
+BYPASS       [0]        none          0             captures 0
+===========  =========  ============  ============  ======================================
+
+A TAP reset through TMS keeps BIST_CTRL. The lane macros have 64 words, so
+bits [8i+7:8i+6] of their addresses read 0.
+
+10.3.3 BIST select codes
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each macro is selected by one mask bit (section 10.2), as the following table
+gives with its mask value and the bits of its failing address.
+
+========  =======  =========  ==========================  ===================
+Mask bit  Mask     BIST_ADDR  Macro                       Instance
+========  =======  =========  ==========================  ===================
+0         0x00001  [7:0]      lane 0 staging SRAM 0       u_lane0.u_stage0
+1         0x00002  [15:8]     lane 0 staging SRAM 1       u_lane0.u_stage1
+2         0x00004  [23:16]    lane 0 residual SRAM 0      u_lane0.u_resid0
+3         0x00008  [31:24]    lane 0 residual SRAM 1      u_lane0.u_resid1
+4         0x00010  [39:32]    lane 1 staging SRAM 0       u_lane1.u_stage0
+5         0x00020  [47:40]    lane 1 staging SRAM 1       u_lane1.u_stage1
+6         0x00040  [55:48]    lane 1 residual SRAM 0      u_lane1.u_resid0
+7         0x00080  [63:56]    lane 1 residual SRAM 1      u_lane1.u_resid1
+8         0x00100  [71:64]    lane 2 staging SRAM 0       u_lane2.u_stage0
+9         0x00200  [79:72]    lane 2 staging SRAM 1       u_lane2.u_stage1
+10        0x00400  [87:80]    lane 2 residual SRAM 0      u_lane2.u_resid0
+11        0x00800  [95:88]    lane 2 residual SRAM 1      u_lane2.u_resid1
+12        0x01000  [103:96]   lane 3 staging SRAM 0       u_lane3.u_stage0
+13        0x02000  [111:104]  lane 3 staging SRAM 1       u_lane3.u_stage1
+14        0x04000  [119:112]  lane 3 residual SRAM 0      u_lane3.u_resid0
+15        0x08000  [127:120]  lane 3 residual SRAM 1      u_lane3.u_resid1
+16        0x10000  [135:128]  cache data, way 0           u_cache.u_data0
+17        0x20000  [143:136]  cache data, way 1           u_cache.u_data1
+18        0x40000  [151:144]  cache tag                   u_cache.u_tag
+========  =======  =========  ==========================  ===================
+
+10.3.4 Run procedure
+^^^^^^^^^^^^^^^^^^^^
+
+A run of the macros of mask M is made from Run-Test/Idle with the steps of the
+following table. tms and tdi change on the falling edge of tck and tdo is read
+on the rising edge. In the tms column, 19 x 0 stands for 19 zeros. The TCK
+counts are those of the netlist testbench, which runs each macro alone and
+then all 19 at once.
+
+====  ===========================================  ==================  ===========================
+Step  Action                                       tms                 TCK
+====  ===========================================  ==================  ===========================
+1     IR scan of 0010 (BIST_CTRL)                  1100 0001 10        10
+2     DR scan of start 0 and mask M                100 19 x 0 1 10     25
+3     DR scan of start 1 and mask M, reading back  100 19 x 0 1 10     25
+      start 0 and M
+4     IR scan of 0011 (BIST_STATUS)                1100 0001 10        10
+5     wait in Run-Test/Idle                        all 0               24 (120 with a cache macro)
+6     DR scan of BIST_STATUS, after which steps 5  100 37 x 0 1 10     43
+      and 6 repeat until done reads M
+7     IR scan of 0100 (BIST_ADDR)                  1100 0001 10        10
+8     DR scan of BIST_ADDR                         100 151 x 0 1 10    157
+====  ===========================================  ==================  ===========================
+
+A run read with one poll takes 304 TCK (6.08 us) for lane macros and 400 TCK
+(8.0 us) with a cache macro. start rises on the last TCK of step 3, and step 6
+captures BIST_STATUS 37 TCK later (133 with a cache macro). From the rise of
+start, a run of lane macros sets its done after 664 clk cycles (590 ns), which
+reaches TCK after 31 TCK, and a run with a cache macro after 2,577 cycles
+(2.29 us) and 116 TCK, so one poll suffices in either case.
+
+Before the first run the TAP is reset by trst_n and then by five TCK with tms
+at 1. One TCK with tms at 0 enters Run-Test/Idle, where IDCODE is selected and
+a DR scan of 32 bits (37 TCK) reads it.
+
 11 Memories
 ===========
 
