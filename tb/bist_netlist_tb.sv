@@ -16,7 +16,6 @@ module bist_netlist_tb;
   localparam int  CACHE_WAIT   = 120;
   localparam int  POLL_LIMIT   = 20;
 
-  localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b0010;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_BIST_ADDR   = 4'b0100;
@@ -197,7 +196,8 @@ module bist_netlist_tb;
     tap_instruction(IR_BIST_CTRL);
     tap_scan(1'b0, 20, {132'd0, 1'b0, mask}, value);
     tap_scan(1'b0, 20, {132'd0, 1'b1, mask}, value);
-    if (value[19:0] !== {1'b0, mask}) error($sformatf("%s: BIST_CTRL reads %h, %h written", name, value[19:0], {1'b0, mask}));
+    if (value[19:0] !== {1'b0, mask})
+      error($sformatf("%s: BIST_CTRL reads %h, %h written", name, value[19:0], {1'b0, mask}));
 
     // Done
     tap_instruction(IR_BIST_STATUS);
@@ -234,7 +234,6 @@ module bist_netlist_tb;
         error($sformatf("%s: macro %0d passes with address %0d", name, macro, address));
       end
     end
-    if (run_errors != 0) failed_runs++;
     $display("bist: %s, done %h fail %h after %0d polls, at %0.1f us", name, done, fail, polls, $realtime / 1000.0);
   endtask
 
@@ -272,8 +271,10 @@ module bist_netlist_tb;
       $fatal(1);
     end
 
-    for (int macro = 0; macro < MACROS; macro++) bist_run(19'(1 << macro));
-    bist_run(ALL_MACROS);
+    for (int run = 0; run < RUNS; run++) begin
+      bist_run(run < MACROS ? 19'(1 << run) : ALL_MACROS);
+      if (run_errors != 0) failed_runs++;
+    end
 
     if (errors == 0) begin
       $display("BIST NETLIST PASS: %0d macros alone and all at once", MACROS);
@@ -293,7 +294,7 @@ module bist_netlist_tb;
   // Simulated time limit, three times the passing run
   initial begin
     #400_000;
-    $display("BIST NETLIST FAIL: time-out at %0t", $realtime);
+    $display("BIST NETLIST FAIL: time-out at %0.1f us", $realtime / 1000.0);
     $fatal(1);
   end
 
