@@ -538,7 +538,7 @@ Raw tiles are outside the throughput figure of section 2.
 8.2 Lane ports
 --------------
 
-The lane's ports are given in doc/interface.rst, section 3. Every lane output
+The lane's ports are given in the Marbach-CSC interface, section 3. Every lane output
 comes from a flop, and every lane input but clk_en goes to a flop first. clk_en
 drives the root clock gate directly.
 
@@ -777,7 +777,7 @@ Mask bit     Macro
 18           cache tag
 ===========  ==========================================
 
-A run is started through the TAP (doc/interface.rst, section 4). The start
+A run is started through the TAP (Marbach-CSC interface, section 4). The start
 bit crosses into clk through a synchronizer. A run starts on a rising edge of
 the synchronized start bit, once the block is idle: every tileN_ready is held
 low from then on, the run waits for every lane and the cache to drain, and the

@@ -8,7 +8,8 @@
 #      (the top places on views of the placed lane);
 #   3. the top from scan stitching to its views, beside the lane's sign-off
 #      run (SIDE_JOBS jobs) and its chain shift simulation;
-#   4. the top's sign-off run, beside flat timing and the top's simulations;
+#   4. the top's sign-off run, beside flat timing and the top's simulations
+#      (chain shift, four-state reset and BIST through the TAP);
 #   5. the own checks, which read both sign-off runs' parasitics and activity,
 #      and the chain, pin and unit maps against the committed ones.
 # A stage that fails stops the run; a sign-off run or check that fails is
@@ -92,6 +93,7 @@ join $top $side
     step flat_timing make -f scripts/flat.mk flat-timing
     step scan_shift_top make scan-shift-top
     step reset_xcheck make reset-xcheck-final
+    step bist_netlist make bist-netlist
 ) &
 side=$!
 step signoff_csc signoff run signoff/csc.toml --record -j "$THREADS"
@@ -103,6 +105,7 @@ join $side
 step own_checks make own-checks
 step own_checks_selftest make own-checks-selftest
 step maps make check-maps
+step bist_netlist_selftest make -j 2 bist-netlist-selftest
 step maps_selftest make check-maps-selftest
 
 echo "$(date +%T) done"
