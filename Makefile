@@ -179,6 +179,7 @@ runs/images/csc_lane_final.png: $(BUILD)/csc_lane/6_final.gds flow/image.py
 include flow/top.mk
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/handoff.mk
 
 # ============================================================================
 # Reference model, vectors and protocol models
