@@ -180,6 +180,7 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/sim.mk
 include scripts/handoff.mk
+include scripts/images.mk
 
 # ============================================================================
 # Reference model, vectors and protocol models
