@@ -81,7 +81,8 @@ for view in arguments.views:
 
 commit = git("rev-parse", "HEAD")
 changed = git("status", "--porcelain", "--untracked-files=no")
-state = "a clean tree" if not changed else f"a tree with {len(changed.splitlines())} changed files"
+count = len(changed.splitlines())
+state = "a clean tree" if not count else f"a tree with {count} changed file{'s' if count > 1 else ''}"
 
 # Manifest
 title = "Handoff manifest"
