@@ -54,3 +54,23 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
+
+# Derates on library cells come out once for each corner's copy of the
+# library, in an order that changes from run to run. Each run of them is
+# sorted and kept once, so that the file's checksum follows the design only.
+set channel [open $::env(HANDOFF_SDC)]
+set lines [split [read $channel] "\n"]
+close $channel
+set kept {}
+set derates {}
+foreach line $lines {
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+        lappend derates $line
+        continue
+    }
+    lappend kept {*}[lsort -unique $derates] $line
+    set derates {}
+}
+set channel [open $::env(HANDOFF_SDC) w]
+puts -nonewline $channel [join [concat $kept [lsort -unique $derates]] "\n"]
+close $channel
