@@ -11,9 +11,10 @@ set corners {slow typical fast}
 set scratch [file rootname $::env(HANDOFF_SDC)]
 
 # The kit's clock gates time GCLK's fall only when (ENA) + (!ENA * SE).
-# With scan_en held at 1 the timer drops that arc, the clock reaches every
-# register inverted and shift's budgets find no reference register, so the
-# gates' sequential Liberty is read from a copy without the condition.
+# With scan_en held at 1, the timer then sees the clock reach every register
+# inverted, and shift's budgets (at_mean_arrival) find no reference
+# register. The sequential Liberty is read from a copy without the
+# condition.
 proc read_cell_liberty {corner lib} {
     if {![string match *_SEQ_* $lib]} {
         read_liberty -corner $corner $lib
