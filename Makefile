@@ -189,6 +189,8 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/sim.mk
 include scripts/maps.mk
+include scripts/handoff.mk
+include scripts/images.mk
 
 # ============================================================================
 # Reference model, vectors and protocol models
