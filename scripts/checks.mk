@@ -60,7 +60,7 @@ check-channel:
 	$(OPENROAD_PYTHON) scripts/checks/channel.py $(TOP_ODB) flow/top/csc.mk
 
 check-spine:
-	$(OPENROAD_PYTHON) scripts/checks/spine.py $(TOP_ODB) flow/top/csc.mk
+	$(OPENROAD_PYTHON) scripts/checks/spine.py $(TOP_ODB) flow/top/csc.mk scripts/checks/limits.mk
 
 check-slvt_share:
 	$(OPENROAD_PYTHON) scripts/checks/slvt_share.py $(LANE_ODB) $(TOP_ODB)
@@ -223,7 +223,7 @@ check-spine-selftest:
 	@mkdir -p $(CHECK_SCRATCH)
 	$(OPENROAD_PYTHON) tests/cases/spine_crowded.py $(TOP_ODB) 75 $(CHECK_SCRATCH)/spine_crowded.odb
 	$(call expect_fail,spine,spine_crowded,$(OPENROAD_PYTHON) scripts/checks/spine.py \
-	    $(CHECK_SCRATCH)/spine_crowded.odb flow/top/csc.mk,75.0% cell utilization.*cell utilization over the limit)
+	    $(CHECK_SCRATCH)/spine_crowded.odb flow/top/csc.mk scripts/checks/limits.mk,75.0% cell utilization.*cell utilization over the limit)
 
 check-slvt_share-selftest:
 	@mkdir -p $(CHECK_SCRATCH)

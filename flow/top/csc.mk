@@ -41,11 +41,6 @@ SRAM_DATA_1       = u_cache?u_data1?*  65.792 -42.000 R0
 SRAM_TAG          = u_cache?u_tag?*    33.976 -42.000 R0
 SRAM_HALO         = 2.16
 
-# Spine check: cell area over the spine less the SRAMs and their halos
-SPINE_UTIL_LIMIT_PCT  = 70
-# Spine check: nets across the die's centre line over the M5 and M7 tracks
-SPINE_TRACK_LIMIT_PCT = 70
-
 # Pins: port patterns by edge. Groups share the spine's south or north edge
 # evenly, and the west pins enter through the channel between the west lanes.
 PINS_SOUTH        = tile0_* | tile1_* | tile2_* | tile3_*

@@ -15,8 +15,8 @@ from settings import read_settings
 
 LAYERS = ("M5", "M7")
 
-if len(sys.argv) != 3:
-    print("usage: openroad -python scripts/checks/spine.py TOP_DATABASE TOP_SETTINGS")
+if len(sys.argv) != 4:
+    print("usage: openroad -python scripts/checks/spine.py TOP_DATABASE TOP_SETTINGS LIMITS")
     sys.exit(2)
 util_limit = track_limit = None
 
@@ -30,12 +30,13 @@ def finish(verdict, figure):
 # Settings
 try:
     settings = read_settings(sys.argv[2])
+    settings.update(read_settings(sys.argv[3]))
 except OSError as error:
-    finish("FAIL", f"settings {sys.argv[2]} not read: {error}")
+    finish("FAIL", f"settings not read: {error}")
 needed = ["SPINE_UTIL_LIMIT_PCT", "SPINE_TRACK_LIMIT_PCT", "SPINE_WIDTH", "SRAM_HALO", "MACROS"]
 missing = [key for key in needed if not settings.get(key)]
 if missing:
-    finish("FAIL", f"{' '.join(missing)} not set in {sys.argv[2]}")
+    finish("FAIL", f"{' '.join(missing)} not set in {sys.argv[2]} or {sys.argv[3]}")
 try:
     width_um, halo_um = float(settings["SPINE_WIDTH"]), float(settings["SRAM_HALO"])
     limits = float(settings["SPINE_UTIL_LIMIT_PCT"]), float(settings["SPINE_TRACK_LIMIT_PCT"])
