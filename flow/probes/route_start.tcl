@@ -4,7 +4,7 @@
 # Runs one pass of the detailed router on a routed database and writes the
 # markers that it finds before it repairs any, to learn why every ECO
 # routing of the top starts from several hundred markers although the
-# routing before it ended with none (runs/top_t13.rst). Run from the
+# routing before it ended with none (runs/clean_l13_t13.rst, section 3). Run from the
 # checkout:
 #   FLOW_CONFIG=flow/top/csc.mk DB=build/csc/6_6_clock.odb OUT=probe \
 #   openroad -no_init -exit -threads 8 flow/probes/route_start.tcl
