@@ -6,12 +6,6 @@
 Marbach-CSC integration notes
 ===============================
 
-Sections of the specification are cited as Marbach-CSC specification,
-section N. Layout figures are not repeated here. They stand in two generated
-documents, the Marbach-CSC pin map and the Marbach-CSC scan chain map, which
-are written again from every new layout. The few layout figures below are
-marked with the run that they come from.
-
 1 Design
 ========
 
@@ -23,6 +17,12 @@ reset logic. The chip places csc only. The lane's views are delivered as well,
 because the top's netlist holds the lanes as instances of csc_lane, so every
 analysis of csc reads the lane either as its timing model or as its own
 netlist and parasitics.
+
+Sections of the specification are cited as Marbach-CSC specification,
+section N. Layout figures are not repeated here. They stand in two generated
+documents, the Marbach-CSC pin map and the Marbach-CSC scan chain map, which
+are written again from every new layout. The few layout figures below are
+marked with the run that they come from.
 
 2 Views
 =======
@@ -314,14 +314,13 @@ The following figures are estimates rather than measurements.
 
 The following items are open at the hand-off.
 
-* The floorplan is being changed to a lane outline of 119.232 x 190.08 um, a
-  die of about 323.136 x 388.8 um and 56 bumps (7 x 8). Every layout figure
-  of this document will change with it: the pin map and the chain map are
-  generated again from the new layout, and the figures marked with a run
-  above are measured again.
-* The hand-off folder (build/handoff) is not yet written. The top's Liberty
-  at the three corners, both physical netlists and an SDC for each mode are
-  still to be generated, and each SDC must hold the budgets as plain delays.
+* The layout figures marked above come from runs L12 and T12, on the lane
+  outline of 100.224 x 224.64 um. The lane outline is now 119.232 x 190.08
+  um and the die 323.136 x 388.8 um with 56 bumps (7 x 8), built in runs
+  L13 and T13. The pin map, the chain map and the marked figures are
+  written again from that build.
+* The hand-off folder (make handoff, build/handoff) has been written from
+  runs L12 and T12 only, not yet from the new floorplan.
 * The manufacturer field of IDCODE is zero until the chip sets it.
 * Sign-off's margins of run T12 are thin: +3.7 ps setup and +4.8 ps hold
   (flat timing +0.08 ps setup at SS and +1.2 ps hold at FF).
