@@ -102,3 +102,70 @@ lost inside the routing passes, where the router repairs the pass 0
 markers. Its cause inside the router was not found. Fewer changed cells
 after routing leave fewer markers for pass 0, and flow/top/eco_route.sh
 still routes again with the named nets taken up.
+
+4 Lane, run L13
+===============
+
+The lane's stage times are given in the following table.
+
+======================  ==========  ==============================================
+Stage                   Time (min)  Result
+======================  ==========  ==============================================
+synthesis               0.6         57,739 cells, as in run L12
+floorplan to placement  5.3         setup +20.5 ps at SS (run L12: +16.5)
+stitch, clock tree,     4.1         no overflow, setup +4.4 ps at SS,
+global route                        157 hold buffers
+detailed routing        30          23 passes, 0 markers, peak 20.7 GB
+ECO                     1.8         24 port buffers, 12 nets split by 44
+                                    buffers; 87 cells, 55 nets
+ECO routing             29          23 passes, 0 markers, peak 20.8 GB
+final stage and views   5.7         344 cells to SLVT; setup +10.6 ps at SS,
+                                    hold +10.5 ps at FF
+======================  ==========  ==============================================
+
+The ECO routing started from 19,107 markers, as the whole-die pass does
+after any change (run L12: 18,984), and ended with none:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 19107.   (pass 0)
+   [INFO DRT-0199]   Number of violations = 3182.
+   [INFO DRT-0199]   Number of violations = 398.
+   ...
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.       (pass 22)
+
+The own checks on the final lane read as follows.
+
+::
+
+   CHECK utilization PASS 53.7%: 8301 um2 of cells in 15445 um2, outline 22664 um2
+       less 7219 um2 of macros and halos, -0.3 points from the target
+   outline 119.232 x 190.080 um, aspect 1.594:1
+   FLOORPLAN CHECK PASSED
+   CHECK chain_balance PASS 10 chains, 787 to 788 flops, chain 9 0.13% below the longest
+   CHECK scan_wiring PASS 0.74%: 3079 um on 1765 scan-only nets of 413671 um of signal wire
+
+The final cell area, 8,301 um2, is within 1 um2 of what section 12.3 of the
+specification projected from the first placement and run L12's growth.
+
+The lane's sign-off run (three jobs, beside the top's clock tree and global
+route, 42 minutes) reads SIGNOFF PASS, with the die area goal among its
+checks:
+
+::
+
+   SIGNOFF PASS csc_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+       faults, record
+   goals  22664 (at most 23000)
+   ir     0.20171 % (at most 0.3), 1.41 mV at u_stage1.u_macro (101.297, 161.712)
+          0.20671 % (at most 0.3), 1.45 mV at u_resid1.u_macro (101.297, 23.088)
+   clocks 44.252 ps (at most 60), u_output.slot[1753]_reg/CLK; 0 of 7889 pins over
+   figures: synth_cells=57739 die_area_um2=22664 cell_area_um2=8234.7 power_mw=59.879
+            setup_slack_ns=0.009838 hold_slack_ns=0.010472
+
+Sign-off's setup slack is +9.84 ps at SS in every mode, 0.16 ps short of
+the aim of +10 ps, and its hold slack +10.47 ps at FF (run L12: +7.9 and
++10.6 ps). The lock check had nothing to compare, because the clean clone
+has no locked files beside it; the limits files are copies of the locked
+ones.
