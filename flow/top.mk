@@ -93,7 +93,7 @@ $(TOP)/4_2_global_place.odb: $$(call sums,$(TOP)/4_1_scan.odb $(LANE_VIEWS)/csc_
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_2_global_place.log flow/top/global_place.tcl
 
 $(TOP)/4_3_repair.odb: $$(call sums,$(TOP)/4_2_global_place.odb flow/top/repair_design.tcl \
-                       $(TOP_PLACE_COMMON))
+                       flow/top/port_buffers.tcl $(TOP_PLACE_COMMON))
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/4_3_repair.log flow/top/repair_design.tcl
 
 $(TOP)/4_place.odb: $$(call sums,$(TOP)/4_3_repair.odb flow/top/detail_place.tcl $(TOP_PLACE_COMMON))

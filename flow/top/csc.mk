@@ -33,6 +33,8 @@ LANE_0            = u_lane0 west south MY
 LANE_1            = u_lane1 west north MY
 LANE_2            = u_lane2 east south R0
 LANE_3            = u_lane3 east north R0
+# Cells kept out of the west channel over this length from the spine (um)
+CHANNEL_MOUTH_KEEPOUT = 25.92
 
 # SRAMs: instance pattern, x from the spine's west edge, y from the die's
 # centre line and orientation, pin edges facing the cache logic between them
@@ -63,6 +65,8 @@ BUMP_SIZE         = 16.0
 PLACE_DENSITY     = 0.55
 HOLD_MARGIN_PS    = 15
 ECO_HOLD_MARGIN_PS = 8
+# Setup paths within this slack at SS move to SLVT in the final stage
+FINAL_SLVT_MARGIN_PS = 20
 # Port skew at the ECO stage (eco.tcl): register offset from the mean clock
 # arrival that flags its clock buffers, and the subtree mean that swaps one
 PORT_SKEW_TARGET_PS  = 30

@@ -47,4 +47,39 @@ foreach {lower upper} {u_lane0 u_lane1 u_lane2 u_lane3} {
     }
 }
 
+# No cell in the mouth of the west channel. There the way 0 data SRAM and
+# its halo close the spine's west edge from below the channel to above it,
+# so repair buffers of nets along that edge were legalized into the
+# channel's last rows: 138 cells within 20 um of the spine in run T13's
+# placement against 90 in run T11's, and 112 of overflow around them at
+# global route, where run T11 had none. The rows there are cut, so neither
+# the tapcells nor the placer use them.
+set lane_box  [[$block findInst u_lane0] getBBox]
+set upper_box [[$block findInst u_lane1] getBBox]
+set mouth_x   [expr {[$lane_box xMax] - round($::cfg(CHANNEL_MOUTH_KEEPOUT) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$lane_box yMax] || [$box yMax] > [$upper_box yMin] || [$box xMax] <= $mouth_x} {
+        continue
+    }
+    set site    [$row getSite]
+    set width   [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set x0      [$box xMin]
+    set x1      [$box xMax]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $x0 [$box yMin] $orient HORIZONTAL \
+        [expr {($mouth_x - $x0) / $spacing}] $spacing
+    if {$x1 > [$lane_box xMax]} {
+        odb::dbRow_create $block ${name}_east $site [$lane_box xMax] [$box yMin] $orient HORIZONTAL \
+            [expr {($x1 - [$lane_box xMax]) / $spacing}] $spacing
+    }
+    incr cut
+}
+puts [format "channel mouth kept free of cells: %d rows cut from x %.3f to %.3f um" $cut \
+    [expr {$mouth_x / double($dbu)}] [expr {[$lane_box xMax] / double($dbu)}]]
+
 write_db $out_dir/2_2_lanes.odb

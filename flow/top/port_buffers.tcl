@@ -97,10 +97,10 @@ proc buffer_ports {stage} {
 # The margin covers what routing and the final stage's cell swaps add; in
 # the second attempt lane 3's sec_data[125] still grew from 19.0 to 25.4 fF
 # against 24.0 in routing, next to the new buffers of its neighbours.
-proc lane_output_limits {} {
+proc lane_output_limits {lib_dir corners} {
     set limits {}
-    foreach corner $::corners {
-        set channel [open $::env(LANE_TIMING)/csc_lane_$corner.lib]
+    foreach corner $corners {
+        set channel [open $lib_dir/csc_lane_$corner.lib]
         set text [read $channel]
         close $channel
         foreach {all name cap} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*max_capacitance : ([0-9.]+);} $text] {
@@ -114,10 +114,18 @@ proc lane_output_limits {} {
     }
     return $limits
 }
+# After placement a single slow scene is loaded, with the placed lane's
+# views; later stages load every corner and the routed lane's views
 proc buffer_lane_outputs {stage margin} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set output_limits [lane_output_limits]
+    if {[info exists ::corners]} {
+        set output_limits [lane_output_limits $::env(LANE_TIMING) $::corners]
+        set scenes [lmap corner $::corners {sta::find_scene $corner}]
+    } else {
+        set output_limits [lane_output_limits $::env(LANE_VIEWS) slow]
+        set scenes [list [sta::cmd_scene]]
+    }
     set lane_output_buffers 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "csc_lane"} {
@@ -135,8 +143,8 @@ proc buffer_lane_outputs {stage margin} {
             set limit [dict get $output_limits $name]
             set sta_net [get_nets -of_objects [sta::find_pin [$inst getName]/$name]]
             set load 0
-            foreach corner $::corners {
-                set load [expr {max($load, [$sta_net capacitance [sta::find_scene $corner] max] * 1e15)}]
+            foreach scene $scenes {
+                set load [expr {max($load, [$sta_net capacitance $scene max] * 1e15)}]
             }
             if {$load <= $limit * (1 - $margin)} {
                 continue
