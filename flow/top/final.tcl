@@ -11,11 +11,15 @@ set ::clock_tree_built 1
 # The routed database: 6_3_eco after the ECO stage, or 6_2_route
 set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "6_3_eco"}]
 load_top_corners $routed.odb func
+set_cmd_units -time ps
 
-# Setup paths within 10 ps at SS move to SLVT on the extracted routing
-# (route_extract.tcl), whose cells share the other flavours' layout, so no
-# wire changes (as in the lane's final stage). Hold buffers, clock gates and
-# latches keep their flavour.
+# Setup paths within FINAL_SLVT_MARGIN_PS at SS move to SLVT on the
+# extracted routing (route_extract.tcl), whose cells share the other
+# flavours' layout, so no wire changes (as in the lane's final stage). Hold
+# buffers, clock gates and latches keep their flavour, and a cell goes back
+# where the hold slack at its output falls under ECO_HOLD_MARGIN_PS. At
+# 10 ps, run T12 signed off at +3.7 ps setup and +4.8 ps hold, short of the
+# aim of +10 and +5 ps.
 foreach corner $::corners {
     read_spef -corner $corner $::env(OUT_DIR)/$routed.spef
 }
@@ -25,9 +29,11 @@ proc slow_paths {margin} {
     return $report
 }
 set swapped 0
+set moved {}
+set held {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set count 0
-    foreach line [split [slow_paths 10] "\n"] {
+    foreach line [split [slow_paths $::cfg(FINAL_SLVT_MARGIN_PS)] "\n"] {
         if {![regexp {\s[\^v]\s+(\S+)/(Y|QN|Q)\s+\((\S+)_ASAP7_75t_(R|L)\)\s*$} $line -> inst pin base flavour]} {
             continue
         }
@@ -35,10 +41,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             continue
         }
         set twin ${base}_ASAP7_75t_SL
-        if {![llength [get_lib_cells -quiet */$twin]]} {
+        if {[dict exists $moved $inst] || ![llength [get_lib_cells -quiet */$twin]]} {
             continue
         }
         replace_cell [get_cells $inst] $twin
+        dict set moved $inst [list $pin ${base}_ASAP7_75t_$flavour]
         incr count
     }
     puts "final: pass $pass moved $count cells to SLVT"
@@ -47,7 +54,19 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         break
     }
 }
-puts "final: $swapped cells moved to SLVT"
+
+# Hold at the moved cells, once every swap is timed, and back to the old
+# flavour where it falls under the margin
+dict for {inst swap} $moved {
+    lassign $swap pin old
+    if {[get_property [get_pins $inst/$pin] slack_min] < $::cfg(ECO_HOLD_MARGIN_PS)} {
+        dict set held $inst $old
+    }
+}
+dict for {inst old} $held {
+    replace_cell [get_cells $inst] $old
+}
+puts "final: [expr {$swapped - [dict size $held]}] cells moved to SLVT, [dict size $held] kept for hold"
 
 # Hold buffers on failing setup paths to SLVT where the hold slack through
 # each stays at ECO_HOLD_MARGIN_PS. Run T7's ECO hold repair, timed with
