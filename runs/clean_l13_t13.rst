@@ -169,3 +169,59 @@ the aim of +10 ps, and its hold slack +10.47 ps at FF (run L12: +7.9 and
 +10.6 ps). The lock check had nothing to compare, because the clean clone
 has no locked files beside it; the limits files are copies of the locked
 ones.
+
+The lane's chain shift simulation on its final netlist passes (10 chains,
+1,108 cycles shifted).
+
+5 Top, run T13
+==============
+
+The top's stage times up to where the run was stopped are given in the
+following table.
+
+======================  ==========  ==============================================
+Stage                   Time (min)  Result
+======================  ==========  ==============================================
+synthesis               0.6         51,222 cells, as in run T12
+lane views, floorplan   10          die 323.136 x 388.8 um, 56 bumps, setup
+to placement                        +9.8 ps at SS on the placed lane's views; 74
+                                    capacitance and 7 slew violations repaired
+stitch                  0.1         40 chains
+clock tree              8           137 leaf buffers moved to their loads; 92
+                                    leaf buffers keep a load over 20 um
+global route            over 50     stopped: overflow kept through 159 extra
+                                    iterations, clock nets' non-default rules
+                                    dropped one by one
+======================  ==========  ==============================================
+
+Run T11's global route had needed 5 extra iterations. A global route of
+each placed top alone (flow/probes/congestion.tcl, congestion allowed)
+locates the difference:
+
+::
+
+   run T11's placement   Total   ...   25.33%   0 /  0 /   0
+   run T13's placement   Total   ...   27.55%  13 / 13 / 112
+
+All 112 of run T13's overflow lie within 10 um of (119, 194), the mouth of
+the west channel at the spine's west edge. There the way 0 data SRAM and its
+halo close the spine's west edge from y = 150.2 to 238.6 um, and the
+placement's repair buffers of nets along that edge were legalized into the
+channel's last rows: 138 cells within 20 um of the spine, against 90 in run
+T11. Most of them are buffers on lane 0's sector and code outputs (for
+example place14753 on lane_sec_addr[10], 119 um north of its lane pin),
+which the placement-time views' new output limits made repair_design split
+far from the pin, and the rest are repeaters of nets from the steering and
+the west ports.
+
+A buffer at each such lane output's pin before the repair (the lane output
+buffers of the later stages, now also after placement) did not clear it:
+repair_design still put repeaters of those nets and of others into the
+channel's mouth, and the overflow was 143. The fix is a placement blockage
+over the last 25.92 um of the west channel (CHANNEL_MOUTH_KEEPOUT, flow/top/place_lanes.tcl),
+which keeps cells out of the mouth and leaves the channel's west part to the
+port buffers and the clock trunk.
+
+The run was stopped there. The lane of runs L13 and L14 is the same, apart
+from the final stage's margin, so the top is taken again in run T14 from a
+new commit.

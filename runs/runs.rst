@@ -40,6 +40,8 @@ T10    csc       GDS, signed off         3a0b1dd  +10.2       0         +8.3    
 L12    csc_lane  GDS, signed off         33b4b55  +7.9        0         +10.6     0         0      14,447     clean_l12_t11
 T11    csc       GDS, whole sign-off     a82d613  +3.2        0         +4.8      0         0      -          clean_l12_t11
 T12    csc       GDS, signed off         08847e7  +3.7        0         +4.8      0         0      -          top_t12
+L13    csc_lane  GDS, signed off         69c6f4b  +9.8        0         +10.5     0         0      14,525     clean_l13_t13
+T13    csc       global route, stopped   69c6f4b  -175.4      -6,996    +9.4      112       -      -          clean_l13_t13
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -99,6 +101,15 @@ fails on 11 clock pins at 66.3 ps of slew at TT against 60).
 Run T12 is run T11 from its third ECO routing on, with the clock round of
 commit 08847e7; its figures are sign-off's, whose run reads SIGNOFF PASS
 with 29 checks passing.
+Runs L13 and T13 are `make signoff` from a clean clone of commit 69c6f4b,
+on the new lane outline (119.232 x 190.08 um) and die (323.136 x 388.8 um).
+Run L13's figures are sign-off's, whose run reads SIGNOFF PASS with 27
+checks passing, the die area goal among them; its area is the lane's cells
+by the utilization check and its macros. Run T13 was stopped in its global
+route, which kept overflow through 159 extra iterations; its figures are
+the clock tree stage's report in the flow's mode, where the scan paths are
+timed at the core clock, and the overflow is that of the placed top routed
+alone (flow/probes/congestion.tcl).
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
