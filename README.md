@@ -5,49 +5,51 @@ It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the l
 
 ![Routed csc_lane](runs/images/csc_lane_final.png)
 
-The picture shows the routed lane of run L11, with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T12: the spine between the two columns of lanes, which the picture draws as dark outlines, with the pins in the channel at mid-height.
+The picture shows the routed lane of run L11 on the old outline (100.224 x 224.64 um), with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T12, and runs/images/csc_layout.png, csc_lane_units.png, csc_clock_tree.png and csc_lane_clock_tree.png show the top with the lanes drawn in, the lane's units and both clock trees of runs L12 and T12. Pictures of the new floorplan come with runs L13 and T13.
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. Both levels read SIGNOFF PASS in one `make signoff` build from a clean checkout: the lane in run L12 (run L11 to the byte) and the top in run T12, which is run T11 with the clock round of commit 08847e7. The project's own checks, flat timing among them, pass on both.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Runs L14 and T14 are `make signoff` of a clean clone of commit ee1fd47 and were still building when these figures were taken. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing | L11, L12 | 61c7e32, run from 2fa87e9; L12 from a clean clone of 33b4b55 |
-| Top sign-off (`signoff run signoff/csc.toml`) | SIGNOFF PASS, 29 checks passing (lock, slack in every mode and corner, electrical, clocks, levels, lvs, drc, ir, routing, sdc among them); sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT (limit 60) | T12 | 08847e7 (stages before the clock round from a82d613, same inputs) |
-| Setup and hold in every mode, slow and fast | lane +7.9 ps setup, +10.6 ps hold (sign-off); top passes setup and hold in every mode and corner (sign-off slack check, 105 of 105 items); flat timing passes setup, hold, slew and capacitance in every mode at SS and FF (setup +0.08 ps at SS, hold +1.2 ps at FF) (`make -f scripts/flat.mk flat-timing`) | L11, T12 | 61c7e32, 08847e7 |
-| Lane utilization 54% (cells over core less macros and halos) | 53.8% (`make check-utilization`) | L11 | 61c7e32 |
-| Channel between stacked lanes at most 12 um | 8.64 um (`make check-channel`) | T12 | 08847e7 |
-| Routing layers M1 to M6 in the lane, M1 to M7 at the top | lane on M1 to M6 (sign-off routing check passes); top on M1 to M7, no router marker after each of the three ECO routings and the clock round's routing, sign-off routing, drc and lvs pass | L11, T12 | 61c7e32, 08847e7 |
-| SLVT at most 25% of cells | lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
-| Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; early sign-off sdc check passes | T2 | 9c35ed6 |
-| Static IR drop, lane share 0.3% | passes (sign-off ir check) | L11 | 61c7e32 |
-| Static IR drop, top share 2.1% | passes (sign-off ir check; M8 and M9 straps at 5.2 um since run T6; 2.93% in run T5 at 10.4 um) | T12 | 08847e7 |
-| Idle standard-cell power at most 15% of full load | whole block 6.39% (10.98 of 171.92 mW, lanes included), lane 0.57% (0.18 of 32.13 mW) (`make check-idle_power`) | T12, L11 | 08847e7, 61c7e32 |
-| Peak power: all-macro BIST against the workload | whole block 195.59 mW BIST against 235.92 mW workload (ratio 0.829), lane 42.35 against 48.13 mW (0.880), macros included (`make check-peak_power`) | T12, L11 | 08847e7, 61c7e32 |
-| Chains within 2% of the longest | lane 787 to 788 flops (0.13%); top 1,053 to 1,061 flops, 0.75% (`make check-chain_balance`) | L11, T12 | 61c7e32, 08847e7 |
-| Scan wiring at most 5% of routed wirelength | lane 0.63%, top 2.79% (`make check-scan_wiring`) | L11, T12 | 61c7e32, 08847e7 |
-| Chain shift simulation on the final netlist | lane passes, 10 chains (`make scan-shift-lane`); top with its lanes of run L12 passes, 40 chains, 1,381 cycles (`make scan-shift-top`) | L11, T12 | 61c7e32, 08847e7 |
-| Control outputs known after reset (four-state) | 9 outputs known from the 4th edge (`make reset-xcheck`) | synthesized T2 top, L8 lane | 68f5a75 |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing, die area goal included (22,664 of 23,000 um2) | L13 | 69c6f4b |
+| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T14 building | T12, T14 | 08847e7, ee1fd47 |
+| Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +9.84 ps setup at SS, +10.47 ps hold at FF (sign-off), 0.16 ps short of the aim; old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable | L13, T12 | 69c6f4b, 08847e7 |
+| Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13 | 69c6f4b |
+| Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L13, T13 | 69c6f4b |
+| Lane utilization 54% within one point (cells over the outline less macros and halos) | 53.7%, 8,301 um2 of cells in 15,445 um2 (`make check-utilization`, with bad inputs at 52% and 56%) | L13 | 69c6f4b |
+| Channel between stacked lanes at most 12 um | 8.64 um | T13 floorplan | 69c6f4b |
+| Spine | 29.5% cell utilization, 2,056 nets across the centre line on 66.6% of the M5 and M7 tracks, estimated at placement (`make check-spine`); old floorplan routed 45.8% | T13 placement, T12 | 69c6f4b, 08847e7 |
+| SLVT at most 25% of cells | old floorplan: lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
+| Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; sign-off's sdc check passes in runs L12 and T12 | T12 | 08847e7 |
+| Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak, 2.44% (17.1 mV) on each rail at 1.25 times peak | L13, T12 | 69c6f4b, 08847e7 |
+| Idle standard-cell power at most 15% of full load | old floorplan: whole block 6.39%, lane 0.57% (`make check-idle_power`) | T12, L11 | 08847e7, 61c7e32 |
+| Peak power: all-macro BIST against the workload | old floorplan: whole block 195.59 against 235.92 mW (0.829), lane 42.35 against 48.13 mW (0.880) (`make check-peak_power`) | T12, L11 | 08847e7, 61c7e32 |
+| Chains within 2% of the longest | lane 787 to 788 flops, 0.13%; old floorplan top 0.75% (`make check-chain_balance`) | L13, T12 | 69c6f4b, 08847e7 |
+| Scan wiring at most 5% of routed wirelength | lane 0.74%; old floorplan top 2.79% (`make check-scan_wiring`) | L13, T12 | 69c6f4b, 08847e7 |
+| Chain shift simulation on the final netlist | lane 10 chains, 1,108 cycles; old floorplan top 40 chains, 1,381 cycles (`make scan-shift-lane`, `make scan-shift-top`) | L13, T12 | 69c6f4b, 08847e7 |
+| Control outputs known after reset (four-state) | 9 outputs known from the 4th edge on the final netlists of both levels (`make reset-xcheck-final`) | T12, L12 | 59d4911 |
+| BIST through the TAP on the final netlists | each of the 19 macros alone and all at once pass; a stuck bit planted in one lane and one cache macro fails that macro alone at its word (`make bist-netlist`, `make bist-netlist-selftest`, 9 minutes each) | T12, L12 | cba2816 |
 | Sector latency at most 40 cycles | 31 cycles | bench latency | 5a149d6 |
 | A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 5a149d6 |
-| Cells: lane estimate 26,000, top 17,000 | lane 57,739, top 51,236 synthesized | L11, T2 | 61c7e32, 9c35ed6 |
+| Cells: planned about 58,000 a lane and 51,000 at the top | lane 57,739, top 51,222 synthesized (specification, section 2, with a table by unit) | L13, T13 | 69c6f4b |
 
 ## Status
 
-RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Coverage passes at both levels and runs in CI. Two changes have been made since. The lane's full-FIFO assertion (simulation only, no logic) is checked once a reset has been seen, because sign-off's gatesim of run T4 fired it before the synchronized reset reached the lanes (commit f2e6386, runs/top_t5.rst). The steering's entry banks take their clock enable from registers alone (the ready flop and the write pointer, without the port's valid), because sign-off's slack check of run T5 missed setup by 112.2 ps at SS on those enables, whose gate clocks stand ahead of their registers; the bank that the next beat would take now loads the port in every ready cycle, and a beat that is not accepted is overwritten by the next accepted one (rtl/top/csc_steer.sv, commit fc06db8; the top's bench, coverage and mutants pass, and so do gatesim, equiv and rtl in run T6's sign-off).
-
-Figures of the top are from run T12 (RTL of commit fc06db8; `make signoff` of a clean clone of commit 33b4b55, from the lane's views on with scripts/signoff.sh of commit a82d613, as run T11, and the clock round, final stage, views, sign-off run and own checks of commit 08847e7 on run T11's routed database; lane of run L12); those of the lane from run L11 (RTL of commit fc06db8, flow of commit 61c7e32), which run L12 repeats to the byte. Both levels read SIGNOFF PASS: the lane in runs L11 and L12 and the top in run T12. The project's own checks, flat timing among them, pass on both.
+RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since: the lane's full-FIFO assertion is checked once a reset has been seen (commit f2e6386, simulation only), and the steering's entry banks take their clock enable from registers alone (commit fc06db8, after sign-off's slack check of run T5). Every run from T6 and L10 on uses the RTL of commit fc06db8.
 
 What is closed and what is open:
 
-- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels; of run T7's six mutant survivors, three are caught by the bench of commit 839a62d and three are argued equivalent (runs/mutant_survivors.rst).
-- The lane (run L11, runs/lane_l11.rst) is signed off: SIGNOFF PASS with 27 checks passing, among them rtl, slack, electrical, clocks, DRC, LVS, IR, power, gatesim, bench, coverage and mutants. Its synthesis maps memories word by word (commit 1c00b6f), which closed the rtl item of run L10, and its sec_ready budget is 360 ps (commit 61c7e32), which the ECO met with a port buffer; the model's setup at sec_ready fell from 259.1 to 167.6 ps at SS. Its own checks pass: chains 0.13% apart, scan wiring 0.63%, utilization 53.8%, idle 0.57%, BIST 0.880 of the workload's power, and its 10 chains shift.
-- The top (run T12, runs/top_t12.rst) is signed off: SIGNOFF PASS with 29 checks passing, among them lock, slack in every mode and corner, electrical, clocks, levels, lvs, drc, ir, routing, sdc, rtl, equiv, gatesim, bench, coverage, mutants, crossings, power, grid and macros (sign-off's slack +3.7 ps setup and +4.8 ps hold, clock pin slew at most 46.5 ps at TT). Run T11 (runs/clean_l12_t11.rst), the top of the clean build, routed with no marker after three ECO rounds and passed everything but sign-off's clocks check: 11 clock pins under one branch buffer of the steering's index clock read up to 66.3 ps at TT against 60, because the tree builder had put the buffer 20 to 43 um from its registers. The clock round (flow/top/clock_eco.tcl, commit 08847e7) moves each clock buffer with a clock pin over 54 ps at TT to the middle of its loads and routes only its nets again (3 buffers, 5 nets in run T12). Run T10 (runs/top_t10.rst), on run T7's placement, was signed off before: it set the lane views' output limits (20 ps over the resistance behind each pin, commit 2c2ecb0), the lane output buffers and the third ECO round (commit 3a0b1dd), which run T11 reuses.
-- The project's own checks (chain balance, scan wiring, utilization, channel, SLVT, idle and peak power, clock slew) are in scripts/checks, and the scan shift and reset simulations are in scripts/sim, each with a bad input that it is seen to fail on (`make own-checks`, `make own-checks-selftest`, `make scan-shift-top-selftest` and the like). On run T12 with run L12 all pass: chains 0.75% apart, scan wiring 2.79%, SLVT 17.55% of the block, channel 8.64 um, idle 6.39% of full load, BIST 0.829 of the workload's power, and every chain of the top's final netlist shifts; the clock slew check is not applicable (no clock slew limit in the SDC). Flat timing (both levels' final netlists and SPEFs, every mode at SS and FF, judging setup, hold, slew and capacitance against Liberty's and the SDC's limits; commit b208909, with a bad input that it rejects) passes in every mode at both corners on run T12 (setup +0.08 ps at SS on md_req_data[22], hold +1.2 ps at FF). On run T11, flow/probes/lane_outputs.tcl read the worst lane output at 172.3 ps at its top loads (limit 320) and the largest gap over the lane model at 42.3 ps, inside the 60 ps that the views' 20 ps budget allows at run T9's factor of 3.0.
-- `make signoff` rebuilds both levels from a clean checkout to GDS and views, runs both sign-off runs with `--record`, the own checks, the simulations and flat timing, with independent work side by side. Runs L12 and T11 ran it from a clean clone of commit 33b4b55 on twelve threads a stage (stopped once for time in the second ECO routing and resumed there); run T12 added the clock round of commit 08847e7 on run T11's build folder, where make reused every earlier stage, whose inputs are the same in both commits. In run T11 the first ECO routing needed three attempts: two stopped on DRT-1231 at register pins on nets that the round had not touched, although the router's pin access step, run alone on that database (flow/probes/pin_access.tcl), gives both pins an access point. Its cause, and why an ECO routing with few or no nets to route starts from several hundred markers and takes about 40 minutes, were not traced.
-- Open: the placement-time lane views (scripts/lane_views.tcl, used up to detailed placement) are still written with one scalar constraint an input and without the output limits; the DRT-1231 stops above; sign-off's margins of run T12 (+3.7 ps setup, +4.8 ps hold; flat timing +0.08 ps setup at SS and +1.2 ps hold at FF) are thinner than run T10's.
-- Both levels are over the specification's cell estimates (signoff/pending) but within the sign-off size check.
+- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels (runs/mutant_survivors.rst).
+- Signed off on the old floorplan: the lane (runs L11 and L12, SIGNOFF PASS, 27 checks) and the top (run T12, SIGNOFF PASS, 29 checks), with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, with its later stages driven outside the checkout, so it is not one clean build.
+- New floorplan (specification, sections 12 and 13; doc/design_review.rst, findings L1 to L9): lane 119.232 x 190.08 um with its SRAMs in its corners, die 323.136 x 388.8 um with 56 bumps (7 x 8), M8 and M9 straps as wide as the spacing rule allows at the 5.2 um pitch. The floorplan check asserts the aspect and the port edge and rejects the 2.24:1 outline; the utilization check judges 54% within one point and rejects 52% and 56%.
+- Flow changes for convergence before detailed routing (runs/clean_l13_t13.rst): an ECO round with nothing to change copies its database; leaf clock buffers move to their loads in the clock tree stage (leaf buffers with a load over 20 um from 237 to 96 on run T12's stitched top); port and lane output buffers are placed at global route; the placement-time lane views hold the routed views' input tables and output limits.
+- Traced: an ECO routing keeps every wire that it reads but works through the whole die, and on a database with nothing to change it counted 648 markers and rerouted 292 of 67,531 nets, 212 of them clock nets (flow/probes/wire_compare.py). The markers' places and the cause of DRT-1231 inside the router were not found.
+- Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
+- Run L13 (the lane of `make signoff` of commit 69c6f4b) reads SIGNOFF PASS on the new outline; run T13, its top, was stopped in global route, which kept overflow through 159 extra iterations at the west channel's mouth, where the placement's repair buffers had been legalized beside the way 0 data SRAM (runs/clean_l13_t13.rst). Commit 96c6be6 cuts the channel's last rows and buffers ports and lane outputs at their pins after placement; the placed top then routes globally with no overflow. Commit dbaf439 widens the final stages' SLVT margin with a hold guard.
+- In progress: runs L14 and T14, `make signoff` of a clean clone of commit ee1fd47, which are to give the one clean build of both levels on the new floorplan.
+- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L14 and T14), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the committed LEF and Liberty with sign-off's rebuilt check, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
@@ -75,16 +77,16 @@ The folders hold the following.
 |---|---|
 | rtl | SystemVerilog of the lane (rtl/lane), the top (rtl/top) and common wrappers (rtl/common) |
 | macros | the project's model of fakeram7_64x256 |
-| tb | self-checking top-level testbench, netlist benches (scan shift, reset, activity) |
+| tb | self-checking top-level testbench, netlist benches (scan shift, reset, BIST through the TAP, activity) |
 | model | reference model and vector generator |
 | tests/cases | tile vectors generated by the model, and the bad inputs of the project's checks |
 | formal | Murphi models of the metadata channel and cache pipeline |
 | constraints | SDC by level and mode |
 | flow | Yosys and OpenROAD stages and their settings; flow/top for the top level |
-| scripts | floorplan check, own checks (scripts/checks), simulations (scripts/sim), activity (scripts/power), flat timing, CI and sign-off drivers, lane views |
+| scripts | floorplan check, own checks (scripts/checks), simulations (scripts/sim), activity (scripts/power), maps (scripts/maps), hand-off views (scripts/handoff), pictures (scripts/images), flat timing, CI and sign-off drivers, lane views |
 | signoff | sign-off configurations, locked limits and the pending list |
 | designs | design description of the lane as tested where it stands |
-| doc | specification, interface, design review |
+| doc | specification, interface, design review, integration notes, chain map, pin map, unit area table |
 | runs | table of runs, run records and layout pictures |
 
 ## Build and test
@@ -95,6 +97,6 @@ The test command is
 make ci
 ```
 
-CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid), the self-tests of the chain balance, utilization and clock slew checks, the early sign-off on the placed lane and on the synthesized top, and the four-state reset simulation with its bad input, in about 20 minutes.
+CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid and on the 2.24:1 outline), the self-tests of the chain balance, utilization (52% and 56%) and clock slew checks, the early sign-off on the placed lane and on the synthesized top, and the four-state reset simulation with its bad input, in about 20 minutes.
 
-`make signoff` builds both levels to GDS and their views, stage by stage, each from a database of its own in build/ (a link to a folder outside the checkout), and then runs both sign-off runs and the project's own checks (scripts/signoff.sh, twelve threads a stage by default, THREADS=n to change). Work that does not depend on each other runs side by side: the top's synthesis and placement, which read views of the placed lane, beside the lane's clock tree and routing; the lane's sign-off run (SIDE_JOBS=3 jobs) beside the top's clock tree and routing; flat timing and the top's simulations beside the top's sign-off run. Stages rerun only when the content of an input changes, so a stopped run resumes from the stage that it was in. The lane alone is built by `make route-lane`, `make eco-lane`, `make eco-route-lane`, `make final-lane` and `make views-lane` in turn, since a stage reaches the previous database through its checksum and make will not chain that rule twice in one search. `make model` runs the Murphi models, outside CI.
+`make signoff` builds both levels to GDS and their views, stage by stage, each from a database of its own in build/ (a link to a folder outside the checkout), and then runs both sign-off runs and the project's own checks (scripts/signoff.sh, twelve threads a stage by default, THREADS=n to change). Work that does not depend on each other runs side by side: the top's synthesis and placement, which read views of the placed lane, beside the lane's clock tree and routing; the lane's sign-off run (SIDE_JOBS=3 jobs) beside the top's clock tree and routing; flat timing and the top's simulations (chain shift, four-state reset on the final netlists, BIST through the TAP) beside the top's sign-off run; then the own checks and the maps against the committed ones. Stages rerun only when the content of an input changes, so a stopped run resumes from the stage that it was in. The lane alone is built by `make route-lane`, `make eco-lane`, `make eco-route-lane`, `make final-lane` and `make views-lane` in turn, since a stage reaches the previous database through its checksum and make will not chain that rule twice in one search. `make model` runs the Murphi models, outside CI. `make handoff` writes the hand-off views of both levels from a finished build into build/handoff, with a manifest, and `make images-handoff` the layout and clock tree pictures.
