@@ -164,8 +164,8 @@ L1   The lane is 100.224 x 224.64 um, 2.24:1,  high      Outline 119.232 x 190.0
      against about 1.6:1 with every port on              on the grid, macros in the corners      2.24:1 outline as its bad
      the long edge. Only its height grew                 with pin edges facing their logic,      input (make
      when the cells came out at twice the                die 323.136 x 388.8 um, goals of        check-floorplan-selftest);
-     estimate.                                           23,000 and 127,000 um2 (12.3 to         both sign-off runs with
-                                                         12.5).                                  goals (open)
+     estimate.                                           23,000 and 127,000 um2 (12.3 to         lane sign-off with goals
+                                                         12.5).                                  (run L13); top (open)
 L2   The planned size is off by more than      medium    Planned size about 58,000 cells a       unit table from the
      two (57,739 and 51,236 synthesized                  lane and 51,000 at the top, with a      synthesized netlists
      cells against 26,000 and 17,000).                   table by unit; nothing padded or cut    (make check-unit-area)
