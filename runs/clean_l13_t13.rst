@@ -225,3 +225,42 @@ port buffers and the clock trunk.
 The run was stopped there. The lane of runs L13 and L14 is the same, apart
 from the final stage's margin, so the top is taken again in run T14 from a
 new commit.
+
+6 Final stage margins
+=====================
+
+The final stages of both levels were run again on existing routed
+databases with the wider SLVT margin of commit dbaf439 (15 ps in the lane,
+20 ps at the top, with the hold guard). The results are given in the
+following table.
+
+==================================  ============  ============  ===========  ===========
+Database                            SLVT margin   Cells moved   Setup at SS  Hold at FF
+==================================  ============  ============  ===========  ===========
+run L13's routed lane               10 ps         344           +10.6 ps     +10.5 ps
+run L13's routed lane               15 ps         200 (once)    +15.3 ps     +10.5 ps
+run T12's routed top                10 ps         327           +3.4 ps      +4.8 ps
+run T12's routed top                20 ps         313 (once)    +3.4 ps      +8.3 ps
+==================================  ============  ============  ===========  ===========
+
+The earlier stage counted a cell once for each reported path through it;
+the new one counts each cell once. The top's worst setup path is an input,
+wr1_ready, to the enable of write queue 0's output clock gate:
+
+::
+
+   355.0  916.8 ^ input external delay
+    17.8  937.4 ^ port_buffer24244/Y (BUFx6f_ASAP7_75t_SL)
+    42.5  980.0 ^ hold23310/Y (BUFx2_ASAP7_75t_SL)
+    ...
+     9.4 1087.1 ^ u_arbiter.g_queue[0].u_out_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+     0.1 1189.8 ^ u_arbiter.g_queue[0].u_out_gate.u_icg/CLK (ICGx2_ASAP7_75t_R)
+   -72.3 1090.5   library setup time
+           3.4   slack (MET)
+
+The gate's clock pin arrives 301 ps after the edge, against 562 ps at the
+register that the port budget counts from, its setup is 72.3 ps, and a
+hold buffer of 42.5 ps sits on the path. Every cell on it is SLVT already,
+so a later clock at that gate, or the hold buffer's removal where the
+port's hold allows it, is needed for the aim of +10 ps. Neither is in
+run T14.
