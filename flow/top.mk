@@ -156,8 +156,7 @@ $(TOP)/5_cts.odb: $$(call sums,$(TOP)/4_4_stitch.odb flow/top/cts.tcl flow/top/t
 # Routing: global with repair and antennas, then detailed
 # ============================================================================
 
-$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/trim.tcl \
-                     flow/top/port_buffers.tcl $(TOP_LATE_COMMON))
+$(TOP)/6_1_grt.odb: $$(call sums,$(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/trim.tcl $(TOP_LATE_COMMON))
 	$(TOP_LATE_ENV) $(OPENROAD) -log $(TOP)/logs/6_1_grt.log flow/top/global_route.tcl
 
 $(TOP)/6_2_route.odb: $$(call sums,$(TOP)/6_1_grt.odb flow/top/detail_route.tcl $(TOP_COMMON))

@@ -34,14 +34,6 @@ report_branches grt
 # where the west ports' wires reach 100 um, and global routing then kept
 # 121 of overflow there through 50 extra iterations.
 global_route -start_incremental
-
-# Port buffers and lane output buffers before routing, so that the ECO
-# round on the routed database finds only what routing changed. In run T11
-# that round still placed 44 port buffers and 80 lane output buffers. The
-# wider margin stands for the load that routing adds to the estimate.
-source flow/top/port_buffers.tcl
-buffer_ports grt
-buffer_lane_outputs grt $::cfg(LANE_OUTPUT_CAP_MARGIN_GRT)
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -max_passes 10 -skip_last_gasp
 repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)

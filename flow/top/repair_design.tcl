@@ -8,11 +8,15 @@ load_stage 4_2_global_place.odb
 
 estimate_parasitics -placement
 
-# Lane outputs over their limit take a buffer at the lane's pin before the
-# repair. Left to repair_design on the placed lane's output limits, 74 of
-# them took a buffer far along their nets, and the legalizer put about 60
-# of those into the mouth of the west channel beside the way 0 data SRAM,
-# where global routing then kept 112 of overflow (run T13).
+# Ports that meet logic and lane outputs over their limit take a buffer at
+# their pin before the repair, so that the ECO round on the routed database
+# finds only what routing changed (in run T11 that round placed 44 port
+# buffers and 80 lane output buffers). Left to repair_design, 74 lane
+# outputs over the placed lane's limits took a buffer far along their nets,
+# and the legalizer put about 60 of those into the mouth of the west
+# channel (run T13). The global route stage cannot place these buffers:
+# insert_buffer there stopped on a floating point exception in the
+# legalizer (run T14).
 source flow/top/port_buffers.tcl
 buffer_ports place
 buffer_lane_outputs place $::cfg(LANE_OUTPUT_CAP_MARGIN_GRT)
