@@ -1,5 +1,5 @@
 .. ======================================================================
-.. clean_l13_t13.rst : make signoff on the new floorplan, runs L13 and T13
+.. clean_l13_t13.rst : make signoff on the new floorplan, runs L13 to T14
 .. ======================================================================
 
 =====================================================
@@ -264,3 +264,37 @@ hold buffer of 42.5 ps sits on the path. Every cell on it is SLVT already,
 so a later clock at that gate, or the hold buffer's removal where the
 port's hold allows it, is needed for the aim of +10 ps. Neither is in
 run T14.
+
+7 Runs L14 and T14
+==================
+
+Runs L14 and T14 are `make signoff` of a clean clone of commit ee1fd47
+(/work/clean14, so that sign-off's lock check has the locked files beside
+it), with the channel's mouth cut and the wider SLVT margins. The lane is
+run L13's up to its final stage, which moved 200 cells to SLVT and read
++15.34 ps setup at SS and +10.47 ps hold at FF (run L13: +10.60 and
++10.47 ps). The top's placement is that of the trial above, and its clock
+tree stage moved 137 leaf buffers.
+
+Its global route ended after 3 extra iterations with no overflow on any
+layer (30.22% of the resources used), against 159 extra iterations with
+overflow in run T13:
+
+::
+
+   Total          5593401       1690080           30.22%             0 /  0 /  0
+
+The stage then stopped on a floating point exception in the legalizer,
+called by insert_buffer for a port or lane output buffer:
+
+::
+
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+    3# dpl::Opendp::legalCellPos(odb::dbInst*)
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+Placement already places those buffers, and the ECO places the few that
+routing adds, so commit dece4f6 takes them out of the global route stage.
+Runs L15 and T15 are `make signoff` of a clean clone of that commit, started
+at 02:04 in /work/clean15 with its build folder under /var/cache.
