@@ -317,7 +317,7 @@ The following items are open at the hand-off.
 * The layout figures marked above come from runs L12 and T12, on the lane
   outline of 100.224 x 224.64 um. The lane outline is now 119.232 x 190.08
   um and the die 323.136 x 388.8 um with 56 bumps (7 x 8), built in runs
-  L14 and T14. The pin map, the chain map and the marked figures are
+  L15 and T15. The pin map, the chain map and the marked figures are
   written again from that build.
 * The hand-off folder (make handoff, build/handoff) has been written from
   runs L12 and T12 only, not yet from the new floorplan.

@@ -9,12 +9,12 @@ The picture shows the routed lane of run L11 on the old outline (100.224 x 224.6
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Runs L14 and T14 are `make signoff` of a clean clone of commit ee1fd47 and were still building when these figures were taken. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15 are `make signoff` of a clean clone of commit dece4f6 and were still building when these figures were taken. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing, die area goal included (22,664 of 23,000 um2) | L13 | 69c6f4b |
-| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T14 building | T12, T14 | 08847e7, ee1fd47 |
+| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 building | T12, T15 | 08847e7, dece4f6 |
 | Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +9.84 ps setup at SS, +10.47 ps hold at FF (sign-off), 0.16 ps short of the aim; old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable | L13, T12 | 69c6f4b, 08847e7 |
 | Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13 | 69c6f4b |
 | Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L13, T13 | 69c6f4b |
@@ -48,8 +48,9 @@ What is closed and what is open:
 - Traced: an ECO routing keeps every wire that it reads but works through the whole die, and on a database with nothing to change it counted 648 markers and rerouted 292 of 67,531 nets, 212 of them clock nets (flow/probes/wire_compare.py). The markers' places and the cause of DRT-1231 inside the router were not found.
 - Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
 - Run L13 (the lane of `make signoff` of commit 69c6f4b) reads SIGNOFF PASS on the new outline; run T13, its top, was stopped in global route, which kept overflow through 159 extra iterations at the west channel's mouth, where the placement's repair buffers had been legalized beside the way 0 data SRAM (runs/clean_l13_t13.rst). Commit 96c6be6 cuts the channel's last rows and buffers ports and lane outputs at their pins after placement; the placed top then routes globally with no overflow. Commit dbaf439 widens the final stages' SLVT margin with a hold guard.
-- In progress: runs L14 and T14, `make signoff` of a clean clone of commit ee1fd47, which are to give the one clean build of both levels on the new floorplan.
-- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L14 and T14), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the committed LEF and Liberty with sign-off's rebuilt check, and release 1.0.
+- Run T14 (commit ee1fd47) routed the placed top globally with no overflow (run T13: overflow through 159 extra iterations), then stopped on a floating point exception in the legalizer called by insert_buffer in the global route stage; commit dece4f6 leaves those buffers to placement and the ECO.
+- In progress: runs L15 and T15, `make signoff` of a clean clone of commit dece4f6 in /work/clean15, which are to give the one clean build of both levels on the new floorplan.
+- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L15 and T15), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the committed LEF and Liberty with sign-off's rebuilt check, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
