@@ -298,3 +298,13 @@ Placement already places those buffers, and the ECO places the few that
 routing adds, so commit dece4f6 takes them out of the global route stage.
 Runs L15 and T15 are `make signoff` of a clean clone of that commit, started
 at 02:04 in /work/clean15 with its build folder under /var/cache.
+
+The global route stage of commit dece4f6 was run once outside the build,
+on run T14's clock tree database with run L14's lane views, to see it past
+the point where run T14 stopped. It finished: no overflow after repair
+(30.22% of the resources), no antenna violation, hold +15.3 ps at SS and
++12.4 ps at FF, and in the flow's mode setup +3.9 ps in the clk group. The
+inputs group reads -153.8 ps at u_lane0/clk_en and the lanes' test_mode
+pins, paths from the scan and test controls that the flow's mode leaves free
+and times at the core clock (run T11 read -168.9 ps there), which the
+sign-off modes time in shift and capture.
