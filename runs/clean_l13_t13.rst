@@ -308,3 +308,18 @@ inputs group reads -153.8 ps at u_lane0/clk_en and the lanes' test_mode
 pins, paths from the scan and test controls that the flow's mode leaves free
 and times at the core clock (run T11 read -168.9 ps there), which the
 sign-off modes time in shift and capture.
+
+Run L14's sign-off run, beside the stopped top, reads SIGNOFF PASS with 28
+checks, the lock check among them now that the clone stands beside the
+locked files:
+
+::
+
+   SIGNOFF PASS csc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+       record
+   figures: die_area_um2=22664 cell_area_um2=8234.7 power_mw=59.891
+            setup_slack_ns=0.014733 hold_slack_ns=0.010472
+
+Sign-off's setup slack is +14.73 ps at SS, beyond the aim of +10 ps, and
+its hold slack +10.47 ps at FF. IR drop and clock slew are run L13's (0.21%,
+44.3 ps).

@@ -42,7 +42,7 @@ T11    csc       GDS, whole sign-off     a82d613  +3.2        0         +4.8    
 T12    csc       GDS, signed off         08847e7  +3.7        0         +4.8      0         0      -          top_t12
 L13    csc_lane  GDS, signed off         69c6f4b  +9.8        0         +10.5     0         0      14,525     clean_l13_t13
 T13    csc       global route, stopped   69c6f4b  -175.4      -6,996    +9.4      112       -      -          clean_l13_t13
-L14    csc_lane  GDS, views              ee1fd47  +15.3       0         +10.5     0         0      -          clean_l13_t13
+L14    csc_lane  GDS, signed off         ee1fd47  +14.7       0         +10.5     0         0      -          clean_l13_t13
 T14    csc       global route, stopped   ee1fd47  -167.4      -7,667    +5.9      0         -      -          clean_l13_t13
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
@@ -112,8 +112,8 @@ route, which kept overflow through 159 extra iterations; its figures are
 the clock tree stage's report in the flow's mode, where the scan paths are
 timed at the core clock, and the overflow is that of the placed top routed
 alone (flow/probes/congestion.tcl). Runs L14 and T14 are `make signoff`
-of a clean clone of commit ee1fd47. Run L14's figures are its final stage's
-report; run T14 stopped on a floating point exception in its global route
+of a clean clone of commit ee1fd47. Run L14's figures are sign-off's, whose run
+reads SIGNOFF PASS with 28 checks passing; run T14 stopped on a floating point exception in its global route
 stage after routing with no overflow, and its figures are those of its
 clock tree stage and global route.
 

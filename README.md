@@ -13,9 +13,9 @@ The specification's targets are listed below against the measured results. Runs 
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 27 checks passing, die area goal included (22,664 of 23,000 um2) | L13 | 69c6f4b |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 28 checks passing, lock and die area goal included (22,664 of 23,000 um2); run L13 before it, 27 checks | L14, L13 | ee1fd47, 69c6f4b |
 | Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 building | T12, T15 | 08847e7, dece4f6 |
-| Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +9.84 ps setup at SS, +10.47 ps hold at FF (sign-off), 0.16 ps short of the aim; old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable | L13, T12 | 69c6f4b, 08847e7 |
+| Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +14.73 ps setup at SS, +10.47 ps hold at FF (sign-off; run L13 at the old final margin +9.84 ps); old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable | L14, T12 | ee1fd47, 08847e7 |
 | Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13 | 69c6f4b |
 | Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L13, T13 | 69c6f4b |
 | Lane utilization 54% within one point (cells over the outline less macros and halos) | 53.7%, 8,301 um2 of cells in 15,445 um2 (`make check-utilization`, with bad inputs at 52% and 56%) | L13 | 69c6f4b |
