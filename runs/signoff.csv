@@ -16,15 +16,15 @@ csc,timed_endpoints,123766
 csc,wire_length_um,1.06645e+06
 csc_lane,bench_cycles_per_tile,2
 csc_lane,bench_sector_latency_cycles,31
-csc_lane,cell_area_um2,8148.65
-csc_lane,core_area_um2,22363.4
-csc_lane,die_area_um2,22514.3
+csc_lane,cell_area_um2,8234.74
+csc_lane,core_area_um2,22517.4
+csc_lane,die_area_um2,22663.6
 csc_lane,excepted_endpoints,0
 csc_lane,exceptions,10
-csc_lane,hold_slack_ns,0.01057
+csc_lane,hold_slack_ns,0.010472
 csc_lane,period_ns,0.8888
-csc_lane,power_mw,59.4809
-csc_lane,setup_slack_ns,0.0079
+csc_lane,power_mw,59.891
+csc_lane,setup_slack_ns,0.014733
 csc_lane,synth_cells,57739
 csc_lane,timed_endpoints,68814
-csc_lane,wire_length_um,410194
+csc_lane,wire_length_um,413120

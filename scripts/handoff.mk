@@ -49,11 +49,15 @@ HANDOFF_COMMITTED := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(l
                      $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)))
 
 .SECONDEXPANSION:
-.PHONY: handoff handoff-commit-views handoff-selftest
+.PHONY: handoff handoff-lane handoff-top handoff-commit-views handoff-selftest
 .SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef.raw) \
             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/csc/csc_$(corner).lib.raw)
 
 handoff: $(HANDOFF)/manifest.rst
+
+# The committed views of one level, which sign-off's rebuilt check compares
+handoff-lane: $(addprefix $(HANDOFF)/,$(filter csc_lane/%,$(HANDOFF_COMMITTED)))
+handoff-top:  $(addprefix $(HANDOFF)/,$(filter csc/%,$(HANDOFF_COMMITTED)))
 
 # ============================================================================
 # Layout: the flow's final GDS, with its fill and taps

@@ -6,10 +6,13 @@
 #   1. the lane to placement;
 #   2. the lane from placement to its views, beside the top to placement
 #      (the top places on views of the placed lane);
-#   3. the top from scan stitching to its views, beside the lane's sign-off
-#      run (SIDE_JOBS jobs) and its chain shift simulation;
-#   4. the top's sign-off run, beside flat timing and the top's simulations
-#      (chain shift, four-state reset and BIST through the TAP);
+#   3. the top from scan stitching to its views, beside the lane's hand-off
+#      abstract and timing models (which sign-off's rebuilt check compares
+#      with the committed ones), its sign-off run (SIDE_JOBS jobs) and its
+#      chain shift simulation;
+#   4. the hand-off views of both levels (make handoff), then the top's
+#      sign-off run, beside flat timing and the top's simulations (chain
+#      shift, four-state reset and BIST through the TAP);
 #   5. the own checks, which read both sign-off runs' parasitics and activity,
 #      and the chain, pin and unit maps against the committed ones.
 # A stage that fails stops the run; a sign-off run or check that fails is
@@ -77,6 +80,7 @@ join $lane $top
 # 3. Top to GDS on the routed lane's views, beside the lane's sign-off run
 # ----------------------------------------------------------------------------
 (
+    step handoff_lane make handoff-lane
     step signoff_csc_lane signoff run signoff/csc_lane.toml --record -j "$SIDE_JOBS"
     step scan_shift_lane make scan-shift-lane
 ) &
@@ -96,6 +100,7 @@ join $top $side
     step bist_netlist make bist-netlist
 ) &
 side=$!
+step handoff make handoff
 step signoff_csc signoff run signoff/csc.toml --record -j "$THREADS"
 join $side
 

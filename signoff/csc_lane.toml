@@ -69,3 +69,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added in the flow; the RTL ties scan_out low"
+
+# Hand-off views committed beside the sources (scripts/handoff.mk, make
+# handoff-commit-views), compared with those of this build
+[[rebuilt]]
+committed = "views/csc_lane/csc_lane.lef"
+built     = "build/handoff/csc_lane/csc_lane.lef"
+
+[[rebuilt]]
+committed = "views/csc_lane/*.lib"
+built     = "build/handoff/csc_lane/*.lib"
