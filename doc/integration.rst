@@ -41,13 +41,19 @@ build/handoff/LEVEL/LEVEL.lef              abstract: outline, pins, obstructions
 build/handoff/LEVEL/LEVEL_slow.lib         timing model at SS, 0.63 V, 100 C
 build/handoff/LEVEL/LEVEL_typical.lib      timing model at TT, 0.70 V, 25 C
 build/handoff/LEVEL/LEVEL_fast.lib         timing model at FF, 0.77 V, 0 C
-build/handoff/LEVEL/LEVEL.v                netlist without physical cells, for timing and simulation
-build/handoff/LEVEL/LEVEL_physical.v       netlist with fill, tap and other physical cells, for LVS
+build/handoff/LEVEL/LEVEL.v                netlist with fill, tap and other physical cells, for LVS
+build/handoff/LEVEL/LEVEL_logic.v          netlist without physical cells, for timing and simulation
 build/handoff/LEVEL/LEVEL_slow.spef        parasitics for the SS corner
 build/handoff/LEVEL/LEVEL_typical.spef     parasitics for the TT corner
 build/handoff/LEVEL/LEVEL_fast.spef        parasitics for the FF corner
 build/handoff/LEVEL/LEVEL_MODE.sdc         constraints of each mode (section 4.3)
 =========================================  ==============================================================
+
+The abstract and the three timing models of each level are also committed
+beside the sources, in views/LEVEL/, with views/manifest.rst, which lists
+every view of the release build with its size, checksum and commit. The
+sign-off runs compare the committed abstract and models with those of the
+build that they judge.
 
 The kit has one extraction rule set for all corners, so the three SPEF files
 of a level carry the same resistance and capacitance. They are delivered per

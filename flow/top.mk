@@ -72,7 +72,7 @@ $(TOP)/2_4_pins.odb: $$(call sums,$(TOP)/2_3_srams.odb flow/top/place_pins.tcl f
 $(TOP)/2_5_tapcell.odb: $$(call sums,$(TOP)/2_4_pins.odb flow/top/tapcell.tcl $(TOP_COMMON))
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_5_tapcell.log flow/top/tapcell.tcl
 
-$(TOP)/3_pdn.odb: $$(call sums,$(TOP)/2_5_tapcell.odb flow/top/pdn.tcl $(TOP_COMMON))
+$(TOP)/3_pdn.odb: $$(call sums,$(TOP)/2_5_tapcell.odb flow/top/pdn.tcl flow/top/pin_clearance.tcl $(TOP_COMMON))
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_pdn.log flow/top/pdn.tcl
 
 # ============================================================================
@@ -257,3 +257,17 @@ $(TOP)/views/csc_%.spef: $$(call sums,$(TOP)/6_final.odb flow/top/views.tcl flow
 runs/images/csc_final.png: $(TOP)/6_final.gds flow/image.py
 	@mkdir -p $(@D)
 	FLOW_CONFIG=$(TOP_CONFIG) IMAGE_SOURCE=$< IMAGE_FILE=$@ klayout -zz -r flow/image.py
+
+# ============================================================================
+# Self-test of the pdn stage's pin clearance check: a VDD strap laid over a
+# west pin of the top's grid must fail it (tests/cases/pin_overlap.tcl)
+# ============================================================================
+
+.PHONY: check-pin-clearance-selftest
+check-pin-clearance-selftest: $(TOP)/3_pdn.odb
+	@mkdir -p $(BUILD)/selftest
+	@if ! FLOW_CONFIG=$(TOP_CONFIG) PDN_DB=$< $(OPENROAD) tests/cases/pin_overlap.tcl \
+	    > $(BUILD)/selftest/pin_overlap.log 2>&1; then \
+	    tail -3 $(BUILD)/selftest/pin_overlap.log; echo "pin clearance check did not fail its bad case as it should"; exit 1; \
+	fi
+	@grep "PIN OVERLAP CASE: check failed as it should" $(BUILD)/selftest/pin_overlap.log

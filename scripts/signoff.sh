@@ -112,6 +112,7 @@ step own_checks_selftest make own-checks-selftest
 step maps make check-maps
 step bist_netlist_selftest make -j 2 bist-netlist-selftest
 step maps_selftest make check-maps-selftest
+step pin_clearance_selftest make check-pin-clearance-selftest
 
 echo "$(date +%T) done"
 if [ -s "$FAILED" ]; then

@@ -97,6 +97,13 @@ foreach net {VDD VSS} {
 puts "pdn: $cut_vias vias to M7 by the edges taken out"
 puts "pdn: $cut M7 straps kept [expr {$keep / double($dbu)}] um from the south and north edges"
 
+# Straps on the west pin layers end as far from the west edge, and no pin
+# may meet a supply shape on its layer (flow/top/pin_clearance.tcl)
+source flow/top/pin_clearance.tcl
+lassign [trim_west_straps $keep] cut cut_vias cut_pins
+puts "pdn: $cut straps on $::cfg(PIN_LAYERS_H) kept [expr {$keep / double($dbu)}] um from the west edge, $cut_vias vias and $cut_pins supply pin shapes taken out"
+check_pin_clearance [expr {round($::cfg(PIN_GRID_SPACE) * $dbu)}]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
