@@ -44,6 +44,8 @@ L13    csc_lane  GDS, signed off         69c6f4b  +9.8        0         +10.5   
 T13    csc       global route, stopped   69c6f4b  -175.4      -6,996    +9.4      112       -      -          clean_l13_t13
 L14    csc_lane  GDS, signed off         ee1fd47  +14.7       0         +10.5     0         0      -          clean_l13_t13
 T14    csc       global route, stopped   ee1fd47  -167.4      -7,667    +5.9      0         -      -          clean_l13_t13
+L15    csc_lane  GDS, signed off         dece4f6  +14.7       0         +10.5     0         0      14,459     clean_l15_t15
+T15    csc       routed, stopped         dece4f6  +3.9        0         +12.4     0         2      -          clean_l15_t15
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -116,6 +118,12 @@ of a clean clone of commit ee1fd47. Run L14's figures are sign-off's, whose run
 reads SIGNOFF PASS with 28 checks passing; run T14 stopped on a floating point exception in its global route
 stage after routing with no overflow, and its figures are those of its
 clock tree stage and global route.
+Runs L15 and T15 are `make signoff` of a clean clone of commit dece4f6.
+Run L15's figures are sign-off's (SIGNOFF PASS, 28 checks passing), and
+equal run L14's; its area is the lane's cells and macros. Run T15 was
+stopped in its first ECO routing after detailed routing had left two shorts
+between west pins and supply straps; its timing figures are those of its
+global route in the flow's mode, and its DRC figure the routing's markers.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -5,19 +5,19 @@ It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the l
 
 ![Routed csc_lane](runs/images/csc_lane_final.png)
 
-The picture shows the routed lane of run L11 on the old outline (100.224 x 224.64 um), with the staging SRAMs at the north end and the residual SRAMs at the south end. runs/images/csc_final.png shows the routed top of run T12, and runs/images/csc_layout.png, csc_lane_units.png, csc_clock_tree.png and csc_lane_clock_tree.png show the top with the lanes drawn in, the lane's units and both clock trees of runs L12 and T12. Pictures of the new floorplan come with runs L13 and T13.
+The picture shows the routed lane of run L15 on its new outline (119.232 x 190.08 um), with its four SRAMs in the corners and every port on the west edge; runs/images/csc_lane_units.png shows its cells coloured by unit and runs/images/csc_lane_clock_tree.png its clock tree, also from run L15. runs/images/csc_final.png, csc_layout.png and csc_clock_tree.png show the top of run T12 on the old floorplan; pictures of the top on the new floorplan come with run T16.
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15 are `make signoff` of a clean clone of commit dece4f6 and were still building when these figures were taken. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639 and were building when these figures were taken. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 28 checks passing, lock and die area goal included (22,664 of 23,000 um2); run L13 before it, 27 checks | L14, L13 | ee1fd47, 69c6f4b |
-| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 building | T12, T15 | 08847e7, dece4f6 |
-| Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +14.73 ps setup at SS, +10.47 ps hold at FF (sign-off; run L13 at the old final margin +9.84 ps); old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable | L14, T12 | ee1fd47, 08847e7 |
-| Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13 | 69c6f4b |
-| Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L13, T13 | 69c6f4b |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 28 checks passing, lock and die area goal included (22,664 of 23,000 um2); with `--release` on the same build, 30 checks passing, the rebuilt check of the committed LEF and Liberty and the record check among them | L15 | dece4f6, f5238e6 (release run) |
+| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 routed with two shorts at west pins and was stopped, run T16 building | T12, T15, T16 | 08847e7, dece4f6, bf5a639 |
+| Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +14.73 ps setup at SS, +10.47 ps hold at FF (sign-off); old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable; new floorplan top at global route +3.9 ps setup in the clk group, +12.4 ps hold at FF (flow's mode) | L15, T12, T15 | dece4f6, 08847e7 |
+| Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13, L15 | 69c6f4b, dece4f6 |
+| Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L15, T15 | dece4f6 |
 | Lane utilization 54% within one point (cells over the outline less macros and halos) | 53.7%, 8,301 um2 of cells in 15,445 um2 (`make check-utilization`, with bad inputs at 52% and 56%) | L13 | 69c6f4b |
 | Channel between stacked lanes at most 12 um | 8.64 um | T13 floorplan | 69c6f4b |
 | Spine | 29.5% cell utilization, 2,056 nets across the centre line on 66.6% of the M5 and M7 tracks, estimated at placement (`make check-spine`); old floorplan routed 45.8% | T13 placement, T12 | 69c6f4b, 08847e7 |
@@ -49,8 +49,10 @@ What is closed and what is open:
 - Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
 - Run L13 (the lane of `make signoff` of commit 69c6f4b) reads SIGNOFF PASS on the new outline; run T13, its top, was stopped in global route, which kept overflow through 159 extra iterations at the west channel's mouth, where the placement's repair buffers had been legalized beside the way 0 data SRAM (runs/clean_l13_t13.rst). Commit 96c6be6 cuts the channel's last rows and buffers ports and lane outputs at their pins after placement; the placed top then routes globally with no overflow. Commit dbaf439 widens the final stages' SLVT margin with a hold guard.
 - Run T14 (commit ee1fd47) routed the placed top globally with no overflow (run T13: overflow through 159 extra iterations), then stopped on a floating point exception in the legalizer called by insert_buffer in the global route stage; commit dece4f6 leaves those buffers to placement and the ECO.
-- In progress: runs L15 and T15, `make signoff` of a clean clone of commit dece4f6 in /work/clean15, which are to give the one clean build of both levels on the new floorplan.
-- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L15 and T15), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the committed LEF and Liberty with sign-off's rebuilt check, and release 1.0.
+- Runs L15 and T15 (`make signoff` of a clean clone of commit dece4f6, resumed once at the same commit): the lane reads SIGNOFF PASS with 28 checks, and 30 with `--release` on the same build from commit f5238e6, which commits the lane's hand-off LEF and Liberty (views/csc_lane) and compares them in sign-off's rebuilt check. The top routed globally with no overflow, but its detailed routing left two shorts where the grid's M6 straps cross the west pins at the die edge (scan_in[10]'s pin inside a VDD strap), and the run was stopped in its first ECO routing (runs/clean_l15_t15.rst).
+- Commit bf5a639 cuts the supply straps on the west pin layers 0.75 um from the west edge, as the M7 straps already were at the south and north edges, and the grid stage now fails on any signal pin within 0.1 um of a supply shape on its layer (bad input tests/cases/pin_overlap.tcl, `make check-pin-clearance-selftest`). `make signoff` now writes the hand-off abstract and timing models before each sign-off run.
+- In progress: runs L16 and T16, `make signoff` of a clean clone of commit bf5a639 in /work/clean16, which are to give the one clean build of both levels on the new floorplan and release 1.0.
+- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L16 and T16), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
