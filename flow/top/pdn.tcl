@@ -14,16 +14,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Grid: M1 and M2 rails, M5 and M6 straps as in the lane, M7 straps over
-# the whole die, M8 and M9 meshes under the bumps. M8 and M9 carry no
-# signals, so their pairs stand 5.2 um apart: at 10.4 um, run T5 read
-# 2.93% of static drop at the lanes against the top's 2.1% share.
+# Grid: M1 and M2 rails, M5 and M6 straps in the spine and the channels,
+# M7 straps over the whole die, M8 and M9 meshes under the bumps. M8 and M9
+# carry no signals, so their pairs stand 5.2 um apart: at 10.4 um, run T5
+# read 2.93% of static drop at the lanes against the top's 2.1% share. On
+# run T15's routed top, with M5 and M6 at 5.4 um and M7 at 10.8 um, VSS read
+# 2.21%: 13.8 mV at the lanes' pins, carried mostly by M7, and 15.5 mV at
+# the clock root's buffers in the channel, carried by the rails' way to M5.
+# M7 at 5.4 um and M5 and M6 at 2.7 um read 1.86% (VDD 1.27%) there, and
+# the clock tree database of run T15 then routed globally with no overflow.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.000
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 1.000
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 5.2  -offset 1.000
 
