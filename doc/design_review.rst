@@ -195,8 +195,10 @@ L8   The first goal of 22,700 um2 left room    medium    Goals of 23,000 and 127
      the edges would need about 22,910 um2.              utilization check judges 54% within     (make
      The utilization check passed anything               one point.                              check-utilization-selftest)
      up to 70%.
-L9   The M8 and M9 straps were sized from      medium    Straps sized from the measured power,   top ir check at placement
-     the 1.4 W/mm2 planning estimate, while              at the widest that the spacing rule     and at sign-off (open)
-     run T12 drew about 2.4 W/mm2 on the new             allows at the 5.2 um pitch; 56 bumps
-     die; the bump count there is 56.                    (13.1).
+L9   The M8 and M9 straps were sized from      medium    Straps sized from the measured power,   sign-off's ir check on run
+     the 1.4 W/mm2 planning estimate, while              at the widest that the spacing rule     T15's routed top: VSS 2.21%
+     run T12 drew about 2.4 W/mm2 on the new             allows at the 5.2 um pitch; 56 bumps;   with the old M5 to M7
+     die; the bump count there is 56.                    M7 at 5.4 um and the spine's M5 and     pitches, 1.86% with the new
+                                                         M6 at 2.7 um (13.1).                    ones; the clean build's
+                                                                                                 sign-off (open)
 ===  ========================================  ========  ======================================  ========================

@@ -1161,8 +1161,10 @@ Layer  Direction   Level            Use
 =====  ==========  ===============  ==================================================
 M1     horizontal  lane and spine   follow-pin rails on every row
 M2     horizontal  lane and spine   follow-pin rails, strapped to M1
-M5     vertical    lane and spine   straps, connected to the macros' M4 supply pins
-M6     horizontal  lane and spine   straps, the lane's supply pins
+M5     vertical    lane and spine   straps, connected to the macros' M4 supply pins;
+                                    2.7 um apart in the spine and the channels
+M6     horizontal  lane and spine   straps, the lane's supply pins; 2.7 um apart in
+                                    the spine and the channels
 M7     vertical    top              straps over the whole die
 M8     horizontal  top              straps fed from M9
 M9     vertical    top              straps fed by the bumps
@@ -1186,16 +1188,36 @@ pitch. The top's straps are as follows.
 =====  ========  ========  =====================================================
 Layer  Width     Pitch     Note
 =====  ========  ========  =====================================================
-M7     0.544 um  10.8 um   a VDD and a VSS strap a pitch; they end 0.75 um from
+M7     0.544 um  5.4 um    a VDD and a VSS strap a pitch; they end 0.75 um from
                            the south and north edges, clear of the M7 pins
 M8     1.6 um    5.2 um    a VDD and a VSS strap a pitch, 1.0 um apart
 M9     1.6 um    5.2 um    a VDD and a VSS strap a pitch, 1.0 um apart
 =====  ========  ========  =====================================================
 
-With these straps the top's drop was 1.96% on the die of run T12 (285.12 x
-457.92 um, 54 bumps). The new die carries about 4% more current per unit
-area from 8% more bumps per unit area, so the drop is expected at or below
-that figure, and the top's ir check is run on the placed top before routing.
+With M7 at 10.8 um and M5 and M6 at 5.4 um, the top's drop was 1.96% on
+the die of run T12 (285.12 x 457.92 um, 54 bumps). On the new die the same
+grid read 2.21% on VSS in run T15 (sign-off's ir check on the routed top),
+over the top's share: 13.8 mV at the lanes' supply pins and 15.5 mV at the
+clock root's buffers in the channel, at the die's centre. Sign-off's check
+was run again on that top with each layer doubled in turn, as in the
+following table.
+
+=================================  ==========  ==========  =====================
+Grid (strap pitch)                 VDD drop    VSS drop    VSS worst place
+=================================  ==========  ==========  =====================
+M5, M6 5.4 um; M7 10.8 um          1.83%       2.21%       clock root buffers
+M7 5.4 um                          1.27%       2.12%       clock root buffers
+M5, M6 2.7 um                      1.83%       1.98%       lane 1 supply pins
+M6 2.7 um; M7 5.4 um               1.27%       2.05%       clock root buffers
+M5 2.7 um; M7 5.4 um               1.27%       1.91%       clock root buffers
+M5, M6 2.7 um; M7 5.4 um           1.27%       1.86%       clock root buffers
+=================================  ==========  ==========  =====================
+
+M7 carries the drop to the lanes' pins, and the rails' way to M5 the drop at
+the clock root. The last grid is used. It takes about 6% of the M5 tracks, 12% of
+the M6 tracks and 15% of the M7 tracks more; on run T15's clock tree
+database the top then routed globally with no overflow (32.6% of the
+resources used, against 30.2%), after 11 extra iterations instead of 3.
 
 13.2 Peak power
 ---------------

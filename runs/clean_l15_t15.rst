@@ -186,11 +186,66 @@ signoff/csc_lane.toml --release` (three jobs, 49 minutes):
 The release bars add nothing that fails on the lane: no item is open, the
 committed views equal the built ones, and the figures equal the record.
 
-5 Runs L16 and T16
-==================
+5 Static drop on the new die
+============================
+
+Sign-off's ir check needs routed nets, so it could not run on the placed top
+(specification, section 13.1). It was run on run T15's routed top (the
+database of its detailed routing, with the supply pins of the cells added
+after placement connected to VDD and VSS, and run L15's lane views), with
+`signoff run signoff/csc.toml --only ir` into a folder of its own:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 638 s
+         fail drop/VSS: 2.2134 % (at most 2.1), 15.5 mV at clkbuf_lanes_spine (162, 196.56)
+   drop/VDD: 1.8341 % (at most 2.1), 12.8 mV at u_lane0 (59.616, 92.967)
+
+On VSS the lanes' supply pins read up to 13.8 mV, and a row of clock root
+and port buffers in the channel at the die's centre 14.0 to 15.5 mV, over
+the top's share of 14.7 mV at 0.70 V. To find which layer carries which part,
+the grid of that database was taken up and laid again by the grid stage with
+one layer's pitch halved at a time (a probe beside the build, no routing
+redone), and the same check was run on each:
+
+==================================  ==========  ==========  =====================
+Grid (strap pitch)                  VDD drop    VSS drop    VSS worst place
+==================================  ==========  ==========  =====================
+as run T15 (M5, M6 5.4; M7 10.8)    1.83%       2.21%       clkbuf_lanes_spine
+the same, laid again                1.83%       2.21%       clkbuf_lanes_spine
+M7 5.4 um                           1.27%       2.12%       clkbuf_lanes_spine
+M5, M6 2.7 um                       1.83%       1.98%       u_lane1 supply pins
+M6 2.7 um, M7 5.4 um                1.27%       2.05%       clkbuf_lanes_spine
+M5 2.7 um, M7 5.4 um                1.27%       1.91%       clkbuf_lanes_spine
+M5, M6 2.7 um, M7 5.4 um            1.27%       1.86%       clkbuf_lanes_spine
+==================================  ==========  ==========  =====================
+
+The grid laid again reads as run T15's, so the probe keeps the stage's grid.
+M7 carries the drop to the lanes' pins (13.8 to 8.6 mV on VSS when halved),
+and M5 the drop at the clock root, whose buffers reach M5 along the rails.
+Commit e1f7865 takes the last grid. Its cost in tracks was measured by the
+global route stage on run T15's clock tree database with the new grid laid
+on it: no overflow, after 11 extra iterations instead of 3, and 32.56% of
+the resources used against 30.22%:
+
+::
+
+   M5              895343        415977           46.46%             0 /  0 /  0
+   M6              619964         54534            8.80%             0 /  0 /  0
+   M7              637824        203835           31.96%             0 /  0 /  0
+   Total          5249254       1709200           32.56%             0 /  0 /  0
+
+6 Runs L16, T16, L17 and T17
+============================
 
 Runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639 in
-/work/clean16, with an empty build folder under /var/cache, on twelve
+/work/clean16, started at 06:24:51. They were stopped at 06:54, in the
+lane's detailed routing, when the probe above showed that the top would
+fail its ir check with that grid.
+
+Runs L17 and T17 are `make signoff` of a clean clone of commit e1f7865 in
+/work/clean17, with an empty build folder under /var/cache, on twelve
 threads a stage and three jobs for the lane's sign-off run, started at
-06:24:51. Their lane stages have the inputs of run L15; the top's grid stage
-and everything after it differ by the cut at the west edge.
+07:29:06. Their lane stages have the inputs of run L15; the top's grid
+stage and everything after it differ by the cut at the west edge and the
+denser grid.

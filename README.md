@@ -9,7 +9,7 @@ The picture shows the routed lane of run L15 on its new outline (119.232 x 190.0
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639 and were building when these figures were taken. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17 are `make signoff` of a clean clone of commit e1f7865 and were building when these figures were taken. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Spine | 29.5% cell utilization, 2,056 nets across the centre line on 66.6% of the M5 and M7 tracks, estimated at placement (`make check-spine`); old floorplan routed 45.8% | T13 placement, T12 | 69c6f4b, 08847e7 |
 | SLVT at most 25% of cells | old floorplan: lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; sign-off's sdc check passes in runs L12 and T12 | T12 | 08847e7 |
-| Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak, 2.44% (17.1 mV) on each rail at 1.25 times peak | L13, T12 | 69c6f4b, 08847e7 |
+| Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak; new die, grid of run T12: 1.83% VDD, 2.21% VSS (15.5 mV), over the share; the grid of commit e1f7865 on the same routed top: 1.27% VDD (8.9 mV), 1.86% VSS (13.0 mV) at peak, 2.32% on VSS at 1.25 times peak | L15, T12, T15 probe | dece4f6, 08847e7, e1f7865 |
 | Idle standard-cell power at most 15% of full load | old floorplan: whole block 6.39%, lane 0.57% (`make check-idle_power`) | T12, L11 | 08847e7, 61c7e32 |
 | Peak power: all-macro BIST against the workload | old floorplan: whole block 195.59 against 235.92 mW (0.829), lane 42.35 against 48.13 mW (0.880) (`make check-peak_power`) | T12, L11 | 08847e7, 61c7e32 |
 | Chains within 2% of the longest | lane 787 to 788 flops, 0.13%; old floorplan top 0.75% (`make check-chain_balance`) | L13, T12 | 69c6f4b, 08847e7 |
@@ -51,8 +51,9 @@ What is closed and what is open:
 - Run T14 (commit ee1fd47) routed the placed top globally with no overflow (run T13: overflow through 159 extra iterations), then stopped on a floating point exception in the legalizer called by insert_buffer in the global route stage; commit dece4f6 leaves those buffers to placement and the ECO.
 - Runs L15 and T15 (`make signoff` of a clean clone of commit dece4f6, resumed once at the same commit): the lane reads SIGNOFF PASS with 28 checks, and 30 with `--release` on the same build from commit f5238e6, which commits the lane's hand-off LEF and Liberty (views/csc_lane) and compares them in sign-off's rebuilt check. The top routed globally with no overflow, but its detailed routing left two shorts where the grid's M6 straps cross the west pins at the die edge (scan_in[10]'s pin inside a VDD strap), and the run was stopped in its first ECO routing (runs/clean_l15_t15.rst).
 - Commit bf5a639 cuts the supply straps on the west pin layers 0.75 um from the west edge, as the M7 straps already were at the south and north edges, and the grid stage now fails on any signal pin within 0.1 um of a supply shape on its layer (bad input tests/cases/pin_overlap.tcl, `make check-pin-clearance-selftest`). `make signoff` now writes the hand-off abstract and timing models before each sign-off run.
-- In progress: runs L16 and T16, `make signoff` of a clean clone of commit bf5a639 in /work/clean16, which are to give the one clean build of both levels on the new floorplan and release 1.0.
-- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L16 and T16), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
+- Static drop on the new die (runs/clean_l15_t15.rst, section 5; specification, section 13.1): on run T15's routed top sign-off's ir check read VSS 2.21% (15.5 mV at the clock root's buffers in the channel, 13.8 mV at the lanes' pins) and VDD 1.83%, over the top's share of 2.1%. Laid again with each layer's strap pitch halved in turn, the same top read 1.86% and 1.27% with M7 at 5.4 um and the spine's M5 and M6 at 2.7 um, and its clock tree database routed globally with no overflow; commit e1f7865 takes that grid. Runs L16 and T16 (commit bf5a639) were stopped for it before the top's routing.
+- In progress: runs L17 and T17, `make signoff` of a clean clone of commit e1f7865 in /work/clean17, which are to give the one clean build of both levels on the new floorplan and release 1.0.
+- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L17 and T17), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
