@@ -4,7 +4,7 @@
 
 BUILD ?= build
 
-MAP_RUN         ?= T14 (lane L14)
+MAP_RUN         ?= T17 (lane L17)
 MAP_DIR         ?= $(BUILD)/maps
 MAP_SELFTEST    ?= $(BUILD)/selftest/maps
 MAP_TOP_ODB     ?= $(BUILD)/csc/6_final.odb
