@@ -165,7 +165,12 @@ and runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639.
 The first ECO round still had work that the flow meant to leave before
 routing: the 40 scan_out ports, which the stitch stage adds after the
 placement's port buffers, and 35 lane outputs whose routed load passed the
-lane model's limit less 20%. Both are placed by the ECO as before.
+lane model's limit less 20%. Both are placed by the ECO as before. The round
+also found 619 registers over 30 ps from the mean clock arrival at SS on the
+routed database (worst 84.4 ps, the cache's open_data registers), and
+brought them to 180 (worst 70.6 ps) by 133 clock buffers of another flavour;
+the clock tree and global route stages judge the branches on the placement
+and routing estimates, which the routed wires move.
 
 4 Lane release run
 ==================
