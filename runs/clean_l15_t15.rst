@@ -169,8 +169,9 @@ lane model's limit less 20%. Both are placed by the ECO as before. The round
 also found 619 registers over 30 ps from the mean clock arrival at SS on the
 routed database (worst 84.4 ps, the cache's open_data registers), and
 brought them to 180 (worst 70.6 ps) by 133 clock buffers of another flavour;
-the clock tree and global route stages judge the branches on the placement
-and routing estimates, which the routed wires move.
+most likely because the clock tree and global route stages judge the
+branches on the placement and routing estimates, which the routed wires
+move; the cause was not traced further.
 
 4 Lane release run
 ==================
