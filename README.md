@@ -19,8 +19,8 @@ The specification's targets are listed below against the measured results. Runs 
 | Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13, L15 | 69c6f4b, dece4f6 |
 | Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L15, T15 | dece4f6 |
 | Lane utilization 54% within one point (cells over the outline less macros and halos) | 53.7%, 8,301 um2 of cells in 15,445 um2 (`make check-utilization`, with bad inputs at 52% and 56%) | L13 | 69c6f4b |
-| Channel between stacked lanes at most 12 um | 8.64 um | T13 floorplan | 69c6f4b |
-| Spine | 29.5% cell utilization, 2,056 nets across the centre line on 66.6% of the M5 and M7 tracks, estimated at placement (`make check-spine`); old floorplan routed 45.8% | T13 placement, T12 | 69c6f4b, 08847e7 |
+| Channel between stacked lanes at most 12 um | 8.64 um between both pairs of lanes (`make check-channel`) | T17 placement | e1f7865 |
+| Spine | 30.1% cell utilization, 2,109 nets across the centre line on 68.3% of the M5 and M7 tracks, estimated at placement against the limit of 70% (`make check-spine`; run T13's placement read 66.6% before the denser grid); old floorplan routed 45.8% | T17 placement, T12 | e1f7865, 08847e7 |
 | SLVT at most 25% of cells | old floorplan: lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; sign-off's sdc check passes in runs L12 and T12 | T12 | 08847e7 |
 | Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak; new die, grid of run T12: 1.83% VDD, 2.21% VSS (15.5 mV), over the share; the grid of commit e1f7865 on the same routed top: 1.27% VDD (8.9 mV), 1.86% VSS (13.0 mV) at peak, 2.32% on VSS at 1.25 times peak | L15, T12, T15 probe | dece4f6, 08847e7, e1f7865 |
@@ -44,7 +44,7 @@ What is closed and what is open:
 - Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels (runs/mutant_survivors.rst).
 - Signed off on the old floorplan: the lane (runs L11 and L12, SIGNOFF PASS, 27 checks) and the top (run T12, SIGNOFF PASS, 29 checks), with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, with its later stages driven outside the checkout, so it is not one clean build.
 - New floorplan (specification, sections 12 and 13; doc/design_review.rst, findings L1 to L9): lane 119.232 x 190.08 um with its SRAMs in its corners, die 323.136 x 388.8 um with 56 bumps (7 x 8), M8 and M9 straps as wide as the spacing rule allows at the 5.2 um pitch. The floorplan check asserts the aspect and the port edge and rejects the 2.24:1 outline; the utilization check judges 54% within one point and rejects 52% and 56%.
-- Flow changes for convergence before detailed routing (runs/clean_l13_t13.rst): an ECO round with nothing to change copies its database; leaf clock buffers move to their loads in the clock tree stage (leaf buffers with a load over 20 um from 237 to 96 on run T12's stitched top); port and lane output buffers are placed at global route; the placement-time lane views hold the routed views' input tables and output limits.
+- Flow changes for convergence before detailed routing (runs/clean_l13_t13.rst): an ECO round with nothing to change copies its database; leaf clock buffers move to their loads in the clock tree stage (leaf buffers with a load over 20 um from 237 to 96 on run T12's stitched top); port and lane output buffers go in at placement (also at global route until commit dece4f6); the placement-time lane views hold the routed views' input tables and output limits.
 - Traced: an ECO routing keeps every wire that it reads but works through the whole die, and on a database with nothing to change it counted 648 markers and rerouted 292 of 67,531 nets, 212 of them clock nets (flow/probes/wire_compare.py). The markers' places and the cause of DRT-1231 inside the router were not found.
 - Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
 - Run L13 (the lane of `make signoff` of commit 69c6f4b) reads SIGNOFF PASS on the new outline; run T13, its top, was stopped in global route, which kept overflow through 159 extra iterations at the west channel's mouth, where the placement's repair buffers had been legalized beside the way 0 data SRAM (runs/clean_l13_t13.rst). Commit 96c6be6 cuts the channel's last rows and buffers ports and lane outputs at their pins after placement; the placed top then routes globally with no overflow. Commit dbaf439 widens the final stages' SLVT margin with a hold guard.
@@ -53,7 +53,7 @@ What is closed and what is open:
 - Commit bf5a639 cuts the supply straps on the west pin layers 0.75 um from the west edge, as the M7 straps already were at the south and north edges, and the grid stage now fails on any signal pin within 0.1 um of a supply shape on its layer (bad input tests/cases/pin_overlap.tcl, `make check-pin-clearance-selftest`). `make signoff` now writes the hand-off abstract and timing models before each sign-off run.
 - Static drop on the new die (runs/clean_l15_t15.rst, section 5; specification, section 13.1): on run T15's routed top sign-off's ir check read VSS 2.21% (15.5 mV at the clock root's buffers in the channel, 13.8 mV at the lanes' pins) and VDD 1.83%, over the top's share of 2.1%. Laid again with each layer's strap pitch halved in turn, the same top read 1.86% and 1.27% with M7 at 5.4 um and the spine's M5 and M6 at 2.7 um, and its clock tree database routed globally with no overflow; commit e1f7865 takes that grid. Runs L16 and T16 (commit bf5a639) were stopped for it before the top's routing.
 - In progress: runs L17 and T17, `make signoff` of a clean clone of commit e1f7865 in /work/clean17, which are to give the one clean build of both levels on the new floorplan and release 1.0.
-- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L17 and T17), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die (sign-off's ir check needs routed nets, so it cannot run on the placed top: it read "extraction found no routed net"), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
+- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L17 and T17), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in the clean build (sign-off's ir check needs routed nets; on run T15's routed top it read 1.86% on VSS with the grid of commit e1f7865), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
