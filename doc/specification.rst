@@ -1100,8 +1100,12 @@ Its width is set by these wires, which are estimated at mid-height in the
 following table. The project's spine check (make check-spine) counts the
 nets across the die's centre line inside the spine against its 3,087 M5
 and M7 tracks. It estimates 2,056 nets (66.6%) from the pins of the placed
-top on the new floorplan and reads 1,413 routed nets (45.8%) on the routed
-top of run T12, where 656 more cross the line on M3.
+top on the new floorplan (2,109, 68.3%, in run T17) and reads 1,413 routed
+nets (45.8%) on the routed top of run T12, where 656 more cross the line on
+M3. The check counts each layer's tracks by its pitch and leaves out the
+supply straps, which with the grid of section 13.1 take about 12% of the M5
+and 27% of the M7 routing resources (twice the share that halving their
+pitch took at global route), so its estimate is low by that share.
 
 =======================================  =====  ==================================
 Path                                     Wires  Content

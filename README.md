@@ -20,7 +20,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L15, T15 | dece4f6 |
 | Lane utilization 54% within one point (cells over the outline less macros and halos) | 53.7%, 8,301 um2 of cells in 15,445 um2 (`make check-utilization`, with bad inputs at 52% and 56%) | L13 | 69c6f4b |
 | Channel between stacked lanes at most 12 um | 8.64 um between both pairs of lanes (`make check-channel`) | T17 placement | e1f7865 |
-| Spine | 30.1% cell utilization, 2,109 nets across the centre line on 68.3% of the M5 and M7 tracks, estimated at placement against the limit of 70% (`make check-spine`; run T13's placement read 66.6% before the denser grid); old floorplan routed 45.8% | T17 placement, T12 | e1f7865, 08847e7 |
+| Spine | 30.1% cell utilization, 2,109 nets across the centre line on 68.3% of its 3,087 M5 and M7 tracks, estimated at placement against the limit of 70% (`make check-spine`); the check counts each layer's tracks by pitch and leaves out the supply straps, which with the grid of commit e1f7865 take about 12% of the M5 and 27% of the M7 routing resources (global route on run T15's clock tree database); old floorplan routed 45.8% | T17 placement, T12 | e1f7865, 08847e7 |
 | SLVT at most 25% of cells | old floorplan: lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; sign-off's sdc check passes in runs L12 and T12 | T12 | 08847e7 |
 | Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak; new die, grid of run T12: 1.83% VDD, 2.21% VSS (15.5 mV), over the share; the grid of commit e1f7865 on the same routed top: 1.27% VDD (8.9 mV), 1.86% VSS (13.0 mV) at peak, 2.32% on VSS at 1.25 times peak | L15, T12, T15 probe | dece4f6, 08847e7, e1f7865 |
