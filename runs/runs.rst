@@ -46,6 +46,9 @@ L14    csc_lane  GDS, signed off         ee1fd47  +14.7       0         +10.5   
 T14    csc       global route, stopped   ee1fd47  -167.4      -7,667    +5.9      0         -      -          clean_l13_t13
 L15    csc_lane  GDS, signed off         dece4f6  +14.7       0         +10.5     0         0      14,459     clean_l15_t15
 T15    csc       routed, stopped         dece4f6  +3.9        0         +12.4     0         2      -          clean_l15_t15
+L16    csc_lane  routing, stopped        bf5a639  -           -         -         -         -      -          clean_l15_t15
+T16    csc       stopped before route    bf5a639  -           -         -         -         -      -          clean_l15_t15
+L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5     0         0      14,459     release_1_0
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -124,6 +127,12 @@ equal run L14's; its area is the lane's cells and macros. Run T15 was
 stopped in its first ECO routing after detailed routing had left two shorts
 between west pins and supply straps; its timing figures are those of its
 global route in the flow's mode, and its DRC figure the routing's markers.
+Runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639,
+stopped in the lane's detailed routing when a probe on run T15's routed top
+showed that the top's grid would fail its ir check. Runs L17 and T17 are
+`make signoff` of a clean clone of commit e1f7865, the release build of
+release 1.0. Run L17's figures are sign-off's (SIGNOFF PASS, 29 checks
+passing; 30 with `--release`), and equal run L15's.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
