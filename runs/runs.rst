@@ -48,7 +48,8 @@ L15    csc_lane  GDS, signed off         dece4f6  +14.7       0         +10.5   
 T15    csc       routed, stopped         dece4f6  +3.9        0         +12.4     0         2      -          clean_l15_t15
 L16    csc_lane  routing, stopped        bf5a639  -           -         -         -         -      -          clean_l15_t15
 T16    csc       stopped before route    bf5a639  -           -         -         -         -      -          clean_l15_t15
-L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5     0         0      14,459     release_1_0
+L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
+T17    csc       global route, failed    e1f7865  -           -         -6.5      -         -      -          clean_l17_t17
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -130,9 +131,11 @@ global route in the flow's mode, and its DRC figure the routing's markers.
 Runs L16 and T16 are `make signoff` of a clean clone of commit bf5a639,
 stopped in the lane's detailed routing when a probe on run T15's routed top
 showed that the top's grid would fail its ir check. Runs L17 and T17 are
-`make signoff` of a clean clone of commit e1f7865, the release build of
-release 1.0. Run L17's figures are sign-off's (SIGNOFF PASS, 29 checks
-passing; 30 with `--release`), and equal run L15's.
+`make signoff` of a clean clone of commit e1f7865. Run L17's figures are sign-off's (SIGNOFF PASS, 29 checks passing; 30
+with `--release`), and equal run L15's. Run T17 stopped in its global route
+stage, whose incremental route ended congested (GRT-0116) after a hold
+repair of 3 hours; its hold figure is that repair's last. Runs L18 and T18
+are `make signoff` of a clean clone of commit a6e5e9c.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
