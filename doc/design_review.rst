@@ -173,9 +173,13 @@ L2   The planned size is off by more than      medium    Planned size about 58,0
 L3   The top does not converge before          high      A round with nothing to change copies   stage times, markers and
      detailed routing. Run T11 needed three              its database; leaf clock buffers move   ECO counts in the record
      ECO rounds and run T12 a clock round,               to their loads in the clock tree        of the clean build
-     each ECO routing took about 40 minutes              stage; port and lane output buffers     (open)
-     from several hundred markers, and                   at global route; placement-time lane
-     DRT-1231 stopped two attempts.                      views with the output limits.
+     each ECO routing took about 40 minutes              stage; port and lane output buffers     (open); run T17's global
+     from several hundred markers, and                   at placement; placement-time lane       route stage (3 hours,
+     DRT-1231 stopped two attempts.                      views with the output limits; the       congested) against the
+                                                         top's global route holds no tracks      probe on its clock tree
+                                                         back and times its repairs on the       database (under 2
+                                                         routed estimate of the nets they        minutes)
+                                                         leave.
 L4   Margins are thin: +3.7 ps setup and       medium    Closure on the new floorplan aims at    sign-off and flat timing
      +4.8 ps hold at sign-off, +0.08 and                 +10 ps setup at SS and +5 ps hold at    of the clean build (open)
      +1.2 ps in flat timing.                             FF beyond the uncertainty.
