@@ -201,6 +201,27 @@ repairs. A probe of the same kind that rerouted the whole die after the
 repairs read -18.7 ps, since the clock nets were routed again as well, so
 the stage keeps the incremental route.
 
+The stage with commit a6e5e9c, run on run T17's clock tree database as a
+probe (the clock tree database of run T18 has the same inputs), wrote its
+database in 6 minutes on two threads. Its report reads setup -17.9 ps at SS
+in the clk group (27 endpoints under 0 ps, worst
+u_steer.g_table[1].g_entry[1].wait_slot_bank_reg[0], launched by
+u_steer.cand_base_reg[23] through a leaf buffer that its 24-load parent net
+makes 161.7 ps slow) and hold -5.2 ps at FF. Two further probes on that
+database show what the stage leaves:
+
+* A second round of the same repairs took 3 minutes and put 564 more hold
+  buffers in, after which setup read -33.6 ps (lane_in_base[123]).
+* A setup repair on the routed estimate alone, each move rerouted at once
+  (151 iterations, 3.5 minutes, in the flow's mode), brought the clk group
+  to +5.2 ps with no endpoint under 0 ps, and hold to -9.6 ps at FF.
+
+Run T18 was already building with the stage as committed, so these figures
+are not in its flow: its ECO on the routed database repairs setup in the
+functional mode and hold at 8 ps, as in every run since T6. A setup repair
+on the routed estimate at the end of the global route stage is the next
+change that these figures support.
+
 Run T17 does not give a sign-off. Runs L18 and T18 are `make signoff` of a
 clean clone of commit a6e5e9c in /work/clean18, with an empty build folder
 under /var/cache, on twelve threads a stage and three jobs for the lane's
