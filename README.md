@@ -9,7 +9,7 @@ The picture shows the routed lane of run L15 on its new outline (119.232 x 190.0
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17, `make signoff` of a clean clone of commit e1f7865, signed off the lane again (SIGNOFF PASS, 29 checks; 30 with `--release`, equal to run L15) and stopped in the top's global route stage, whose hold repair ran for 3 hours and whose incremental route then ended congested (runs/clean_l17_t17.rst); commit a6e5e9c holds no tracks back there and times the repairs on the routed estimate of the nets they leave. Runs L18 and T18 are `make signoff` of a clean clone of commit a6e5e9c and were building when these figures were taken. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17, `make signoff` of a clean clone of commit e1f7865, signed off the lane again (SIGNOFF PASS, 29 checks; 30 with `--release`, equal to run L15) and stopped in the top's global route stage, whose hold repair ran for 3 hours and whose incremental route then ended congested (runs/clean_l17_t17.rst); commit a6e5e9c holds no tracks back there and times the repairs on the routed estimate of the nets they leave. Runs L18 and T18 are `make signoff` of a clean clone of commit a6e5e9c; when these figures were taken the lane had repeated run L17 through its views, and the top's global route stage had finished in 3.5 minutes with no overflow and was in detailed routing. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
@@ -53,7 +53,7 @@ What is closed and what is open:
 - Commit bf5a639 cuts the supply straps on the west pin layers 0.75 um from the west edge, as the M7 straps already were at the south and north edges, and the grid stage now fails on any signal pin within 0.1 um of a supply shape on its layer (bad input tests/cases/pin_overlap.tcl, `make check-pin-clearance-selftest`). `make signoff` now writes the hand-off abstract and timing models before each sign-off run.
 - Static drop on the new die (runs/clean_l15_t15.rst, section 5; specification, section 13.1): on run T15's routed top sign-off's ir check read VSS 2.21% (15.5 mV at the clock root's buffers in the channel, 13.8 mV at the lanes' pins) and VDD 1.83%, over the top's share of 2.1%. Laid again with each layer's strap pitch halved in turn, the same top read 1.86% and 1.27% with M7 at 5.4 um and the spine's M5 and M6 at 2.7 um, and its clock tree database routed globally with no overflow; commit e1f7865 takes that grid. Runs L16 and T16 (commit bf5a639) were stopped for it before the top's routing.
 - Runs L17 and T17 (`make signoff` of a clean clone of commit e1f7865): the lane reads SIGNOFF PASS with 29 checks (30 with `--release`), equal to run L15. The top's global route needed 10 extra iterations on the denser grid with a tenth of the tracks held back, the clock nets came out longer, and hold read -85.3 ps over 2,487 endpoints; the hold repair, each of whose buffers rerouted at once at 2 to 5 s on this grid, ran for 3 hours, and the incremental route then ended congested (GRT-0116). Commit a6e5e9c holds no tracks back (1 extra iteration, hold -39.3 ps on the same database) and times that stage's repairs on the routed estimate of the nets they leave and the placement estimate of those they change (under 2 minutes; runs/clean_l17_t17.rst).
-- In progress: runs L18 and T18, `make signoff` of a clean clone of commit a6e5e9c in /work/clean18, which are to give the one clean build of both levels on the new floorplan and release 1.0.
+- In progress: runs L18 and T18, `make signoff` of a clean clone of commit a6e5e9c in /work/clean18, started at 13:00:07, which are to give the one clean build of both levels on the new floorplan and release 1.0. The lane repeated run L17 pass for pass through its views. The top's global route stage took 3.5 minutes (run T17: 3 hours): no overflow after 1 extra iteration (27.22% of the resources), 1,487 hold buffers, and in the flow's mode setup -17.9 ps at SS in the clk group (27 endpoints under 0 ps, worst a steering table entry launched through a leaf buffer that its 24-load parent net makes 161.7 ps slow) and hold -5.2 ps at FF; the ECO on the routed database takes both. A probe on the same database brought setup to +5.2 ps with a setup repair on the routed estimate in 3.5 minutes, which run T18's flow does not have (runs/clean_l17_t17.rst, section 4).
 - Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L18 and T18), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in the clean build (sign-off's ir check needs routed nets; on run T15's routed top it read 1.86% on VSS with the grid of commit e1f7865), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
