@@ -50,7 +50,7 @@ L16    csc_lane  routing, stopped        bf5a639  -           -         -       
 T16    csc       stopped before route    bf5a639  -           -         -         -         -      -          clean_l15_t15
 L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
 T17    csc       global route, failed    e1f7865  -           -         -6.5      -         -      -          clean_l17_t17
-L18    csc_lane  GDS and views           a6e5e9c  +15.3       0         +10.5     0         0      -          clean_l17_t17
+L18    csc_lane  GDS, signed off         a6e5e9c  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
 T18    csc       global route            a6e5e9c  -17.9       -         -5.2      0         -      -          clean_l17_t17
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
@@ -138,7 +138,8 @@ with `--release`), and equal run L15's. Run T17 stopped in its global route
 stage, whose incremental route ended congested (GRT-0116) after a hold
 repair of 3 hours; its hold figure is that repair's last. Runs L18 and T18
 are `make signoff` of a clean clone of commit a6e5e9c, in progress: run
-L18's figures are its final stage's, equal to run L17's, and run T18's those
+L18's figures are sign-off's (SIGNOFF PASS, 29 checks passing), equal to
+run L17's, and run T18's those
 of its global route stage in the flow's mode (setup in the clk group).
 
 Area is the standard-cell area with taps and repair buffers, without macros,

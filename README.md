@@ -9,7 +9,7 @@ The picture shows the routed lane of run L15 on its new outline (119.232 x 190.0
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17, `make signoff` of a clean clone of commit e1f7865, signed off the lane again (SIGNOFF PASS, 29 checks; 30 with `--release`, equal to run L15) and stopped in the top's global route stage, whose hold repair ran for 3 hours and whose incremental route then ended congested (runs/clean_l17_t17.rst); commit a6e5e9c holds no tracks back there and times the repairs on the routed estimate of the nets they leave. Runs L18 and T18 are `make signoff` of a clean clone of commit a6e5e9c; when these figures were taken the lane had repeated run L17 through its views, and the top's global route stage had finished in 3.5 minutes with no overflow and was in detailed routing. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17, `make signoff` of a clean clone of commit e1f7865, signed off the lane again (SIGNOFF PASS, 29 checks; 30 with `--release`, equal to run L15) and stopped in the top's global route stage, whose hold repair ran for 3 hours and whose incremental route then ended congested (runs/clean_l17_t17.rst); commit a6e5e9c holds no tracks back there and times the repairs on the routed estimate of the nets they leave. Runs L18 and T18 are `make signoff` of a clean clone of commit a6e5e9c; when these figures were taken the lane had repeated run L17 through its views and its sign-off run (SIGNOFF PASS, 29 checks), and the top's global route stage had finished in 3.5 minutes with no overflow and was in detailed routing. Top figures marked old floorplan are those of run T12.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
