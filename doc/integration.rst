@@ -136,8 +136,10 @@ trst_n  1 tck period     TAP to Test-Logic-Reset, IR to IDCODE, BIST_CTRL to zer
 
 From the 4th rising clk edge after rst_n falls until the cache is initialised,
 no channel accepts a transfer (tileN_ready, md_rsp_ready, wrN_valid and
-md_req_valid are low). Transfers not accepted before the reset are lost. In
-test_mode the synchronizer is bypassed, so that scan controls the core reset.
+md_req_valid are low). Transfers not accepted before the reset are lost. The
+memory side of the metadata channel is reset with rst_n, so a fill accepted
+before the reset is never answered after it. In test_mode the synchronizer is
+bypassed, so that scan controls the core reset.
 
 4.3 Modes
 ---------
@@ -150,7 +152,8 @@ Mode     clk         test_mode  scan_en  Timed paths
 =======  ==========  =========  =======  ===================================================
 func     888.8 ps    0          0        the function, SRAM collars in functional position
 bist     888.8 ps    0          0        BIST engines to the SRAMs, collars in BIST position
-shift    5.0 ns      1          1        scan shift through the lockup latches
+shift    5.0 ns      1          free     scan shift through the lockup latches, and scan_en
+                                         to every SE pin and clock gate test enable
 capture  888.8 ps    1          0        at-speed capture
 tap      888.8 ps    0          0        TAP ports, the tck domain and its crossings to clk
 =======  ==========  =========  =======  ===================================================
@@ -231,15 +234,17 @@ peak case                                     the 2:1 workload; all-macro      p
 power at peak (TT, workload)                  301.8 mW, each lane 59.48 mW     sign-off power, run T12
 current per rail at peak                      479 mA at 0.63 V (431 mA at      from the power above
                                               TT's 0.70 V)
-static drop limit, lane share                 0.3% (1.9 mV), lane M6 pins to   specification, 13.3
+static drop limit, lane share                 0.3% (2.1 mV), lane M6 pins to   specification, 13.3
                                               its cells and macros
-static drop limit, top share                  2.1% (13.2 mV), bumps to the     specification, 13.3
+static drop limit, top share                  2.1% (14.7 mV), bumps to the     specification, 13.3
                                               lane pins and the spine's cells
 static drop, lane                             0.205% (1.43 mV)                 sign-off IR, run L11
 static drop, top                              1.955% (13.7 mV)                 sign-off IR, run T12
 ============================================  ===============================  ====================
 
-The two shares add to 2.4% at peak, which is 3% at 1.25 times peak. They
+Every drop share and figure is of TT's 0.70 V at the workload's power at TT,
+which is what sign-off's ir check measures. The two shares add to 2.4% at
+peak (16.8 mV), which is 3% (21.0 mV) at 1.25 times peak. They
 run from the bump pads inward, so any drop of the chip's package and supply
 up to the pads counts outside them. Every SRAM power figure is an
 estimate (section 9).
@@ -264,6 +269,11 @@ Step        test_mode  scan_en  clk
 shift       1          1        5.0 ns (200 MHz), as many cycles as the longest chain
 capture     1          0        888.8 ps, at-speed
 ==========  =========  =======  ==============================================================
+
+scan_en is timed in shift mode from its 2.0 ns budget to every SE pin and
+clock gate test enable within one shift period. It must fall within 2.0 ns
+of the last shift edge, and the first capture pulse may come one shift period
+(5.0 ns) after that edge, so no dead cycle is needed beyond that period.
 
 scan_en is the test enable of every clock gate, and test_mode opens the
 lanes' and the cache's clock enables, so every scanned flop is clocked in

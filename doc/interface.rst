@@ -83,7 +83,8 @@ rst_n              in     1      reset, active low, asynchronous, synchronized i
 scan_in            in     40     scan chain inputs
 scan_out           out    40     scan chain outputs
 scan_en            in     1      scan shift enable, test enable of every clock gate
-test_mode          in     1      scan test mode: reset synchronizer bypassed, clock gates open
+test_mode          in     1      scan test mode: reset synchronizer bypassed, clock gates open;
+                                 with scan_en low the function is unchanged
 tck                in     1      TAP clock, 50 MHz, asynchronous to clk
 tms                in     1      TAP mode select
 tdi                in     1      TAP data in
@@ -158,7 +159,8 @@ A BIST run starts on a rising edge of bist_run. bist_done rises when every
 selected macro has been tested and stays high with bist_fail and
 bist_fail_addr unchanged until bist_run falls, which clears bist_done. The top
 raises bist_run only while the lane is idle and keeps clk_en high during the
-run.
+run and for at least 3 cycles after bist_run falls (8 in the top), since the
+lane clears bist_done only on enabled edges after it sees bist_run low.
 
 4 TAP registers
 ===============

@@ -324,7 +324,9 @@ therefore finds the tile's sectors already written.
 
 With both wrN_ready high, the metadata channel idle and no other tile in the
 block, the first sector of a tile is valid on a write channel at most 40 cycles
-after the cycle in which its last beat was accepted.
+after its last beat is accepted. The count is in clk edges, from the edge that
+accepts the last beat to the first edge at which the sector is valid on a
+write channel, at P = 32, the width at which the top instantiates the lanes.
 
 7 Metadata cache
 ================
@@ -349,8 +351,9 @@ Tag word bits  Content
 [63:61]        zero
 =============  ==========================================
 
-The set index of line L is L[7:0] xor L[15:8], so surfaces whose metadata
-bases lie 4 KB apart (L differing in bit 8) do not share a set.
+The set index of line L is L[7:0] xor L[15:8], so the lines at one offset in
+two surfaces whose metadata bases lie 4 KB apart (L differing in bit 8) do not
+share a set.
 
 7.2 Open lines
 --------------
@@ -359,9 +362,9 @@ Four lines are held open in flops, each with its line address, way, data, a
 dirty bit and a 32-bit written mask. A line is never open twice. Codes wait in
 a code queue in front of the cache and are merged in order into the open line
 of their line address, setting the slot's bit in the written mask. A code
-whose line is not open takes the least recently used open line, which is first
-written to its way in the data SRAM (marking the way dirty if the open line
-was), and then looks the new line up.
+whose line is not open takes an open line chosen as section 7.3 gives, which
+is first written to its way in the data SRAM (marking the way dirty if the
+open line was), and then looks the new line up.
 
 7.3 Hit, miss and fill
 ----------------------
@@ -419,7 +422,8 @@ absorb four channels that change line in the same cycles.
 After every reset and after every BIST run that includes a cache SRAM, the
 cache writes all 256 tag words as invalid with LRU 0. This takes 256 cycles.
 The cache clock stays enabled and every tileN_ready stays low until it is done.
-All tileN_ready may rise at most 300 cycles after rst_n rises. A request
+All tileN_ready may rise at most 300 cycles after rst_n rises, unless a BIST
+run started after the reset holds them (section 10.2). A request
 for initialisation waits until no line change, flush, fill or request is in
 progress, and then drops the open lines.
 
@@ -665,7 +669,9 @@ rst_n     8 clk cycles    every core register: lanes empty, FIFOs and code queue
                           zero, open lines dropped, cache initialised (section 7.4), BIST run
                           aborted with its results cleared; the TAP is not affected
 trst_n    1 TCK period    TAP controller to Test-Logic-Reset, IR to IDCODE, BIST_CTRL to zero;
-                          the core is not affected, and a BIST run in progress completes
+                          the core is not affected, and a BIST run in progress completes; a
+                          start that trst_n clears less than 3 clk cycles after it is
+                          written may start no run
 ========  ==============  ========================================================================
 
 The minimum rst_n length covers the synchronizer (2 cycles), the distribution
@@ -675,8 +681,12 @@ input register (1), with 3 cycles of margin.
 From the 4th rising clk edge after rst_n falls until the cache initialisation
 ends, no port accepts a transfer: tileN_ready, md_rsp_ready, wrN_valid and
 md_req_valid are low. Sectors, codes and metadata lines not yet accepted on
-their channels when the reset arrives are lost. A reset does not restart a BIST
-run whose start bit is still set; a new run needs start written 0 and then 1.
+their channels when the reset arrives are lost. The memory side of the metadata
+channel is reset with rst_n, so a fill accepted before the reset is never
+answered after it. A reset does not restart a BIST run whose start bit is still
+set, and a new run needs start written 0 and then 1. A start written while
+rst_n is low, or less than 3 clk cycles after it rises, may start no run. Write
+start 0 and then 1 again.
 
 9.4 Modes
 ---------
@@ -689,10 +699,17 @@ Mode     clk         test_mode  scan_en  Timed paths
 =======  ==========  =========  =======  =====================================================
 func     888.8 ps    0          0        the function, SRAM collars in functional position
 bist     888.8 ps    0          0        BIST engines to SRAMs, collars in BIST position
-shift    5.0 ns      1          1        scan shift through the lockup latches
+shift    5.0 ns      1          free     scan shift through the lockup latches, and scan_en
+                                         to every SE pin and clock gate test enable
 capture  888.8 ps    1          0        at-speed capture
 tap      888.8 ps    0          0        TAP ports, TCK domain, TCK to core crossings
 =======  ==========  =========  =======  =====================================================
+
+Shift mode holds no value on scan_en, so its tree is timed from its 40% budget
+within one shift period. The first capture pulse must therefore follow the last
+shift edge by at least one shift period (5.0 ns), and scan_en must be low from
+2.0 ns after that edge. With scan_en low, test_mode only bypasses the reset
+synchronizer and opens the clock gates. The function is unchanged.
 
 10 Test
 =======
@@ -786,7 +803,8 @@ failing address (zero where none failed). The results return to TCK through a
 synchronized done bit and stay unchanged until the next run starts. After a
 run that includes a cache SRAM the cache is initialised again (section 7.4),
 so every cached metadata line is lost: flush before BIST. The contents of the
-lane SRAMs are never needed across a run.
+lane SRAMs are never needed across a run. A run with mask 0 tests no macro.
+It drains the block with every tileN_ready low and reads done 0.
 
 10.3 TAP
 --------
@@ -1257,17 +1275,18 @@ has a typical corner only.
 13.3 Static drop
 ----------------
 
-The static drop limit is 3% per rail at 1.25 times peak. Static drop scales
-with current, so the limit is 2.4% at peak (15.1 mV at 0.63 V). The drops of
-the two levels add, since the lane's drop is taken from its M6 pins and the
-top's from the bumps to those pins, so the limit is divided between them as
-follows.
+The static drop limit is 3% per rail at 1.25 times peak. Drops are stated
+as shares of the typical corner's 0.70 V at the workload's power at that
+corner, which is what sign-off's ir check measures. Static drop scales with
+current, so the limit is 2.4% at peak (16.8 mV). The drops of the two levels
+add, since the lane's drop is taken from its M6 pins and the top's from the
+bumps to those pins, so the limit is divided between them as follows.
 
 =======  ==========  =========  ==================================================
-Level    Share       At 0.63 V  Path
+Level    Share       At 0.70 V  Path
 =======  ==========  =========  ==================================================
-lane     0.3%        1.9 mV     lane M6 pins to every cell and macro of the lane
-top      2.1%        13.2 mV    bumps through M9, M8 and M7 to the lane pins and
+lane     0.3%        2.1 mV     lane M6 pins to every cell and macro of the lane
+top      2.1%        14.7 mV    bumps through M9, M8 and M7 to the lane pins and
                                 to the spine's cells
 =======  ==========  =========  ==================================================
 

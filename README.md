@@ -23,7 +23,7 @@ The specification's targets are listed below against the measured results. Runs 
 | Spine | 30.1% cell utilization, 2,109 nets across the centre line on 68.3% of its 3,087 M5 and M7 tracks, estimated at placement against the limit of 70% (`make check-spine`); the check counts each layer's tracks by pitch and leaves out the supply straps, which with the grid of commit e1f7865 take about 12% of the M5 and 27% of the M7 routing resources (global route on run T15's clock tree database); old floorplan routed 45.8% | T17 placement, T12 | e1f7865, 08847e7 |
 | SLVT at most 25% of cells | old floorplan: lane 19.59%, top 9.71%, block 17.55% (`make check-slvt_share`) | L11, T12 | 61c7e32, 08847e7 |
 | Port budgets (tile 400 ps, write 355 ps, metadata 445 ps, test 40%) | in every top SDC; sign-off's sdc check passes in runs L12 and T12 | T12 | 08847e7 |
-| Static IR drop, lane share 0.3% and top share 2.1% | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak; new die, grid of run T12: 1.83% VDD, 2.21% VSS (15.5 mV), over the share; the grid of commit e1f7865 on the same routed top: 1.27% VDD (8.9 mV), 1.86% VSS (13.0 mV) at peak, 2.32% on VSS at 1.25 times peak | L15, T12, T15 probe | dece4f6, 08847e7, e1f7865 |
+| Static IR drop under 3% per rail at 1.25 times peak, shared as 0.3% (2.1 mV) in the lane and 2.1% (14.7 mV) at the top at peak; every share and figure is of TT's 0.70 V at the workload's power at TT, as sign-off's ir check measures | lane 0.20% VDD (1.41 mV), 0.21% VSS (1.45 mV) at peak, 0.25% and 0.26% (1.76 and 1.81 mV) at 1.25 times peak; old floorplan top 1.95% VDD, 1.96% VSS (13.7 mV) at peak; new die, grid of run T12: 1.83% VDD, 2.21% VSS (15.5 mV), over the share; the grid of commit e1f7865 on the same routed top: 1.27% VDD (8.9 mV), 1.86% VSS (13.0 mV) at peak, 2.32% (16.3 mV) on VSS at 1.25 times peak | L15, T12, T15 probe | dece4f6, 08847e7, e1f7865 |
 | Idle standard-cell power at most 15% of full load | old floorplan: whole block 6.39%, lane 0.57% (`make check-idle_power`) | T12, L11 | 08847e7, 61c7e32 |
 | Peak power: all-macro BIST against the workload | old floorplan: whole block 195.59 against 235.92 mW (0.829), lane 42.35 against 48.13 mW (0.880) (`make check-peak_power`) | T12, L11 | 08847e7, 61c7e32 |
 | Chains within 2% of the longest | lane 787 to 788 flops, 0.13%; old floorplan top 0.75% (`make check-chain_balance`) | L13, T12 | 69c6f4b, 08847e7 |
@@ -33,7 +33,7 @@ The specification's targets are listed below against the measured results. Runs 
 | BIST through the TAP on the final netlists | each of the 19 macros alone and all at once pass; a stuck bit planted in one lane and one cache macro fails that macro alone at its word (`make bist-netlist`, `make bist-netlist-selftest`, 9 minutes each) | T12, L12 | cba2816 |
 | Sector latency at most 40 cycles | 31 cycles | bench latency | 5a149d6 |
 | A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 5a149d6 |
-| Cells: planned about 58,000 a lane and 51,000 at the top | lane 57,739, top 51,222 synthesized (specification, section 2, with a table by unit) | L13, T13 | 69c6f4b |
+| Cells: estimated at 26,000 a lane and 17,000 at the top (about 121,000 placed cells for the block), ceilings of 52,000 a lane and 34,000 at the top in the limits | missed: lane 57,739 and top 51,222 synthesized cells, 11% and 51% over the ceilings, and 282,178 for the block, about 2.3 times the estimate, because most of the area holds whole tiles and sectors while they wait (specification, section 2, with a table by unit; pending list) | L13, T13 | 69c6f4b |
 
 ## Status
 
