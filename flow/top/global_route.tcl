@@ -17,8 +17,13 @@ load_top_corners 5_cts.odb
 # 1,074,578 um with none held back). The clock arrivals at the registers in
 # the spine grew with them, so hold read -85.3 ps worst and -9,987 ps in
 # all with 0.10, -71.8 and -8,789 ps with 0.05, and -39.3 and -1,246 ps with
-# none held back, which clears in 1 extra iteration.
-set_global_routing_layer_adjustment [join $::cfg(SIGNAL_LAYERS) -] 0.0
+# none held back, which clears in 1 extra iteration. With none held back,
+# run T18's detailed routing still had 487 markers after 10 passes, most of
+# them shorts, end-of-line and spacing on M2 to M4, where the old grid with
+# a tenth held back had 19 after 5 passes (run T15). A twentieth held back
+# leaves the detailed router that room for 3 extra iterations, and the
+# repairs below take its larger hold miss.
+set_global_routing_layer_adjustment [join $::cfg(SIGNAL_LAYERS) -] 0.05
 global_route \
     -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion.rpt \
     -verbose
@@ -65,6 +70,18 @@ repair_timing -hold -hold_margin $::cfg(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion_repair.rpt
+
+# Setup again on the routed estimate alone, each move rerouted at once. The
+# repairs above leave the paths whose clock or data nets the incremental
+# route makes longer: on run T17's clock tree database they left the clk
+# group at -17.9 ps (27 endpoints), which this repair took to +5.2 ps in
+# 151 iterations and 3.5 minutes, leaving hold at -9.6 ps at FF for the ECO.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/reports/6_1_congestion_setup.rpt
 
 # Antennas after the timing repair, whose moves reroute nets. The kit's
 # technology LEF has no antenna rules.
