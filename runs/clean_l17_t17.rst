@@ -227,3 +227,51 @@ clean clone of commit a6e5e9c in /work/clean18, with an empty build folder
 under /var/cache, on twelve threads a stage and three jobs for the lane's
 sign-off run, started at 13:00:07. Their stages before the top's global
 route have the inputs of runs L17 and T17.
+
+5 Runs L18 and T18
+==================
+
+Run L18 repeated run L17 pass for pass through its views, and its sign-off
+run in the build read SIGNOFF PASS with 29 checks, its rows equal to run
+L17's. A release run of the lane (`signoff run signoff/csc_lane.toml
+--release --record -j 3`) from a clone of commit 9d97e30 on the same build
+read SIGNOFF PASS with 30 checks, the rebuilt check of the committed views
+and the record among them (40.6 minutes).
+
+Run T18's stages kept the times of the probes. The clock tree stage took 8.4
+minutes and put 4,263 hold buffers in. The global route stage took 3.5
+minutes: no overflow after 1 extra iteration, 27.22% of the resources, 1,487
+hold buffers, and in the flow's mode setup -17.9 ps at SS in the clk group
+(27 endpoints under 0 ps) and hold -5.2 ps at FF (33 endpoints under 0 ps,
+132 under 8 ps). Its detailed routing started at 14:49 on twelve threads,
+with a peak of about 24 GB, and its markers fell slowly, as the following
+table gives beside run T15's (a tenth of the tracks held back on the old
+grid).
+
+=====  =========  =========
+Pass   Run T18    Run T15
+=====  =========  =========
+0      53,895     31,669
+1      17,893     7,091
+2      15,304     5,792
+3      2,347      327
+4      1,182      19
+5      793        -
+6      621        -
+7      568        -
+8      529        -
+9      487        -
+=====  =========  =========
+
+Pass 9's 487 markers lay mostly on M2 to M4: 49, 67 and 31 shorts, 45, 63
+and 51 end-of-line keep-out markers, and 51 M3 spacing markers. Their places
+were not read. The run was stopped in its eleventh pass, and its build
+folder was lost when the machine was replaced, so run T18 gives no routed
+database.
+
+With none of the tracks held back, global routing fills the lower layers to
+a capacity that the detailed router cannot use around the pins of the
+spine's cells. Commit 48caa3d holds back a twentieth of the tracks (3 extra
+iterations and hold -71.8 ps on run T17's clock tree database, which the
+repairs of commit a6e5e9c take in minutes), and adds the setup repair on
+the routed estimate at the end of the stage.

@@ -51,7 +51,7 @@ T16    csc       stopped before route    bf5a639  -           -         -       
 L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
 T17    csc       global route, failed    e1f7865  -           -         -6.5      -         -      -          clean_l17_t17
 L18    csc_lane  GDS, signed off         a6e5e9c  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
-T18    csc       global route            a6e5e9c  -17.9       -         -5.2      0         -      -          clean_l17_t17
+T18    csc       routing, stopped        a6e5e9c  -17.9       -         -5.2      0         487    -          clean_l17_t17
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -137,10 +137,12 @@ showed that the top's grid would fail its ir check. Runs L17 and T17 are
 with `--release`), and equal run L15's. Run T17 stopped in its global route
 stage, whose incremental route ended congested (GRT-0116) after a hold
 repair of 3 hours; its hold figure is that repair's last. Runs L18 and T18
-are `make signoff` of a clean clone of commit a6e5e9c, in progress: run
-L18's figures are sign-off's (SIGNOFF PASS, 29 checks passing), equal to
-run L17's, and run T18's those
-of its global route stage in the flow's mode (setup in the clk group).
+are `make signoff` of a clean clone of commit a6e5e9c. Run L18's figures
+are sign-off's (SIGNOFF PASS, 29 checks passing; 30 with `--release`),
+equal to run L17's. Run T18 was stopped in its detailed routing, and its
+build folder was lost when the machine was replaced; its timing figures are those of its global route
+stage in the flow's mode (setup in the clk group), and its DRC figure the
+markers after its tenth pass.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD
