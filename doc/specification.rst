@@ -407,9 +407,13 @@ miss with a clean victim, fill on md_req        7
 miss with a dirty victim, write-back on md_req  7, and the fill at 9
 fill data in the open line                      R + 2 after the fill is accepted
 initialisation                                  256 cycles
-flush of a clean cache                          about 265 cycles, plus about 10 a set with
-                                                dirty ways and 2 a write-back
+flush                                           at most 267 cycles, plus 1 an open line, 5 a
+                                                set with dirty ways and 2 a write-back
 ==============================================  =============================================
+
+The flush row counts from the cycle in which the flush packet is accepted to
+the first cycle with tileN_ready high again, with every earlier tile of the
+channel merged, no line change or fill outstanding and md_req_ready high.
 
 The code queue holds 24 codes and merges one a cycle. The write arbiter grants
 a last sector only while at most 16 entries are in use, which covers the codes
