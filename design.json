@@ -61,16 +61,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,write_stall",
       "+test=edge",
       "+test=same_base",
       "+test=flush",
       "+test=aliased",
       "+test=fill_merge",
       "+test=sparse",
-      "+test=reset_core",
+      "+test=reset_core,reset_entry",
       "+test=reset_tap",
-      "+test=bist",
+      "+test=bist,tap_update",
       "+test=bist_fault +sram_fault_word=37 +sram_fault_bit=100 +sram_fault_word2=50 +sram_fault_value=1"
     ]
   },

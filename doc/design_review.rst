@@ -176,10 +176,12 @@ L3   The top does not converge before          high      A round with nothing to
      each ECO routing took about 40 minutes              stage; port and lane output buffers     (open); run T17's global
      from several hundred markers, and                   at placement; placement-time lane       route stage (3 hours,
      DRT-1231 stopped two attempts.                      views with the output limits; the       congested) against the
-                                                         top's global route holds no tracks      probe on its clock tree
-                                                         back and times its repairs on the       database (under 2
-                                                         routed estimate of the nets they        minutes)
-                                                         leave.
+                                                         top's global route holds a twentieth    probe on its clock tree
+                                                         of the tracks back, times its repairs   database (under 2
+                                                         on the routed estimate of the nets      minutes); run T18's
+                                                         they leave and repairs setup on the     detailed routing (487
+                                                         routed estimate at its end.             markers after 10 passes
+                                                                                                 with none held back)
 L4   Margins are thin: +3.7 ps setup and       medium    Closure on the new floorplan aims at    sign-off and flat timing
      +4.8 ps hold at sign-off, +0.08 and                 +10 ps setup at SS and +5 ps hold at    of the clean build (open)
      +1.2 ps in flat timing.                             FF beyond the uncertainty.

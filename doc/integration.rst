@@ -184,8 +184,8 @@ trst_n                                           5 ns          a maximum delay f
 every functional port in shift                   40% of clk    2.0 ns
 ===============================================  ============  =========================================
 
-The crossings between clk and tck (the BIST start bit and the done bit) pass
-through synchronizers and are bounded to one clk cycle (888.8 ps) without
+The crossings between clk and tck (the BIST start bit, launched with the
+mask on the falling edge of tck, and the done bit) pass through synchronizers and are bounded to one clk cycle (888.8 ps) without
 hold. The project's constraints compute each budget from the mean arrival
 through a procedure of the sign-off tool, so the hand-off SDC of each mode
 must state the budgets as plain delays (section 10).

@@ -169,7 +169,8 @@ lane clears bist_done only on enabled edges after it sees bist_run low.
 ----------------
 
 The instruction register is 4 bits. Capture-IR loads 0001 (bits 1:0 are 01 as
-the standard requires). Test-Logic-Reset selects IDCODE.
+the standard requires). The instruction takes effect on the falling edge of
+tck in Update-IR, and Test-Logic-Reset selects IDCODE on its falling edge.
 
 ==========  ============  =======  ==========================================================
 IR          Register      Length   Access
@@ -201,7 +202,8 @@ BIST_STATUS  [37:19]     fail, per macro: a fault found in the last run
 BIST_ADDR    [8i+7:8i]   first failing word of macro i, zero where it passed
 ===========  ==========  =====================================================================
 
-BIST_CTRL is written at Update-DR and read back at Capture-DR. It is cleared
+BIST_CTRL is written on the falling edge of tck in Update-DR and read back
+at Capture-DR, and tck may stop low after that edge while the run proceeds. It is cleared
 by trst_n only, so a TAP reset through TMS keeps a run's mask and start. BIST_STATUS and
 BIST_ADDR are captured at Capture-DR. Until the run's done has crossed into
 TCK, BIST_STATUS reads done as zero for every macro, and the other fields are

@@ -56,8 +56,8 @@ output at 2:1              2 sectors a cycle   4 sectors a tile every 2 cycles, 
 sector latency             at most 40 cycles   last tile beat to first sector, section 6.4
 =========================  ==================  ==================================================
 
-Because the write channels are exactly full at 2:1, the write arbiter grants
-two sectors in every cycle in which two lanes offer one. A sector's address
+The write arbiter chooses each cycle's lanes a cycle ahead among the lanes
+that offer a sector, which keeps both write channels busy at 2:1. A sector's address
 travels beside its data, and a tile's index travels beside its first beat.
 
 The planned size is about 58,000 synthesized cells a lane and 51,000 at the
@@ -83,8 +83,8 @@ u_steer         the beat buffers of the four channels (3,072 flops) and the
                 held tiles' bases (1,024 flops)
 u_cache         the code queue's line addresses (864 flops) and the open
                 lines' data (512 flops)
-u_arbiter       the record FIFO (1,364 flops) and the two 256-bit write data
-                registers
+u_arbiter       the sector pool (4 entries, 1,364 flops) and the two 256-bit
+                write data registers
 ==============  ================================================================
 
 .. include:: unit_area.rst
@@ -310,7 +310,8 @@ not yet accepted, on the other write channel, and two sectors with one address
 are never granted in one cycle. A last sector is not granted while any
 sector of the same lane waits on the other write channel, so a tile retires
 only once all its sectors are accepted, and the codes of each lane leave in
-tile order.
+tile order. A sector that none of these rules holds back is granted on a write
+channel that is free, whatever the other channel does.
 
 6.3 Codes behind sectors
 ------------------------
@@ -661,7 +662,10 @@ of every gate is scan_en.
 
 rst_n is asynchronous at the port. It is synchronized to clk by two flops and
 distributed as a synchronous reset through one more register, since no ASAP7
-scan flop has an asynchronous reset. In test_mode the synchronizer is bypassed
+scan flop has an asynchronous reset. The handshake flops of the ports
+(tileN_ready, md_rsp_ready, md_req_valid and wrN_valid) take the reset from
+the synchronizer and the distribution register together, so they enter it one
+edge before the core and leave it with the core. In test_mode the synchronizer is bypassed
 so that scan controls the reset. trst_n resets the TAP asynchronously.
 
 The effect of each reset alone is given in the following table.
@@ -821,8 +825,9 @@ SAMPLE/PRELOAD are not offered and their codes select BYPASS.
 10.3.1 Instructions
 ^^^^^^^^^^^^^^^^^^^
 
-Capture-IR loads 0001. trst_n and the Test-Logic-Reset state set the
-instruction to IDCODE. The instruction codes are listed in the following
+Capture-IR loads 0001. The instruction takes the shifted code on the falling
+edge of tck in Update-IR. trst_n, and the falling edge of tck in
+Test-Logic-Reset, set it to IDCODE. The instruction codes are listed in the following
 table.
 
 ======  ===========  ======  ==============
@@ -837,7 +842,8 @@ others  BYPASS       1       read
 
 The selected register is loaded at Capture-DR and shifted out on tdo least
 significant bit first, with tdi entering at its most significant bit. Only
-BIST_CTRL takes the shifted value, at Update-DR. tdo changes on the falling
+BIST_CTRL takes the shifted value, on the falling edge of tck in Update-DR,
+and tck may stop low after that edge. tdo changes on the falling
 edge of tck and is 0 outside Shift-IR and Shift-DR.
 
 10.3.2 Data registers
@@ -923,8 +929,9 @@ Step  Action                                       tms                 TCK
 ====  ===========================================  ==================  ===========================
 
 A run read with one poll takes 304 TCK (6.08 us) for lane macros and 400 TCK
-(8.0 us) with a cache macro. start rises on the last TCK of step 3, and step 6
-captures BIST_STATUS 37 TCK later (133 with a cache macro). From the rise of
+(8.0 us) with a cache macro. start rises on the falling edge of tck in
+Update-DR, half a TCK before the end of step 3, and step 6 captures
+BIST_STATUS 37.5 TCK later (133.5 with a cache macro). From the rise of
 start, a run of lane macros sets its done after 664 clk cycles (590 ns), which
 reaches TCK after 31 TCK, and a run with a cache macro after 2,577 cycles
 (2.29 us) and 116 TCK, so one poll suffices in either case.

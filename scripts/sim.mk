@@ -140,9 +140,9 @@ scan-shift-top-selftest: $(SIM_CELLS) $(SIM_DIR)/csc.v $(SIM_DIR)/csc_lane.v
 
 reset-xcheck-selftest: $(SIM_CELLS)
 	@mkdir -p $(SIM_SELFTEST)
-	python3 tests/cases/reset_removed.py $(RESET_TOP) core_rst_n_reg md_req_valid_reg $(SIM_SELFTEST)/reset_removed.v
+	python3 tests/cases/reset_removed.py $(RESET_TOP) core_rst_n_reg '\u_cache.outstanding[0]_reg' $(SIM_SELFTEST)/reset_removed.v
 	$(call sim_expect_fail,reset-xcheck,reset_removed.v,$(SIM_SELFTEST)/reset_removed.log,\
-	    $(call reset_xcheck,$(SIM_SELFTEST)/reset_removed.v,$(SIM_SELFTEST)/reset_removed),RESET XCHECK FAIL: md_req_valid is x)
+	    $(call reset_xcheck,$(SIM_SELFTEST)/reset_removed.v,$(SIM_SELFTEST)/reset_removed),RESET XCHECK FAIL: md_rsp_ready is x)
 
 # A stuck bit in one macro's model: that macro alone must read failing, at
 # the faulty word, in its own run and in the run of all 19

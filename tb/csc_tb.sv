@@ -18,6 +18,7 @@ module csc_tb;
   localparam int MAX_TILES   = 16384;
   localparam int ERROR_LIMIT = 20;
   localparam int QUIET_EDGE  = 5;
+  localparam int ENTRY_EDGE  = 4;
   localparam int READY_LIMIT = 300;
 
   localparam logic [3:0]  IR_IDCODE  = 4'b0001;
@@ -169,6 +170,24 @@ module csc_tb;
     int           latency_max;
     int           latency_count;
 
+    // Write channel stall probe
+    int           write_period [2];
+    int           stall_channel;
+    int           stall_lane;
+    bit   [3:0]   lane_moved;
+    int           lane_gap [4];
+    int           lane_gap_longest [4];
+    int           lane_free_sectors [4];
+
+    // Reset entry probe
+    bit           entry_check;
+    bit           entry_offer;
+    int           entry_resets;
+    string        output_names [8];
+    logic [7:0]   s_previous;
+    int           entry_high_before [8];
+    int           entry_high_at [8];
+
     function new();
       cycle = 0;
       errors = 0;
@@ -210,6 +229,24 @@ module csc_tb;
       latency_tid = 0;
       latency_max = 0;
       latency_count = 0;
+      stall_channel = -1;
+      stall_lane = -1;
+      lane_moved = '0;
+      entry_check = 1'b0;
+      entry_offer = 1'b0;
+      entry_resets = 0;
+      s_previous = '0;
+      output_names = '{"tile0_ready", "tile1_ready", "tile2_ready", "tile3_ready",
+                       "wr0_valid", "wr1_valid", "md_rsp_ready", "md_req_valid"};
+      for (int i = 0; i < 8; i++) begin
+        entry_high_before[i] = 0;
+        entry_high_at[i] = 0;
+      end
+      for (int n = 0; n < 4; n++) begin
+        lane_gap[n] = 0;
+        lane_gap_longest[n] = 0;
+        lane_free_sectors[n] = 0;
+      end
       for (int n = 0; n < 4; n++) begin
         tile_data[n] = '0;
         tile_index[n] = '0;
@@ -227,6 +264,7 @@ module csc_tb;
       end
       for (int n = 0; n < 2; n++) begin
         write_percent[n] = 100;
+        write_period[n] = 0;
         write_hold[n] = 0;
         write_last_data[n] = '0;
         write_last_addr[n] = '0;
@@ -661,8 +699,8 @@ module csc_tb;
       if (s_rst_n !== 1'b1) begin
         reset_edges++;
         rise_edges = 0;
-        if (reset_edges == 1) begin
-          phase = ENTER;
+        if (reset_edges == 1) phase = ENTER;
+        if (reset_edges == (entry_offer ? ENTRY_EDGE : 1)) begin
           driver_hold = 1'b1;
           busy = '0;
         end
@@ -682,6 +720,25 @@ module csc_tb;
         if (phase == QUIET && s_tile_ready != '0) phase = NORMAL;
         if (phase == ENTER) phase = NORMAL;
       end
+    endfunction
+
+    // Outputs seen at the edge before rst_n fell, and at the 4th edge after
+    function void entry_track();
+      logic [7:0]  outputs = {s_md_req_valid, s_md_rsp_ready, s_wr_valid, s_tile_ready};
+      string       high = "";
+      if (reset_edges == 1)
+        for (int i = 0; i < 8; i++) if (s_previous[i] === 1'b1) entry_high_before[i]++;
+      if (reset_edges == ENTRY_EDGE) begin
+        entry_resets++;
+        for (int i = 0; i < 8; i++) begin
+          if (outputs[i] === 1'b0) continue;
+          entry_high_at[i]++;
+          high = {high, " ", output_names[i]};
+        end
+        if (high != "") fail($sformatf("reset %0d: at clk edge %0d after rst_n fell, high or unknown:%s",
+                                       entry_resets, ENTRY_EDGE, high));
+      end
+      s_previous = outputs;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -731,7 +788,10 @@ module csc_tb;
         latency_wait = 1'b0;
       end
 
+      lane_moved = '0;
       for (int c = 0; c < 2; c++) begin
+        if (s_wr_valid[c] && wr_ready[c] && c != stall_channel && sector_head.exists(longint'(s_wr_addr[c])))
+          lane_moved[t_channel[sector_head[longint'(s_wr_addr[c])]]] = 1'b1;
         if (s_wr_valid[c] && wr_ready[c]) sector_accept(c, s_wr_addr[c], s_wr_data[c]);
         write_waiting[c] = s_wr_valid[c] && !wr_ready[c];
         write_last_addr[c] = s_wr_addr[c];
@@ -739,9 +799,11 @@ module csc_tb;
       end
     endfunction
 
+    // Fills in flight when rst_n falls are lost, so md_rsp_ready may fall with them
     function void monitor_metadata();
       if (s_md_rsp_ready && fills_open == 0) fail("md_rsp_ready high without an outstanding fill");
-      if (!s_md_rsp_ready && fills_open != 0) fail($sformatf("md_rsp_ready low with %0d fills outstanding", fills_open));
+      if (!s_md_rsp_ready && fills_open != 0 && phase == NORMAL)
+        fail($sformatf("md_rsp_ready low with %0d fills outstanding", fills_open));
       if (md_rsp_valid && s_md_rsp_ready) begin
         rsp_log_line.push_back(rsp_queue_line.pop_front());
         rsp_log_cycle.push_back(cycle);
@@ -753,6 +815,32 @@ module csc_tb;
       if (s_md_req_valid && md_req_ready) begin
         if (s_md_req_write) writeback_accept(s_md_req_addr, s_md_req_data);
         else fill_accept(s_md_req_addr, s_md_req_data);
+      end
+    endfunction
+
+    // Cycles each lane holds tiles without a sector on the free channel. The
+    // lane whose sector waits on the stopped channel is not counted.
+    function void stall_track();
+      longint address;
+      if (stall_channel < 0) return;
+      stall_lane = -1;
+      address = longint'(s_wr_addr[stall_channel]);
+      if (s_wr_valid[stall_channel] && sector_head.exists(address)) stall_lane = t_channel[sector_head[address]];
+      for (int n = 0; n < 4; n++) begin
+        if (lane_moved[n]) lane_free_sectors[n]++;
+        if (lane_moved[n] || held_count[n] == 0 || n == stall_lane) lane_gap[n] = 0;
+        else lane_gap[n]++;
+        if (lane_gap[n] > lane_gap_longest[n]) lane_gap_longest[n] = lane_gap[n];
+      end
+    endfunction
+
+    function void stall_begin(int channel);
+      stall_channel = channel;
+      stall_lane = -1;
+      for (int n = 0; n < 4; n++) begin
+        lane_gap[n] = 0;
+        lane_gap_longest[n] = 0;
+        lane_free_sectors[n] = 0;
       end
     endfunction
 
@@ -836,6 +924,8 @@ module csc_tb;
         if (write_hold[n] > 0) begin
           write_hold[n]--;
           wr_ready[n] = 1'b0;
+        end else if (write_period[n] > 0) begin
+          wr_ready[n] = cycle % longint'(write_period[n]) == 0;
         end else begin
           wr_ready[n] = chance(write_percent[n]);
         end
@@ -868,6 +958,7 @@ module csc_tb;
       s_md_rsp_ready = md_rsp_ready;
 
       reset_track();
+      if (entry_check) entry_track();
       if (s_tile_ready === 4'h0) begin
         ready_low_run++;
         if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
@@ -881,6 +972,7 @@ module csc_tb;
           check_unknown();
           monitor_writes();
           monitor_metadata();
+          stall_track();
         end
       end
       drive_tiles();
@@ -1027,9 +1119,15 @@ module csc_tb;
     forever #(period / 2.0) clk = ~clk;
   end
 
+  // TCK may stop low in any state; tck_hold keeps it low from its next fall
+  bit tck_hold = 1'b0;
+
   initial begin
     #3.7;
-    forever #10 tck = ~tck;
+    forever begin
+      #10;
+      if (tck || !tck_hold) tck = ~tck;
+    end
   end
 
   initial begin
@@ -1085,6 +1183,7 @@ module csc_tb;
   longint       tap_capture_cycle = 0;
   longint       tap_update_cycle = 0;
   bit           tap_early = 1'b0;
+  bit           tap_stop = 1'b0;
   logic [255:0] tap_in = '0;
   logic [255:0] tap_out = '0;
 
@@ -1131,6 +1230,11 @@ module csc_tb;
           if (tap_kind == TAP_DR && position == tap_length) begin
             tap_updates++;
             tap_update_cycle = bench.cycle;
+          end
+          // Stop after the falling edge in Update-IR or Update-DR
+          if (position == tap_length && tap_early && tap_stop) begin
+            tck_hold = 1'b1;
+            tap_stop = 1'b0;
           end
           if (i == 0 && out !== 1'b0) bench.fail("tdo not 0 in Run-Test/Idle");
           if (position >= 0 && position < tap_length) tap_out[position] = out;
@@ -2277,40 +2381,262 @@ module csc_tb;
   endtask
 
   // ==========================================================================
+  // Write channels with one channel stopped
+  // ==========================================================================
+
+  task automatic test_write_stall();
+    bench.sinks(0, 0, 100, 0, 20, 60);
+    start_bench();
+    stall_single();
+    stall_traffic(0);
+    stall_traffic(1);
+    stall_rate(1);
+    stall_rate(0);
+  endtask
+
+  // A constant tile's sector waits on one channel while both are stopped.
+  // The other channel then runs, and a tile of another lane must leave on it.
+  task automatic stall_single();
+    int first = bench.tile_count;
+    int second;
+    int stopped;
+    int free;
+    int waited = 0;
+    bench.sinks(0, 0, 100, 0, 20, 60);
+    bench.push_bases(0, 40'h31_0000_0000, bench.default_meta(0));
+    bench.push_bases(2, 40'h32_0000_0000, bench.default_meta(2));
+    bench.push_tile(0, EDGE, 5);
+    while (bench.tile_count == first || bench.t_last[first] == 0 || bench.s_wr_valid == 2'b00) begin
+      after(1);
+      waited++;
+      if (waited > 200) begin
+        bench.fail("write_stall: no sector of channel 0 valid within 200 cycles of its tile");
+        return;
+      end
+    end
+    stopped = bench.s_wr_valid[0] ? 0 : 1;
+    free = 1 - stopped;
+    bench.write_hold[stopped] = 1 << 30;
+    bench.write_percent[free] = 100;
+
+    // One sector of lane 2 with another address
+    second = bench.tile_count;
+    bench.push_tile(2, EDGE, 9);
+    waited = 0;
+    while ((bench.tile_count == second || bench.t_last[second] == 0) && waited < 200) begin
+      after(1);
+      waited++;
+    end
+    while (bench.t_done[second] == '0 && bench.cycle - bench.t_last[second] <= 40) after(1);
+    if (bench.t_done[second] == '0)
+      bench.fail($sformatf("write_stall: sector of channel 2 not on wr%0d within 40 cycles of its last beat while wr%0d holds channel 0's sector",
+                           free, stopped));
+    else
+      $display("write_stall: with wr%0d stopped, channel 2's sector left on wr%0d %0d cycles after its last beat",
+               stopped, free, bench.t_sector_first[second] - bench.t_last[second]);
+    bench.write_hold[stopped] = 0;
+    bench.write_percent[stopped] = 100;
+    final_check();
+  endtask
+
+  // Traffic on every channel with one write channel stopped for 1,500
+  // cycles. Each lane keeps sending on the free channel, except that the
+  // lane whose sector waits on the stopped one holds its next last sector.
+  task automatic stall_traffic(int stopped);
+    int          free = 1 - stopped;
+    int          window = 1450;
+    int          lane = -1;
+    int          tid = -1;
+    int          next;
+    int          k;
+    int          last;
+    logic [34:0] address;
+    bench.sinks(100, 100, 100, 0, 20, 60);
+    bench.configure_all();
+    for (int i = 0; i < 160; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.any_record(), 1000 * (stopped + 1) + i);
+    clocks(200);
+    bench.write_hold[stopped] = window + 50;
+    bench.stall_begin(stopped);
+    after(window);
+
+    // The stopped channel's sector and the sectors of its lane behind it
+    if (bench.s_wr_valid[stopped] && bench.sector_head.exists(longint'(bench.s_wr_addr[stopped]))) begin
+      address = bench.s_wr_addr[stopped];
+      tid = bench.sector_head[longint'(address)];
+      lane = bench.t_channel[tid];
+      k = int'(address[2:0]) + 1;
+      if (k == bench.t_code[tid]) begin
+        next = -1;
+        for (int t = tid + 1; t < bench.tile_count && next < 0; t++) if (bench.t_channel[t] == lane) next = t;
+        tid = next;
+        k = 0;
+      end
+      if (tid >= 0) begin
+        last = bench.t_code[tid] - 1;
+        for (int j = k; j < last; j++)
+          if (!bench.t_done[tid][j])
+            bench.fail($sformatf("write_stall: lane %0d sector %0d of tile %0d not sent on wr%0d while wr%0d was stopped",
+                                 lane, j, tid, free, stopped));
+        if (bench.t_done[tid][last])
+          bench.fail($sformatf("write_stall: last sector of tile %0d accepted while a sector of lane %0d waited on wr%0d",
+                               tid, lane, stopped));
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      if (n != lane && bench.lane_gap_longest[n] > 100)
+        bench.fail($sformatf("write_stall: lane %0d held tiles %0d cycles without a sector on wr%0d while wr%0d was stopped",
+                             n, bench.lane_gap_longest[n], free, stopped));
+    $display("write_stall: wr%0d stopped %0d cycles, lane %0d waits on it; wr%0d carried %0d %0d %0d %0d sectors of lanes 0 to 3, longest gaps %0d %0d %0d %0d",
+             stopped, window, lane, free,
+             bench.lane_free_sectors[0], bench.lane_free_sectors[1], bench.lane_free_sectors[2], bench.lane_free_sectors[3],
+             bench.lane_gap_longest[0], bench.lane_gap_longest[1], bench.lane_gap_longest[2], bench.lane_gap_longest[3]);
+    bench.stall_channel = -1;
+    final_check();
+  endtask
+
+  // One channel ready one cycle in five and the other always: the block
+  // must move more than the one sector a cycle of the fast channel alone
+  task automatic stall_rate(int slow);
+    int     count;
+    longint start;
+    real    rate;
+    bench.sinks(100, 100, 100, 0, 20, 60);
+    bench.configure_all();
+    bench.write_period[slow] = 5;
+    for (int i = 0; i < 150; i++)
+      for (int n = 0; n < 4; n++) bench.push_tile(n, bench.workload_record(), 3000 + i);
+    after(300);
+    count = bench.sector_count;
+    start = bench.cycle;
+    after(1000);
+    rate = real'(bench.sector_count - count) / real'(bench.cycle - start);
+    for (int n = 0; n < 4; n++)
+      if (bench.queues[n].size() == 0) bench.fail($sformatf("write_stall: channel %0d ran out of tiles in the rate window", n));
+    $display("write_stall: %4.2f sectors a cycle with wr%0d ready one cycle in five", rate, slow);
+    if (rate <= 1.0) bench.fail($sformatf("write_stall: %4.2f sectors a cycle with wr%0d ready one cycle in five, more than 1.0 expected",
+                                          rate, slow));
+    bench.write_period[slow] = 0;
+    final_check();
+  endtask
+
+  // ==========================================================================
+  // TAP updates with TCK stopped
+  // ==========================================================================
+
+  // BIST_CTRL takes its value on the falling edge of TCK in Update-DR, so a
+  // run starts and ends with TCK stopped there. The instruction's own edge
+  // shows at no port, so the stop in Update-IR checks only that the scans
+  // after it still reach BIST_CTRL.
+  task automatic test_tap_update();
+    logic [18:0]  mask = 19'h00002;
+    logic [255:0] value;
+    logic [18:0]  done;
+    logic [18:0]  failed;
+    logic [151:0] addresses;
+    bench.sinks(100, 100, 90, 10, 20, 60);
+    start_bench();
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.stream_random(n, 20, 64);
+    final_check();
+
+    // IR scan of BIST_CTRL, stopped in Update-IR
+    tap_stop = 1'b1;
+    tap_request(TAP_IR, 4, {252'd0, IR_CTRL}, value, 1'b1);
+    if (value[3:0] !== 4'b0001) bench.fail($sformatf("Capture-IR shifted out %b, not 0001", value[3:0]));
+    clocks(200);
+    tck_hold = 1'b0;
+
+    // Start 0, then start 1 stopped in Update-DR
+    tap_dr(20, {236'd0, 1'b0, mask}, value);
+    tap_stop = 1'b1;
+    tap_dr(20, {236'd0, 1'b1, mask}, value, 1'b1);
+    if (value[19:0] !== {1'b0, mask}) bench.fail($sformatf("BIST_CTRL read back %h, expected %h", value[19:0], {1'b0, mask}));
+    if (tile_ready !== 4'hF) bench.fail($sformatf("tileN_ready %b before the run", tile_ready));
+    bench.ready_low_longest = 0;
+    clocks(3000);
+
+    // 64 words of 10 operations each
+    $display("tap_update: tileN_ready low for %0d cycles while TCK was stopped in Update-DR", bench.ready_low_longest);
+    if (bench.ready_low_longest < 640)
+      bench.fail($sformatf("no BIST run of mask %h while TCK was stopped in Update-DR (tileN_ready low for %0d cycles, at least 640 expected)",
+                           mask, bench.ready_low_longest));
+    if (bench.ready_low_run != 0) bench.fail("BIST run not ended within 3000 cycles of TCK stopped in Update-DR");
+    tck_hold = 1'b0;
+    tap_idle(2);
+    bist_status(done, failed);
+    if (done !== mask || failed !== '0)
+      bench.fail($sformatf("BIST_STATUS after TCK ran again: done %h fail %h, expected done %h and no fail", done, failed, mask));
+    bist_addresses(addresses);
+    if (addresses !== '0) bench.fail($sformatf("BIST_ADDR %h after a passing run", addresses));
+
+    bench.configure_all();
+    for (int n = 0; n < 4; n++) bench.stream_random(n, 20, 64);
+    final_check();
+  endtask
+
+  // ==========================================================================
+  // Reset entry
+  // ==========================================================================
+
+  // rst_n falls between two clk edges and stays low for exactly 8 of them
+  task automatic entry_reset();
+    #((0.1 + 0.007 * real'(bench.range(0, 100))) * period);
+    rst_n = 1'b0;
+    #(8.0 * period);
+    rst_n = 1'b1;
+  endtask
+
+  // Resets at random points of traffic, and just after each output was seen
+  // high in turn. No transfer may happen from the 4th edge after the fall.
+  task automatic test_reset_entry();
+    int rounds = 40;
+    int target;
+    int waited;
+    bench.sinks(70, 70, 30, 10, 20, 200);
+    start_bench();
+    bench.entry_check = 1'b1;
+    bench.entry_offer = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      bench.configure_all();
+      reset_traffic(40, 256);
+      if (round % 2 == 0) begin
+        after(bench.range(20, 300));
+      end else begin
+        target = (round / 2) % 8;
+        waited = 0;
+        do begin
+          after(1);
+          waited++;
+        end while (bench.s_previous[target] !== 1'b1 && waited < 2000);
+      end
+      entry_reset();
+      bench.configure_all();
+      reset_traffic(10, 256);
+      final_check();
+    end
+    bench.entry_check = 1'b0;
+    bench.entry_offer = 1'b0;
+    $display("reset_entry: %0d resets, outputs high at the clk edge before rst_n fell and at edge %0d:",
+             bench.entry_resets, ENTRY_EDGE);
+    for (int i = 0; i < 8; i++) begin
+      $display("  %-12s %3d %3d", bench.output_names[i], bench.entry_high_before[i], bench.entry_high_at[i]);
+      if (bench.entry_high_before[i] == 0)
+        bench.fail($sformatf("reset_entry: %s never high before a reset", bench.output_names[i]));
+    end
+    if (bench.entry_resets != rounds) bench.fail($sformatf("reset_entry: %0d of %0d resets seen", bench.entry_resets, rounds));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   logic [255:0] records [RECORDS*WORDS];
 
-  initial begin
-    string folder;
-    string test;
-    int    limit;
-    if (!$value$plusargs("test=%s", test)) test = "workload";
+  task automatic run_test(string test);
     bench.test = test;
-    bench.verbose = $test$plusargs("verbose");
-    if ($value$plusargs("error_limit=%d", limit)) bench.error_limit = limit;
-    rst_n = (test == "reset_core") ? 1'b1 : 1'b0;
-    for (int n = 0; n < 4; n++) begin
-      tile_data[n] = '0;
-      tile_index[n] = '0;
-    end
-
-    // Tile records
-    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
-    for (int i = 0; i < RECORDS * WORDS; i++) records[i] = '0;
-    $readmemh({folder, "/tiles_workload.hex"}, records, WORKLOAD * WORDS, MIXED * WORDS - 1);
-    $readmemh({folder, "/tiles_mixed.hex"}, records, MIXED * WORDS, EDGE * WORDS - 1);
-    $readmemh({folder, "/tiles_edge.hex"}, records, EDGE * WORDS, RECORDS * WORDS - 1);
-    for (int i = 0; i < RECORDS * WORDS; i++) bench.pool[i] = records[i];
-    bench.check_records();
-
-    #25;
-    trst_n = 1'b1;
-    tap_logic_reset();
-
+    cycle_limit = bench.cycle + ((test == "workload") ? 60000 : (test == "reset_tap") ? 700000 : 400000);
     if (test == "workload") begin
-      cycle_limit = 60000;
       test_workload();
     end else if (test == "latency") begin
       test_latency();
@@ -2329,15 +2655,59 @@ module csc_tb;
     end else if (test == "reset_core") begin
       test_reset_core();
     end else if (test == "reset_tap") begin
-      cycle_limit = 700000;
       test_reset_tap();
     end else if (test == "bist") begin
       test_bist();
     end else if (test == "bist_fault") begin
       test_bist_fault();
+    end else if (test == "write_stall") begin
+      test_write_stall();
+    end else if (test == "tap_update") begin
+      test_tap_update();
+    end else if (test == "reset_entry") begin
+      test_reset_entry();
     end else begin
       bench.fail($sformatf("unknown test %s", test));
     end
+  endtask
+
+  initial begin
+    string folder;
+    string list;
+    string tests [$];
+    int    start = 0;
+    int    limit;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+
+    // A run may hold several tests, separated by commas, in sequence
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",") continue;
+      tests.push_back(list.substr(start, i - 1));
+      start = i + 1;
+    end
+    bench.verbose = $test$plusargs("verbose");
+    if ($value$plusargs("error_limit=%d", limit)) bench.error_limit = limit;
+    rst_n = (tests[0] == "reset_core") ? 1'b1 : 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      tile_data[n] = '0;
+      tile_index[n] = '0;
+    end
+
+    // Tile records
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    for (int i = 0; i < RECORDS * WORDS; i++) records[i] = '0;
+    $readmemh({folder, "/tiles_workload.hex"}, records, WORKLOAD * WORDS, MIXED * WORDS - 1);
+    $readmemh({folder, "/tiles_mixed.hex"}, records, MIXED * WORDS, EDGE * WORDS - 1);
+    $readmemh({folder, "/tiles_edge.hex"}, records, EDGE * WORDS, RECORDS * WORDS - 1);
+    for (int i = 0; i < RECORDS * WORDS; i++) bench.pool[i] = records[i];
+    bench.check_records();
+
+    #25;
+    trst_n = 1'b1;
+    tap_logic_reset();
+
+    foreach (tests[i]) run_test(tests[i]);
+    bench.test = list;
     finish_bench();
   end
 

@@ -64,6 +64,7 @@ module csc (
   // ==========================================================================
 
   logic          core_rst_n;
+  logic          port_rst_n;
   logic          cache_clk;
 
   logic [3:0]    lane_in_valid;
@@ -279,6 +280,7 @@ module csc (
   csc_steer u_steer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .tile0_valid     (tile0_valid),
     .tile0_ready     (tile0_ready),
@@ -328,6 +330,7 @@ module csc (
   csc_write_arbiter u_arbiter (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .lane_sec_valid    (lane_sec_valid),
     .lane_sec_ready    (lane_sec_ready),
@@ -365,6 +368,7 @@ module csc (
   csc_md_cache u_cache (
     .clk            (cache_clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .code_valid     (code_valid),
     .code_value     (code_value),
     .code_line      (code_line),
@@ -457,6 +461,7 @@ module csc (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .core_rst_n    (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .lane_feed     (lane_feed),
     .lane_busy     (lane_busy),
     .lane_bist_run (lane_bist_run),

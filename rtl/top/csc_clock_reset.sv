@@ -9,6 +9,7 @@ module csc_clock_reset (
   input  logic       scan_en,
 
   output logic       core_rst_n,
+  output logic       port_rst_n,
 
   input  logic [3:0] lane_feed,
   input  logic [3:0] lane_busy,
@@ -44,6 +45,11 @@ module csc_clock_reset (
   end
 
   assign core_rst_n = reset_dist_reg;
+
+  // The port handshake flops enter the reset one edge ahead of the core and
+  // leave it together with the core. No port can then take a transfer at the
+  // edge on which the core resets.
+  assign port_rst_n = reset_source && reset_dist_reg;
 
   // ==========================================================================
   // Reset term: asserted and 4 cycles after

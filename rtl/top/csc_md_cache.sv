@@ -5,6 +5,7 @@
 module csc_md_cache (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
 
   input  logic [1:0]    code_valid,
   input  logic [7:0]    code_value,
@@ -675,10 +676,9 @@ module csc_md_cache (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_count   <= 3'd0;
-      outstanding  <= 3'd0;
-      md_rsp_ready <= 1'b0;
-      rsp_valid    <= 1'b0;
+      fill_count  <= 3'd0;
+      outstanding <= 3'd0;
+      rsp_valid   <= 1'b0;
     end else begin
       fill_count <= fill_kept + {2'd0, req_fill};
       rsp_valid  <= rsp_accept;
@@ -687,12 +687,17 @@ module csc_md_cache (
       end else if (rsp_accept && !fill_accept) begin
         outstanding <= outstanding - 3'd1;
       end
-      // shallow behind md_req_ready and md_rsp_valid
-      if (fill_accept) begin
-        md_rsp_ready <= ~rsp_accept | (outstanding != 3'd0);
-      end else begin
-        md_rsp_ready <= rsp_accept ? (outstanding > 3'd1) : (outstanding != 3'd0);
-      end
+    end
+  end
+
+  // shallow behind md_req_ready and md_rsp_valid
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      md_rsp_ready <= 1'b0;
+    end else if (fill_accept) begin
+      md_rsp_ready <= ~rsp_accept | (outstanding != 3'd0);
+    end else begin
+      md_rsp_ready <= rsp_accept ? (outstanding > 3'd1) : (outstanding != 3'd0);
     end
   end
 
@@ -713,7 +718,7 @@ module csc_md_cache (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       md_req_valid <= 1'b0;
     end else if (md_req_valid) begin
       md_req_valid <= ~md_req_ready;

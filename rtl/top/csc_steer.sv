@@ -5,6 +5,7 @@
 module csc_steer (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   // tile channels
@@ -361,7 +362,7 @@ module csc_steer (
                      && !(count_zero && lane_full);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!port_rst_n || !rst_n) begin
         ready_reg[ch] <= 1'b0;
       end else if (!accept) begin
         ready_reg[ch] <= ready_idle;

@@ -96,7 +96,8 @@ module csc_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Instruction update, falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_reg <= IR_IDCODE;
     end else if (state_reg == TEST_LOGIC_RESET) begin
@@ -150,7 +151,8 @@ module csc_tap (
   // BIST control register
   // ==========================================================================
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update, falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl_mask  <= '0;
       ctrl_start <= 1'b0;
