@@ -208,3 +208,65 @@ L9   The M8 and M9 straps were sized from      medium    Straps sized from the m
                                                          M6 at 2.7 um (13.1).                    ones; the clean build's
                                                                                                  sign-off (open)
 ===  ========================================  ========  ======================================  ========================
+
+4 Findings on the signed-off function
+=====================================
+
+The signed-off RTL and constraints were checked against the specification,
+the interface and IEEE 1149.1 with directed cases, which gave findings F1 to
+F4. The repaired arbiter, TAP and reset were then reviewed from the
+specification and the RTL alone, with cycle-level cases and a unit stress
+bench of the arbiter, which gave findings F5 to F9. The findings, their fixes
+and the tests that cover them are listed in the following table.
+
+===  ========================================  ========  ======================================  ========================
+Id   Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  ========================
+F1   wr0_ready stays low with channel 0's      high      A shared pool of four sector entries,   +test=latency,
+     sector on wr0, and wr1_ready high.                  two a lane at most, from which each     write_stall: each channel
+     Channel 2's one-sector tile never                   free channel takes a sector at the      stopped in turn, the free
+     leaves on wr1, since the arbiter bound              move to its output register; the        channel carries every
+     each sector to a channel's queue when               lanes are still chosen a cycle ahead    lane but the held one;
+     it took it from the lane. In traffic                (2, 6.2).                               1.20 sectors a cycle with
+     wr1 carries 0 to 5 sectors and then                                                         wr1 ready one cycle in
+     nothing, and with wr1 ready one cycle                                                       five
+     in five the block moves 0.59 sectors a
+     cycle.
+F2   TCK stops low after the falling edge in   medium    The instruction and BIST_CTRL load on   +test=bist,tap_update;
+     Update-DR of a BIST start: no run                   the falling edge of tck in Update-IR    the instruction's edge
+     starts until the next rising edge,                  and Update-DR (10.3.1).                 shows at no port and is
+     because BIST_CTRL and the instruction                                                       not checked by the bench
+     loaded on the rising edge that leaves
+     the Update state.
+F3   rst_n falls in traffic: tileN_ready,      high      The port handshake flops take the       +test=reset_core,
+     md_rsp_ready and wrN_valid are still                synchronizer's output and the           reset_entry: 40 resets,
+     high at the 4th clk edge, at which the              distribution register together, so      each output seen high
+     core resets, so beats and fill                      they fall one edge before the core      before some of them
+     responses accepted there are dropped.               (9.3).
+F4   scan_en is held by case analysis in       medium    Shift mode leaves scan_en free, so its  shift-mode sign-off at
+     every sign-off mode, so no path from                tree is timed from its 40% budget       both levels
+     scan_en to the SE pins and clock gate               within one shift period (9.4).
+     test enables is ever timed.
+F5   The first pool multiplexed its records    high      The records are selected by AND-OR on   sign-off's size check on
+     on the lane and entry numbers: the                  the one-hot take and grant choices:     the synthesized top
+     arbiter grew from 9,838 to 13,449                   9,998 cells, 47,938 at the top.
+     cells, and the top's 51,482 logic
+     cells failed sign-off's size bar of
+     51,000.
+F6   The reset-xcheck bad input removes the    medium    The bad input removes the reset of a    make reset-xcheck-selftest
+     private reset gate of md_req_valid,                 fill counter, so md_rsp_ready is
+     which now shares its gate with the                  unknown after reset.
+     other port flops, so the self-test
+     cannot run.
+F7   trst_n within 4 clk cycles of a start     low       None in the design; 9.3 states that     open: the bench's
+     write clears the mask before the BIST               such a start may run with mask 0 and    +test=reset_tap accepts
+     engine captures it, so a run with mask              clear the results.                      done 0 there
+     0 starts and clears the last results.
+F8   A fall of rst_n that resolves late in     low       9.3 counts the edges from the first     reasoning only, since RTL
+     the first synchronizer stage leaves                 edge that samples rst_n low.            simulation has no
+     the ports open at the 4th edge after                                                        metastability
+     the fall.
+F9   The rise of scan_en after capture is      low       9.4 and the integration notes give      shift-mode sign-off at
+     timed in shift mode only, which the                 both directions.                        both levels
+     text did not say.
+===  ========================================  ========  ======================================  ========================

@@ -134,7 +134,7 @@ trst_n  1 tck period     TAP to Test-Logic-Reset, IR to IDCODE, BIST_CTRL to zer
                          its state and a BIST run in progress completes
 ======  ===============  ===========================================================================
 
-From the 4th rising clk edge after rst_n falls until the cache is initialised,
+From the 4th rising clk edge that samples rst_n low until the cache is initialised,
 no channel accepts a transfer (tileN_ready, md_rsp_ready, wrN_valid and
 md_req_valid are low). Transfers not accepted before the reset are lost. The
 memory side of the metadata channel is reset with rst_n, so a fill accepted
@@ -273,7 +273,9 @@ capture     1          0        888.8 ps, at-speed
 scan_en is timed in shift mode from its 2.0 ns budget to every SE pin and
 clock gate test enable within one shift period. It must fall within 2.0 ns
 of the last shift edge, and the first capture pulse may come one shift period
-(5.0 ns) after that edge, so no dead cycle is needed beyond that period.
+(5.0 ns) after that edge, so no dead cycle is needed beyond that period. In
+the same way it must rise within 2.0 ns of the last capture pulse, one shift
+period ahead of the first shift edge.
 
 scan_en is the test enable of every clock gate, and test_mode opens the
 lanes' and the cache's clock enables, so every scanned flop is clocked in

@@ -678,16 +678,17 @@ rst_n     8 clk cycles    every core register: lanes empty, FIFOs and code queue
                           aborted with its results cleared; the TAP is not affected
 trst_n    1 TCK period    TAP controller to Test-Logic-Reset, IR to IDCODE, BIST_CTRL to zero;
                           the core is not affected, and a BIST run in progress completes; a
-                          start that trst_n clears less than 3 clk cycles after it is
-                          written may start no run
+                          start that trst_n clears less than 4 clk cycles after it is
+                          written may start a run with mask 0, which clears the results
 ========  ==============  ========================================================================
 
 The minimum rst_n length covers the synchronizer (2 cycles), the distribution
 register (1), the clk_en register that opens the lane gates (1) and the lane's
 input register (1), with 3 cycles of margin.
 
-From the 4th rising clk edge after rst_n falls until the cache initialisation
-ends, no port accepts a transfer: tileN_ready, md_rsp_ready, wrN_valid and
+Counting the first rising clk edge at which the synchronizer samples rst_n
+low as the 1st, from the 4th edge until the cache initialisation ends no port
+accepts a transfer: tileN_ready, md_rsp_ready, wrN_valid and
 md_req_valid are low. Sectors, codes and metadata lines not yet accepted on
 their channels when the reset arrives are lost. The memory side of the metadata
 channel is reset with rst_n, so a fill accepted before the reset is never
@@ -714,9 +715,11 @@ tap      888.8 ps    0          0        TAP ports, TCK domain, TCK to core cros
 =======  ==========  =========  =======  =====================================================
 
 Shift mode holds no value on scan_en, so its tree is timed from its 40% budget
-within one shift period. The first capture pulse must therefore follow the last
-shift edge by at least one shift period (5.0 ns), and scan_en must be low from
-2.0 ns after that edge. With scan_en low, test_mode only bypasses the reset
+within one shift period, in both directions. The first capture pulse must
+therefore follow the last shift edge by at least one shift period (5.0 ns),
+with scan_en low from 2.0 ns after that edge, and the first shift edge must
+follow the last capture pulse by at least one shift period, with scan_en high
+from 2.0 ns after that pulse. With scan_en low, test_mode only bypasses the reset
 synchronizer and opens the clock gates. The function is unchanged.
 
 10 Test
