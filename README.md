@@ -5,16 +5,16 @@ It is implemented in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) in two levels, the l
 
 ![Routed csc_lane](runs/images/csc_lane_final.png)
 
-The picture shows the routed lane of run L15 on its new outline (119.232 x 190.08 um), with its four SRAMs in the corners and every port on the west edge; runs/images/csc_lane_units.png shows its cells coloured by unit and runs/images/csc_lane_clock_tree.png its clock tree, also from run L15. runs/images/csc_final.png, csc_layout.png and csc_clock_tree.png show the top of run T12 on the old floorplan; pictures of the top on the new floorplan come with run T18.
+The picture shows the routed lane of run L15 on its new outline (119.232 x 190.08 um), with its four SRAMs in the corners and every port on the west edge; runs/images/csc_lane_units.png shows its cells coloured by unit and runs/images/csc_lane_clock_tree.png its clock tree, also from run L15. runs/images/csc_final.png, csc_layout.png and csc_clock_tree.png show the top of run T12 on the old floorplan; pictures of the top on the new floorplan come with the first routed top on it.
 
 ## Targets
 
-The specification's targets are listed below against the measured results. Runs are described in runs/runs.rst. The floorplan changed after run T12: the lane is now 119.232 x 190.08 um (1.59:1, every port on its long west edge) instead of 100.224 x 224.64 um (2.24:1), and the die 323.136 x 388.8 um instead of 285.12 x 457.92 um. Run L13, `make signoff` of a clean clone of commit 69c6f4b with nothing driven by hand, signed off the lane on that floorplan; its top, run T13, was stopped in global route by congestion at the west channel's mouth, which commit 96c6be6 removes. Run T14 (`make signoff` of commit ee1fd47) routed the top globally with no overflow and then stopped on a floating point exception in the global route stage's buffer insertion, which commit dece4f6 removes. Runs L15 and T15, `make signoff` of a clean clone of commit dece4f6, signed off the lane again (SIGNOFF PASS, 28 checks; with `--release`, 30 checks, the committed views and the record included) and routed the top, whose detailed routing left two shorts between west pins and supply straps at the die edge (runs/clean_l15_t15.rst); commit bf5a639 cuts the straps there and makes the grid stage check every pin's clearance. Sign-off's ir check, run on run T15's routed top, read 2.21% on VSS against the top's share of 2.1% with the grid of run T12; commit e1f7865 halves the M7 strap pitch and the spine's M5 and M6 strap pitch, with which the same top read 1.86%. Runs L17 and T17, `make signoff` of a clean clone of commit e1f7865, signed off the lane again (SIGNOFF PASS, 29 checks; 30 with `--release`, equal to run L15) and stopped in the top's global route stage, whose hold repair ran for 3 hours and whose incremental route then ended congested (runs/clean_l17_t17.rst); commit a6e5e9c holds no tracks back there and times the repairs on the routed estimate of the nets they leave. Runs L18 and T18 are `make signoff` of a clean clone of commit a6e5e9c; when these figures were taken the lane had repeated run L17 through its views and its sign-off run (SIGNOFF PASS, 29 checks), and the top's global route stage had finished in 3.5 minutes with no overflow and was in detailed routing. Top figures marked old floorplan are those of run T12.
+The specification's targets are listed below against the measured results, each with its run and commit; runs are described in runs/runs.rst. The lane is 119.232 x 190.08 um (1.59:1, every port on its long west edge) and the die 323.136 x 388.8 um. The lane on this floorplan is signed off (runs L13 to L18, on the RTL of commit fc06db8, whose lane part is unchanged since); the top is not yet signed off on it, and its figures marked old floorplan are those of run T12 on the die of 285.12 x 457.92 um with a 2.24:1 lane. No sign-off run yet covers the RTL of commit 4be54a4, the write arbiter, TAP and reset repairs of the Status section; runs L19 and T19 are building it.
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 29 checks passing, lock, die area goal (22,664 of 23,000 um2) and the rebuilt check of the committed LEF and Liberty included; with `--release` on the same build, 30 checks passing, the record check among them; run L15 read the same figures | L17 | e1f7865, 72fc3c4 (release run) |
-| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 routed with two shorts at west pins and was stopped, run T17 stopped in global route (congested after a 3-hour hold repair), run T18 building | T12, T15, T17, T18 | 08847e7, dece4f6, e1f7865, a6e5e9c |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 29 checks passing, lock, die area goal (22,664 of 23,000 um2) and the rebuilt check of the committed LEF and Liberty included; with `--release` on the same build, 30 checks passing, the record check among them; runs L15 and L18 read the same figures; on the RTL and bench before commit 4be54a4, with scan_en held in shift mode | L17 | e1f7865, 72fc3c4 (release run) |
+| Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 routed with two shorts at west pins and was stopped, run T17 stopped in global route (congested after a 3-hour hold repair), run T18 stopped in detailed routing with 487 markers after 10 passes, run T19 building | T12, T15, T17, T18, T19 | 08847e7, dece4f6, e1f7865, a6e5e9c, 4be54a4 |
 | Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +14.73 ps setup at SS, +10.47 ps hold at FF (sign-off); old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable; new floorplan top at global route +3.9 ps setup in the clk group, +12.4 ps hold at FF (flow's mode) | L15, T12, T15 | dece4f6, 08847e7 |
 | Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13, L15 | 69c6f4b, dece4f6 |
 | Die area goal (lane at most 23,000 um2, top at most 127,000 um2) | lane 22,664 um2 (sign-off goals check passes); top 125,635 um2 by its floorplan, not yet signed off | L15, T15 | dece4f6 |
@@ -37,24 +37,27 @@ The specification's targets are listed below against the measured results. Runs 
 
 ## Status
 
-RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since: the lane's full-FIFO assertion is checked once a reset has been seen (commit f2e6386, simulation only), and the steering's entry banks take their clock enable from registers alone (commit fc06db8, after sign-off's slack check of run T5). Every run from T6 and L10 on uses the RTL of commit fc06db8.
+RTL freeze is declared at commit 5a149d6. From there on, an RTL change needs a reason from a report, a review or a failing test. The changes since are listed in the following table; runs L19 and T19 are the first to use the RTL of commit 4be54a4.
+
+| Commit | Change | Reason |
+|---|---|---|
+| f2e6386 | the lane's full-FIFO assertion is checked once a reset has been seen (simulation only) | sign-off's gatesim of run T4 fired the assertion before the synchronized reset reached the lanes, in runs that start the flops at random values |
+| fc06db8 | the steering's entry banks take their clock enable from registers alone | sign-off's slack check of run T5 |
+| 4be54a4 | the write arbiter holds taken sectors in a shared pool of four entries and chooses the write channel when a sector leaves it; the TAP loads its instruction and BIST_CTRL on the falling edge of tck; the port handshake flops enter the reset one edge ahead of the core | the bench runs write_stall, tap_update and reset_entry, which fail on the RTL before it (doc/design_review.rst, findings F1 to F3 and F5) |
+
+Commit 7253177 leaves scan_en free in the shift mode of both levels, so that sign-off times it (finding F4), and commit 48caa3d holds a twentieth of the tracks back in the top's global route and repairs setup on the routed estimate at the end of that stage (runs/clean_l17_t17.rst, section 5).
 
 What is closed and what is open:
 
-- Closed: the specification, interface and design review; the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels (runs/mutant_survivors.rst).
-- Signed off on the old floorplan: the lane (runs L11 and L12, SIGNOFF PASS, 27 checks) and the top (run T12, SIGNOFF PASS, 29 checks), with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, with its later stages driven outside the checkout, so it is not one clean build.
-- New floorplan (specification, sections 12 and 13; doc/design_review.rst, findings L1 to L9): lane 119.232 x 190.08 um with its SRAMs in its corners, die 323.136 x 388.8 um with 56 bumps (7 x 8), M8 and M9 straps as wide as the spacing rule allows at the 5.2 um pitch. The floorplan check asserts the aspect and the port edge and rejects the 2.24:1 outline; the utilization check judges 54% within one point and rejects 52% and 56%.
-- Flow changes for convergence before detailed routing (runs/clean_l13_t13.rst): an ECO round with nothing to change copies its database; leaf clock buffers move to their loads in the clock tree stage (leaf buffers with a load over 20 um from 237 to 96 on run T12's stitched top); port and lane output buffers go in at placement (also at global route until commit dece4f6); the placement-time lane views hold the routed views' input tables and output limits.
+- Closed: the specification, interface and design review (findings R1 to R19, L1 to L9 and F1 to F9); the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels on the RTL of commit 4be54a4.
+- Signed off on the old floorplan: the lane (runs L11 and L12) and the top (run T12), on the RTL of commit fc06db8, with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, so it is not one clean build.
+- Signed off on the new floorplan: the lane alone, in runs L13 to L18 (run L17: SIGNOFF PASS with 29 checks, 30 with `--release`), on the RTL of commit fc06db8; the lane's own RTL and flow are unchanged since, and its stages in run L19 found their inputs equal and were not rebuilt.
+- In progress: runs L19 and T19, `make signoff` of a clean clone of commit 4be54a4. The lane's stages up to its first ECO round were built from a clone of commit 7253177, whose lane inputs are equal by content. The lane's sign-off run, with the new bench and with scan_en timed in shift mode, follows its views.
+- Open: the top's sign-off on the new floorplan with its goal (pending row csc:goals:die_area_um2), both levels signed off in one clean build of the current RTL, the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in that build, the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
+- Missed: the cell count (the Cells row above; pending rows lane_cells and top_cells).
+- Weaknesses found and not yet covered: the instruction register's update edge shows at no port, so no bench run checks it; a start that trst_n clears within 4 clk cycles may run with mask 0 (finding F7); the spine clock tree's level-4 nets span up to 150 um after the leaf buffers move to their loads, which made some leaves 160 ps slow in run T18's global route, and this has not been traced further.
 - Traced: an ECO routing keeps every wire that it reads but works through the whole die, and on a database with nothing to change it counted 648 markers and rerouted 292 of 67,531 nets, 212 of them clock nets (flow/probes/wire_compare.py). The markers' places and the cause of DRT-1231 inside the router were not found.
 - Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
-- Run L13 (the lane of `make signoff` of commit 69c6f4b) reads SIGNOFF PASS on the new outline; run T13, its top, was stopped in global route, which kept overflow through 159 extra iterations at the west channel's mouth, where the placement's repair buffers had been legalized beside the way 0 data SRAM (runs/clean_l13_t13.rst). Commit 96c6be6 cuts the channel's last rows and buffers ports and lane outputs at their pins after placement; the placed top then routes globally with no overflow. Commit dbaf439 widens the final stages' SLVT margin with a hold guard.
-- Run T14 (commit ee1fd47) routed the placed top globally with no overflow (run T13: overflow through 159 extra iterations), then stopped on a floating point exception in the legalizer called by insert_buffer in the global route stage; commit dece4f6 leaves those buffers to placement and the ECO.
-- Runs L15 and T15 (`make signoff` of a clean clone of commit dece4f6, resumed once at the same commit): the lane reads SIGNOFF PASS with 28 checks, and 30 with `--release` on the same build from commit f5238e6, which commits the lane's hand-off LEF and Liberty (views/csc_lane) and compares them in sign-off's rebuilt check. The top routed globally with no overflow, but its detailed routing left two shorts where the grid's M6 straps cross the west pins at the die edge (scan_in[10]'s pin inside a VDD strap), and the run was stopped in its first ECO routing (runs/clean_l15_t15.rst).
-- Commit bf5a639 cuts the supply straps on the west pin layers 0.75 um from the west edge, as the M7 straps already were at the south and north edges, and the grid stage now fails on any signal pin within 0.1 um of a supply shape on its layer (bad input tests/cases/pin_overlap.tcl, `make check-pin-clearance-selftest`). `make signoff` now writes the hand-off abstract and timing models before each sign-off run.
-- Static drop on the new die (runs/clean_l15_t15.rst, section 5; specification, section 13.1): on run T15's routed top sign-off's ir check read VSS 2.21% (15.5 mV at the clock root's buffers in the channel, 13.8 mV at the lanes' pins) and VDD 1.83%, over the top's share of 2.1%. Laid again with each layer's strap pitch halved in turn, the same top read 1.86% and 1.27% with M7 at 5.4 um and the spine's M5 and M6 at 2.7 um, and its clock tree database routed globally with no overflow; commit e1f7865 takes that grid. Runs L16 and T16 (commit bf5a639) were stopped for it before the top's routing.
-- Runs L17 and T17 (`make signoff` of a clean clone of commit e1f7865): the lane reads SIGNOFF PASS with 29 checks (30 with `--release`), equal to run L15. The top's global route needed 10 extra iterations on the denser grid with a tenth of the tracks held back, the clock nets came out longer, and hold read -85.3 ps over 2,487 endpoints; the hold repair, each of whose buffers rerouted at once at 2 to 5 s on this grid, ran for 3 hours, and the incremental route then ended congested (GRT-0116). Commit a6e5e9c holds no tracks back (1 extra iteration, hold -39.3 ps on the same database) and times that stage's repairs on the routed estimate of the nets they leave and the placement estimate of those they change (under 2 minutes; runs/clean_l17_t17.rst).
-- In progress: runs L18 and T18, `make signoff` of a clean clone of commit a6e5e9c in /work/clean18, started at 13:00:07, which are to give the one clean build of both levels on the new floorplan and release 1.0. The lane repeated run L17 pass for pass through its views. The top's global route stage took 3.5 minutes (run T17: 3 hours): no overflow after 1 extra iteration (27.22% of the resources), 1,487 hold buffers, and in the flow's mode setup -17.9 ps at SS in the clk group (27 endpoints under 0 ps, worst a steering table entry launched through a leaf buffer that its 24-load parent net makes 161.7 ps slow) and hold -5.2 ps at FF; the ECO on the routed database takes both. A probe on the same database brought setup to +5.2 ps with a setup repair on the routed estimate in 3.5 minutes, which run T18's flow does not have (runs/clean_l17_t17.rst, section 4).
-- Open: the top's sign-off on the new floorplan with its goal, and both levels in one clean build (runs L18 and T18), the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in the clean build (sign-off's ir check needs routed nets; on run T15's routed top it read 1.86% on VSS with the grid of commit e1f7865), the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 
 Every SRAM timing and power figure is an estimate, because the SRAM Liberty of the kit has a typical corner only.
 
