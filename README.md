@@ -33,7 +33,7 @@ The specification's targets are listed below against the measured results, each 
 | BIST through the TAP on the final netlists | each of the 19 macros alone and all at once pass; a stuck bit planted in one lane and one cache macro fails that macro alone at its word (`make bist-netlist`, `make bist-netlist-selftest`, 9 minutes each) | T12, L12 | cba2816 |
 | Sector latency at most 40 cycles | 31 cycles | bench latency | 5a149d6 |
 | A tile every 2 cycles at 2:1 | 2.00 cycles a tile | bench workload | 5a149d6 |
-| Cells: estimated at 26,000 a lane and 17,000 at the top (about 121,000 placed cells for the block), ceilings of 52,000 a lane and 34,000 at the top in the limits | missed: lane 57,739 and top 51,222 synthesized cells, 11% and 51% over the ceilings, and 282,178 for the block, about 2.3 times the estimate, because most of the area holds whole tiles and sectors while they wait (specification, section 2, with a table by unit; pending list) | L13, T13 | 69c6f4b |
+| Cells: estimated at 26,000 a lane and 17,000 at the top (about 121,000 placed cells for the block), ceilings of 52,000 a lane and 34,000 at the top in the limits | missed: lane 57,739 and top 51,985 synthesized cells, 11% and 53% over the ceilings, and 282,941 for the block, about 2.3 times the estimate, because most of the area holds whole tiles and sectors while they wait (specification, section 2, with a table by unit; pending list); sign-off's size check, which allows 1.5 times the ceiling without buffers and ties, counts 47,938 at the top | L13, T19 | 69c6f4b, 4be54a4 |
 
 ## Status
 
