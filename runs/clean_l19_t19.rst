@@ -1,0 +1,88 @@
+.. ======================================================================
+.. clean_l19_t19.rst : make signoff of commit 4be54a4, runs L19 and T19
+.. ======================================================================
+
+======================================================
+Runs L19 and T19: make signoff of commit 4be54a4
+======================================================
+
+1 Build
+=======
+
+Runs L19 (the lane) and T19 (the top) are `make signoff`
+(scripts/signoff.sh) of a clean clone of commit 4be54a4, on twelve threads a
+stage and three jobs for the lane's sign-off run (THREADS=12 SIDE_JOBS=3),
+started at 02:06:27 on 2026-12-28. The machine had been replaced, so the
+build folder under /var/cache started empty. The lane's stages up to its
+first ECO round had been built from 00:22 on, by the same make targets at
+the same thread count, from a clone of commit 7253177, whose lane inputs
+(lane RTL, lane constraints, flow and settings) are equal by content to
+those of commit 4be54a4. `make signoff` found those stages up to date and
+went on from the lane's ECO routing, beside the top's synthesis.
+
+Commit 4be54a4 is the first with the RTL changes of section 4, and commit
+48caa3d changed the top's global route stage (runs/clean_l17_t17.rst,
+section 5).
+
+2 Lane, run L19
+===============
+
+The lane's RTL and flow are those of runs L17 and L18. Its constraints
+differ only in shift mode, which no flow stage reads (the flow times the
+functional mode), so the lane is laid out as in run L18.
+
+3 Top, run T19
+==============
+
+The top was synthesized with the RTL of commit 4be54a4: 51,985 cells, 47,938
+of them without buffers and ties (sign-off's size bar is 51,000), against
+51,222 in runs T11 to T13. Placement read setup -1.1 ps in the clk group
+with ideal clocks, on wr1_ready through the arbiter's grant choice to
+wr0_data[250]_reg, whose record select now depends on the other channel's
+ready.
+
+4 RTL and constraint changes
+============================
+
+Three faults of the RTL and one of the constraints were shown by directed
+cases on the RTL of commit fc06db8 (doc/design_review.rst, findings F1 to
+F4). The bench runs that cover them were written from the specification
+and fail on that RTL. Sign-off allows 12 bench runs, so each new test runs
+after an existing one in the same run. The results before and after commit
+4be54a4 are given in the following table (`signoff run signoff/csc.toml
+--only lock,design,bench`).
+
+===================  ==========================================  ==========================================
+Bench run            RTL of commit fc06db8                       RTL of commit 4be54a4
+===================  ==========================================  ==========================================
+latency,write_stall  channel 2's sector not on wr1 within 40     channel 2's sector on wr1 31 cycles after
+                     cycles while wr0 holds channel 0's sector;  its last beat; wr0 stopped: wr1 carried
+                     wr0 stopped: wr1 carried 0, 0, 1 and 1      463, 1, 477 and 476 sectors of lanes 0 to
+                     sectors of lanes 0 to 3; 0.64 sectors a     3 (lane 1 held its last sector); 1.20
+                     cycle with wr1 ready one cycle in five      sectors a cycle
+reset_core,          at the 4th edge md_rsp_ready, tileN_ready,  40 resets, no output high at the 4th edge
+reset_entry          wrN_valid and md_req_valid high             (tile0_ready was high before 27 of them,
+                                                                 md_req_valid before 3)
+bist,tap_update      no BIST run while tck was stopped in        a run of 661 cycles while tck was stopped,
+                     Update-DR; done read 00000                  then done 00002 and no fail
+===================  ==========================================  ==========================================
+
+The workload and latency figures are unchanged: 2.00 cycles a tile and 31
+cycles. The write arbiter's first repair multiplexed its pool records on the
+lane and entry numbers and came out at 13,449 cells, which put the top at
+51,482 cells without buffers and ties, over sign-off's size bar (finding
+F5); selecting the records by AND-OR on the one-hot choices brought it to
+9,998 (9,838 before the repair), and a random comparison of the two over
+200,000 cycles found no difference at the ports. Coverage and mutants pass
+at both levels, and CI on a fresh clone of commit 4be54a4 passed 13 of 13
+steps in 39.7 minutes, beside the build.
+
+The instruction register's update edge shows at no port, so no bench run
+checks it; a check of the register in a directed case outside the
+repository read 0001 before the change and 0010 after it, with tck stopped
+after Update-IR.
+
+Shift mode now leaves scan_en free at both levels (commit 7253177), so its
+tree to every SE pin and clock gate test enable, and through the scan_out
+gates to the scan_out ports, is timed from its budget in one shift period.
+No sign-off run has yet timed it.
