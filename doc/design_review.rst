@@ -258,10 +258,11 @@ F6   The reset-xcheck bad input removes the    medium    The bad input removes t
      which now shares its gate with the                  unknown after reset.
      other port flops, so the self-test
      cannot run.
-F7   trst_n within 4 clk cycles of a start     low       None in the design; 9.3 states that     open: the bench's
-     write clears the mask before the BIST               such a start may run with mask 0 and    +test=reset_tap accepts
-     engine captures it, so a run with mask              clear the results.                      done 0 there
-     0 starts and clears the last results.
+F7   trst_n within 4 clk cycles of a start     low       None in the design; 9.3 states that     +test=reset_tap: trst_n
+     write clears the mask before the BIST               such a start may run with mask 0 and    0.5 to 8.5 clk cycles
+     engine captures it, so a run with mask              clear the results.                      after the write; from 5
+     0 starts and clears the last results.                                                       cycles on the run must
+     The bench accepted done 0 there.                                                            test its mask
 F8   A fall of rst_n that resolves late in     low       9.3 counts the edges from the first     reasoning only, since RTL
      the first synchronizer stage leaves                 edge that samples rst_n low.            simulation has no
      the ports open at the 4th edge after                                                        metastability

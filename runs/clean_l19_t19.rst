@@ -77,6 +77,16 @@ F5); selecting the records by AND-OR on the one-hot choices brought it to
 at both levels, and CI on a fresh clone of commit 4be54a4 passed 13 of 13
 steps in 39.7 minutes, beside the build.
 
+The review of the repair (finding F7) showed that the bench's reset_tap run
+accepted a BIST result of done 0 after a trst_n pulse shortly after a start
+write, so it could not tell a run that lost its mask. The run now sweeps the
+pulse from 0.5 to 8.5 clk cycles after the write. On the RTL of commit
+4be54a4 a pulse before any clk edge saw the start gave no run, 1 to 3 edges
+gave a run with mask 0 (tileN_ready low for 11 cycles, done 0), and 4 or
+more a run of the mask (661 cycles, done 00020). A BIST engine that reads
+the mask again after its drain, in a copy outside the repository, fails the
+run at 5.5 and 8.5 cycles and passes the run as it was.
+
 The instruction register's update edge shows at no port, so no bench run
 checks it; a check of the register in a directed case outside the
 repository read 0001 before the change and 0010 after it, with tck stopped

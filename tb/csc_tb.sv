@@ -2207,7 +2207,15 @@ module csc_tb;
     logic [18:0] failed;
     logic [19:0] ctrl;
     logic [18:0] mask = 19'h00020;
+    logic [18:0] other = 19'h00400;
     int          updates;
+    real         offsets [$] = '{0.5, 1.5, 2.5, 3.5, 4.5, 5.5, 8.5};
+    longint      written;
+    longint      seen;
+    int          low;
+    bit          tested;
+    bit          drained;
+    bit          unseen;
     bench.sinks(100, 100, 90, 10, 20, 60);
     start_bench();
     bench.configure_all();
@@ -2241,14 +2249,14 @@ module csc_tb;
     join
     sweep_traffic();
 
-    // Reset edges across the crossing of the start bit
-    // A sweep point puts the fall of rst_n, the fall of trst_n or the rise of
-    // rst_n offset clk cycles after the Update-DR that sets start.
+    // rst_n edges across the crossing of the start bit
+    // A sweep point puts the fall or the rise of rst_n offset clk cycles
+    // after the Update-DR that sets start.
     bench.ready_deadline = 1'b0;
-    for (int which = 0; which < 3; which++) begin
+    for (int which = 0; which < 2; which++) begin
       for (int offset = 0; offset < 7; offset++) begin
         bist_write(1'b0, mask);
-        if (which == 2) begin
+        if (which == 1) begin
           updates = tap_updates;
           fork
             bist_write(1'b1, mask, 1'b1);
@@ -2266,26 +2274,57 @@ module csc_tb;
           bist_write(1'b1, mask, 1'b1);
           repeat (offset) @(posedge clk);
           #(0.3 * period);
-        end
-        if (which == 0) begin
           rst_n = 1'b0;
           #(8.0 * period);
           rst_n = 1'b1;
           tap_idle(2);
-        end else if (which == 1) begin
-          trst_n = 1'b0;
-          tms = 1'b0;
-          #20;
-          trst_n = 1'b1;
-          tap_idcode_after_reset();
         end
         clocks(3000);
         bist_status(done, failed);
         if ((done !== '0 && done !== mask) || failed !== '0)
-          bench.fail($sformatf("reset %0d at offset %0d: BIST done %h fail %h", which, offset, done, failed));
+          bench.fail($sformatf("rst_n %s at offset %0d: BIST done %h fail %h", which ? "rise" : "fall", offset, done, failed));
         bist_run(mask);
         sweep_traffic();
       end
+    end
+
+    // trst_n across the crossing of the start bit
+    // trst_n falls offset clk cycles after the Update-DR fall that sets start.
+    // From 5 cycles on the run tests its mask. Sooner, trst_n may clear the
+    // mask while start crosses, which gives a short run of mask 0. A start
+    // that no clk edge has seen starts nothing and keeps the results of the
+    // run of other.
+    for (int i = 0; i < 2; i++) begin
+      offsets.push_back(0.01 * real'(bench.range(10, 499)));
+      offsets.push_back(0.01 * real'(bench.range(500, 1050)));
+    end
+    foreach (offsets[i]) begin
+      bist_run(other);
+      bist_write(1'b0, mask);
+      bench.ready_low_longest = 0;
+      bist_write(1'b1, mask, 1'b1);
+      written = bench.cycle;
+      #(offsets[i] * period);
+      seen = bench.cycle - written;
+      trst_n = 1'b0;
+      tms = 1'b0;
+      #20;
+      trst_n = 1'b1;
+      tap_idcode_after_reset();
+      clocks(3000);
+      bist_status(done, failed);
+      low = bench.ready_low_longest;
+
+      // 64 words of 10 operations each, against the drain of an idle block
+      tested  = done === mask && failed === '0 && low >= 640;
+      drained = done === '0 && failed === '0 && low > 0 && low < 64;
+      unseen  = seen == 0 && done === other && failed === '0 && low == 0;
+      $display("reset_tap: trst_n %.2f clk cycles after start (%0d clk edges), done %h fail %h, tileN_ready low for %0d cycles",
+               offsets[i], seen, done, failed, low);
+      if (offsets[i] >= 5.0 ? !tested : !(tested || drained || unseen))
+        bench.fail($sformatf("trst_n %.2f clk cycles after start of mask %h: done %h fail %h, tileN_ready low for %0d cycles",
+                             offsets[i], mask, done, failed, low));
+      sweep_traffic();
     end
     bench.ready_deadline = 1'b1;
 

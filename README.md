@@ -55,7 +55,7 @@ What is closed and what is open:
 - In progress: runs L19 and T19, `make signoff` of a clean clone of commit 4be54a4. The lane's stages up to its first ECO round were built from a clone of commit 7253177, whose lane inputs are equal by content. The lane's sign-off run, with the new bench and with scan_en timed in shift mode, follows its views.
 - Open: the top's sign-off on the new floorplan with its goal (pending row csc:goals:die_area_um2), both levels signed off in one clean build of the current RTL, the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in that build, the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 - Missed: the cell count (the Cells row above; pending rows lane_cells and top_cells).
-- Weaknesses found and not yet covered: the instruction register's update edge shows at no port, so no bench run checks it; a start that trst_n clears within 4 clk cycles may run with mask 0 (finding F7); the spine clock tree's level-4 nets span up to 150 um after the leaf buffers move to their loads, which made some leaves 160 ps slow in run T18's global route, and this has not been traced further.
+- Weaknesses found and not yet covered: the instruction register's update edge shows at no port, so no bench run checks it; a start that trst_n clears within 4 clk cycles may run with mask 0 (finding F7), and the bench accepts either outcome up to 5 cycles; the spine clock tree's level-4 nets span up to 150 um after the leaf buffers move to their loads, which made some leaves 160 ps slow in run T18's global route, and this has not been traced further.
 - Traced: an ECO routing keeps every wire that it reads but works through the whole die, and on a database with nothing to change it counted 648 markers and rerouted 292 of 67,531 nets, 212 of them clock nets (flow/probes/wire_compare.py). The markers' places and the cause of DRT-1231 inside the router were not found.
 - Hand-off: `make handoff` builds GDS with fill, LEF, Liberty at SS, TT and FF (one corner a session), netlists with and without physical cells, SPEF per corner and each mode's SDC, with a manifest; it has run on runs L12 and T12 only. The chain map (doc/chain_map.rst), pin map (doc/pin_map.rst), unit area table and TAP register map (specification, section 10.3) are generated or checked by `make check-maps`; the committed maps are from runs L12 and T12 and are checked against the new build by `make signoff`. Integration notes are in doc/integration.rst.
 
