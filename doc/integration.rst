@@ -334,9 +334,9 @@ The following items are open at the hand-off.
 
 * The layout figures marked above come from runs L12 and T12, on the lane
   outline of 100.224 x 224.64 um. The lane outline is now 119.232 x 190.08
-  um and the die 323.136 x 388.8 um with 56 bumps (7 x 8), built in runs
-  L15 and T15. The pin map, the chain map and the marked figures are
-  written again from that build.
+  um and the die 323.136 x 388.8 um with 56 bumps (7 x 8). The pin map,
+  the chain map and the marked figures are written again from the first
+  clean build of both levels on it.
 * The hand-off folder (make handoff, build/handoff) has been written from
   runs L12 and T12 only, not yet from the new floorplan.
 * The manufacturer field of IDCODE is zero until the chip sets it.
