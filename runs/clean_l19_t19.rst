@@ -41,6 +41,38 @@ with ideal clocks, on wr1_ready through the arbiter's grant choice to
 wr0_data[250]_reg, whose record select now depends on the other channel's
 ready.
 
+The stage times and results are given in the following table, from the
+build's stage log and the stages' reports (the flow's mode, in which the
+scan ports are timed at the core clock).
+
+======================  ==========  ==============================================
+Stage                   Time (min)  Result
+======================  ==========  ==============================================
+synthesis, lane views,  32.3        51,985 cells; setup -1.1 ps in the clk group
+floorplan, placement                with ideal clocks
+stitch, clock tree      17.3        3,936 hold buffers; setup -18.3 ps at SS in
+                                    the clk group (lane_in_line[28]_reg, then the
+                                    cache's code queue)
+global route            16.9        no overflow after 3 extra iterations (30.95%
+                                    of the resources, 1,105,741 um); 1,488 hold
+                                    buffers; setup -25.8 ps at SS in the clk
+                                    group, hold -5.8 ps at SS on tile3_data into
+                                    the steering and -1.2 ps at FF
+======================  ==========  ==============================================
+
+The stages ran beside the lane's ECO routing and sign-off run, on a machine
+on which the lane's routing took 77 minutes against run L17's 37.6, so the
+times are not comparable with run T18's.
+
+The global route stage's last setup repair, on the routed estimate, met its
+worst paths first, and in the flow's mode these are the scan ports' paths
+timed at the core clock (-162 ps, u_lane2/clk_en and test_mode), which no
+repair can meet; it stopped with RSZ-0062 after 408 resizes and 35 buffers.
+The worst clk path is a flush request of the steering into the cache's
+code queue (flush_req[2]_reg to u_cache.queue_line[1][81]_reg): its launch
+clock arrives at 620.5 ps and its capture clock at 448.2 ps, so 172 ps of
+the cycle go to skew. Detailed routing started at 03:59:58.
+
 4 RTL and constraint changes
 ============================
 
