@@ -232,6 +232,8 @@ first beats with one base in one cycle          ascending channel order
 two sectors with one address                    never both waiting on wr0 and wr1; accepted in
                                                 grant order, which is tile order
 tiles with different bases                      order free
+one write channel stopped                       the other carries every sector that no rule of
+                                                specification 6.2 holds back
 code of a tile against its sectors              code merged after the last sector is accepted
 two codes of one line                           merged in code queue order; both slots kept
 two codes of one slot                           the later code (tile order) stays
@@ -241,5 +243,6 @@ flush against codes of its channel              every earlier code merged before
 flush against other channels                    their codes wait; they do not extend the flush
 configuration packet against tiles              applies to tiles whose first beat follows it
 BIST start against traffic                      start waits for idle with every tileN_ready low
-reset against a transfer in flight              transfers not accepted before reset are lost
+reset against a transfer in flight              transfers not accepted by the 3rd clk edge that
+                                                samples rst_n low are lost
 ==============================================  ===================================================
