@@ -243,6 +243,8 @@ flush against codes of its channel              every earlier code merged before
 flush against other channels                    their codes wait; they do not extend the flush
 configuration packet against tiles              applies to tiles whose first beat follows it
 BIST start against traffic                      start waits for idle with every tileN_ready low
-reset against a transfer in flight              transfers not accepted by the 3rd clk edge that
-                                                samples rst_n low are lost
+reset against a transfer in flight              sectors and requests not accepted by the 3rd clk
+                                                edge that samples rst_n low are lost, and tile
+                                                beats and fill responses accepted at edges 1 to
+                                                3 are dropped
 ==============================================  ===================================================

@@ -690,7 +690,9 @@ Counting the first rising clk edge at which the synchronizer samples rst_n
 low as the 1st, from the 4th edge until the cache initialisation ends no port
 accepts a transfer: tileN_ready, md_rsp_ready, wrN_valid and
 md_req_valid are low. Sectors, codes and metadata lines not yet accepted on
-their channels when the reset arrives are lost. The memory side of the metadata
+their channels when the reset arrives are lost, and tile beats and fill
+responses accepted at the first three edges are dropped, since the core resets
+at the 4th. The memory side of the metadata
 channel is reset with rst_n, so a fill accepted before the reset is never
 answered after it. A reset does not restart a BIST run whose start bit is still
 set, and a new run needs start written 0 and then 1. A start written while
