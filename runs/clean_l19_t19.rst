@@ -29,7 +29,47 @@ section 5).
 
 The lane's RTL and flow are those of runs L17 and L18. Its constraints
 differ only in shift mode, which no flow stage reads (the flow times the
-functional mode), so the lane is laid out as in run L18.
+functional mode), so the lane is laid out as in run L18. Its routing
+repeated run L17's pass for pass:
+
+::
+
+   route  0:19146 1:2870 2:2223 ... -> 0
+   ECO    0:19107 1:3182 ... 20:12 -> 0
+
+The ECO again changed 87 cells and took up 55 routed nets. On this machine,
+beside the top's stages and CI, the detailed routing took 77 minutes and the
+ECO routing 71 (run L17: 37.6 and 29.5).
+
+The lane's sign-off run (`signoff run signoff/csc_lane.toml --record -j 3`,
+from the build's clone of commit 4be54a4, 03:26 to 04:42) reads SIGNOFF PASS
+with 29 checks passing, the rebuilt check of the committed views among them:
+
+::
+
+   PASS  slack        72 of 72 items passed, 3017 s
+   PASS  bench        15 of 15 items passed, 3040 s
+   PASS  ir           2 of 2 items passed, 3467 s
+   PASS  gatesim      24 of 24 items passed, 4025 s
+   SIGNOFF PASS csc_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal run L17's but for the shift mode, which now times scan_en,
+as the following table gives.
+
+=========================  ==========  ==========
+Figure                     Run L17     Run L19
+=========================  ==========  ==========
+timed endpoints            68,814      76,702
+exceptions                 10          9
+setup at SS (func)         +14.73 ps   +14.73 ps
+hold at FF (func)          +10.47 ps   +10.47 ps
+setup at SS (shift)        not kept    +600.2 ps
+hold at FF (shift)         not kept    +10.47 ps
+mutants caught             not kept    93.3%
+=========================  ==========  ==========
+
+The endpoints added are those that scan_en reaches (the lane has 7,879
+registers), and the exception less is its case analysis.
 
 3 Top, run T19
 ==============

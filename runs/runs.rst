@@ -52,6 +52,8 @@ L17    csc_lane  GDS, signed off         e1f7865  +14.7       0         +10.5   
 T17    csc       global route, failed    e1f7865  -           -         -6.5      -         -      -          clean_l17_t17
 L18    csc_lane  GDS, signed off         a6e5e9c  +14.7       0         +10.5     0         0      14,459     clean_l17_t17
 T18    csc       routing, stopped        a6e5e9c  -17.9       -         -5.2      0         487    -          clean_l17_t17
+L19    csc_lane  GDS, signed off         4be54a4  +14.7       0         +10.5     0         0      14,459     clean_l19_t19
+T19    csc       detailed routing        4be54a4  -25.8       -         -1.2      0         -      -          clean_l19_t19
 B1     csc       bench, aliased          08a91aa  -           -         -         -         -      -          bench_throughput
 B2     csc       mutants (no draw)       692498c  -           -         -         -         -      -          yosys_reading
 B3     csc       bench, aliased          fd93546  -           -         -         -         -      -          bench_throughput
@@ -142,7 +144,12 @@ are sign-off's (SIGNOFF PASS, 29 checks passing; 30 with `--release`),
 equal to run L17's. Run T18 was stopped in its detailed routing, and its
 build folder was lost when the machine was replaced; its timing figures are those of its global route
 stage in the flow's mode (setup in the clk group), and its DRC figure the
-markers after its tenth pass.
+markers after its tenth pass. Runs L19 and T19 are `make signoff` of a clean
+clone of commit 4be54a4, the first with the RTL of that commit; the lane's
+stages up to its first ECO round were built from commit 7253177, whose lane
+inputs are equal. Run L19's figures are sign-off's (SIGNOFF PASS, 29
+checks passing), and run T19's those of its global route stage in the
+flow's mode.
 
 Area is the standard-cell area with taps and repair buffers, without macros,
 up to run L6 and T2; from runs L7 and T3 it is the design area that OpenROAD

@@ -20,11 +20,11 @@ csc_lane,cell_area_um2,8234.74
 csc_lane,core_area_um2,22517.4
 csc_lane,die_area_um2,22663.6
 csc_lane,excepted_endpoints,0
-csc_lane,exceptions,10
+csc_lane,exceptions,9
 csc_lane,hold_slack_ns,0.010472
 csc_lane,period_ns,0.8888
 csc_lane,power_mw,59.891
 csc_lane,setup_slack_ns,0.014733
 csc_lane,synth_cells,57739
-csc_lane,timed_endpoints,68814
+csc_lane,timed_endpoints,76702
 csc_lane,wire_length_um,413120

@@ -13,7 +13,7 @@ The specification's targets are listed below against the measured results, each 
 
 | Target | Measured | Run | Commit |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 29 checks passing, lock, die area goal (22,664 of 23,000 um2) and the rebuilt check of the committed LEF and Liberty included; with `--release` on the same build, 30 checks passing, the record check among them; runs L15 and L18 read the same figures; on the RTL and bench before commit 4be54a4, with scan_en held in shift mode | L17 | e1f7865, 72fc3c4 (release run) |
+| Lane sign-off (`signoff run signoff/csc_lane.toml`) | SIGNOFF PASS, 29 checks passing, lock, die area goal (22,664 of 23,000 um2) and the rebuilt check of the committed LEF and Liberty included, on the RTL and bench of commit 4be54a4 with scan_en timed in shift mode (76,702 timed endpoints against run L17's 68,814; shift mode +600.2 ps setup at SS); run L17 read 30 checks with `--release`, the record check among them | L19, L17 | 4be54a4, 72fc3c4 (release run of L17) |
 | Top sign-off (`signoff run signoff/csc.toml`) | old floorplan: SIGNOFF PASS, 29 checks passing (sign-off's slack +3.7 ps setup, +4.8 ps hold; clock pin slew at most 46.5 ps at TT), but its die of 130,562 um2 is over the new goal of 127,000 um2 (pending); new floorplan: run T15 routed with two shorts at west pins and was stopped, run T17 stopped in global route (congested after a 3-hour hold repair), run T18 stopped in detailed routing with 487 markers after 10 passes, run T19 building | T12, T15, T17, T18, T19 | 08847e7, dece4f6, e1f7865, a6e5e9c, 4be54a4 |
 | Setup and hold in every mode, slow and fast, aim +10 ps setup at SS and +5 ps hold at FF | lane +14.73 ps setup at SS, +10.47 ps hold at FF (sign-off); old floorplan top +3.7 ps setup, +4.8 ps hold (sign-off), flat timing +0.08 ps setup at SS and +1.2 ps hold at FF, short of the aim, held by a port path to a write queue's clock gate enable; new floorplan top at global route +3.9 ps setup in the clk group, +12.4 ps hold at FF (flow's mode) | L15, T12, T15 | dece4f6, 08847e7 |
 | Lane outline about 1.6:1, ports on the long edge facing the spine | 119.232 x 190.08 um, 1.59:1, every signal pin on the west edge (`make check-lane`, with the 2.24:1 outline as its bad input) | L13, L15 | 69c6f4b, dece4f6 |
@@ -52,7 +52,7 @@ What is closed and what is open:
 - Closed: the specification, interface and design review (findings R1 to R19, L1 to L9 and F1 to F9); the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels on the RTL of commit 4be54a4.
 - Signed off on the old floorplan: the lane (runs L11 and L12) and the top (run T12), on the RTL of commit fc06db8, with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, so it is not one clean build.
 - Signed off on the new floorplan: the lane alone, in runs L13 to L18 (run L17: SIGNOFF PASS with 29 checks, 30 with `--release`), on the RTL of commit fc06db8; the lane's own RTL and flow are unchanged since, and its stages in run L19 found their inputs equal and were not rebuilt.
-- In progress: runs L19 and T19, `make signoff` of a clean clone of commit 4be54a4. The lane's stages up to its first ECO round were built from a clone of commit 7253177, whose lane inputs are equal by content. The lane's sign-off run, with the new bench and with scan_en timed in shift mode, follows its views.
+- In progress: runs L19 and T19, `make signoff` of a clean clone of commit 4be54a4. The lane's stages up to its first ECO round were built from a clone of commit 7253177, whose lane inputs are equal by content; its routing repeated run L17's pass for pass, and its sign-off run, with the new bench and with scan_en timed in shift mode, reads SIGNOFF PASS with 29 checks. The top was in detailed routing when these figures were taken (runs/clean_l19_t19.rst).
 - Open: the top's sign-off on the new floorplan with its goal (pending row csc:goals:die_area_um2), both levels signed off in one clean build of the current RTL, the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in that build, the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 - Missed: the cell count (the Cells row above; pending rows lane_cells and top_cells).
 - Weaknesses found and not yet covered: the instruction register's update edge shows at no port, so no bench run checks it; a start that trst_n clears within 4 clk cycles may run with mask 0 (finding F7), and the bench accepts either outcome up to 5 cycles; the spine clock tree's level-4 nets span up to 150 um after the leaf buffers move to their loads, which made some leaves 160 ps slow in run T18's global route, and this has not been traced further.
