@@ -111,7 +111,14 @@ repair can meet; it stopped with RSZ-0062 after 408 resizes and 35 buffers.
 The worst clk path is a flush request of the steering into the cache's
 code queue (flush_req[2]_reg to u_cache.queue_line[1][81]_reg): its launch
 clock arrives at 620.5 ps and its capture clock at 448.2 ps, so 172 ps of
-the cycle go to skew. Detailed routing started at 03:59:58.
+the cycle go to skew.
+
+Detailed routing started at 03:59:58. Its first pass ended with 50,403
+markers, against run T18's 53,895 with none of the tracks held back and run
+T15's 31,669 on the old grid, so the twentieth held back at global route
+changed little there. Its second pass ran beside CI and the lane's release
+run, at about a fifth of its work in 20 minutes, when these figures were
+taken.
 
 4 RTL and constraint changes
 ============================
