@@ -51,7 +51,7 @@ What is closed and what is open:
 
 - Closed: the specification, interface and design review (findings R1 to R19, L1 to L9 and F1 to F9); the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels on the RTL of commit 4be54a4.
 - Signed off on the old floorplan: the lane (runs L11 and L12) and the top (run T12), on the RTL of commit fc06db8, with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, so it is not one clean build.
-- Signed off on the new floorplan: the lane alone, in runs L13 to L18 (run L17: SIGNOFF PASS with 29 checks, 30 with `--release`), on the RTL of commit fc06db8; the lane's own RTL and flow are unchanged since, and its stages in run L19 found their inputs equal and were not rebuilt.
+- Signed off on the new floorplan: the lane alone, in runs L13 to L18 on the RTL of commit fc06db8 (run L17: SIGNOFF PASS with 29 checks, 30 with `--release`), and in run L19 on the RTL and bench of commit 4be54a4 (29 checks), whose lane part is unchanged.
 - In progress: runs L19 and T19, `make signoff` of a clean clone of commit 4be54a4. The lane's stages up to its first ECO round were built from a clone of commit 7253177, whose lane inputs are equal by content; its routing repeated run L17's pass for pass, and its sign-off run, with the new bench and with scan_en timed in shift mode, reads SIGNOFF PASS with 29 checks. The top's global route had no overflow after 3 extra iterations, with setup -25.8 ps in the clk group (172 ps of clock skew on the worst path) and hold -1.2 ps at FF, and its detailed routing was in its second pass, after 50,403 markers in the first (run T18: 53,895), when these figures were taken (runs/clean_l19_t19.rst).
 - Open: the top's sign-off on the new floorplan with its goal (pending row csc:goals:die_area_um2), both levels signed off in one clean build of the current RTL, the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in that build, the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 - Missed: the cell count (the Cells row above; pending rows lane_cells and top_cells).
