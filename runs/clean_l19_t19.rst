@@ -153,8 +153,9 @@ lane and entry numbers and came out at 13,449 cells, which put the top at
 F5); selecting the records by AND-OR on the one-hot choices brought it to
 9,998 (9,838 before the repair), and a random comparison of the two over
 200,000 cycles found no difference at the ports. Coverage and mutants pass
-at both levels, and CI on a fresh clone of commit 4be54a4 passed 13 of 13
-steps in 39.7 minutes, beside the build.
+at both levels, and CI on fresh clones of commits 4be54a4 and 0fc096d (with
+the tightened reset_tap run) passed 13 of 13 steps in 39.7 and 42.0
+minutes, beside the build.
 
 The review of the repair (finding F7) showed that the bench's reset_tap run
 accepted a BIST result of done 0 after a trst_n pulse shortly after a start
