@@ -233,11 +233,12 @@ F1   wr0_ready stays low with channel 0's      high      A shared pool of four s
      in five the block moves 0.59 sectors a
      cycle.
 F2   TCK stops low after the falling edge in   medium    The instruction and BIST_CTRL load on   +test=bist,tap_update;
-     Update-DR of a BIST start: no run                   the falling edge of tck in Update-IR    the instruction's edge
-     starts until the next rising edge,                  and Update-DR (10.3.1).                 shows at no port and is
-     because BIST_CTRL and the instruction                                                       not checked by the bench
-     loaded on the rising edge that leaves
-     the Update state.
+     Update-DR of a BIST start: no run                   the falling edge of tck in Update-IR    make check-tap-update,
+     starts until the next rising edge,                  and Update-DR (10.3.1).                 the TAP alone with tck
+     because BIST_CTRL and the instruction                                                       stopped low in Update-IR
+     loaded on the rising edge that leaves                                                       and Update-DR, failing on
+     the Update state.                                                                           copies that load on the
+                                                                                                 rising edge
 F3   rst_n falls in traffic: tileN_ready,      high      The port handshake flops take the       +test=reset_core,
      md_rsp_ready and wrN_valid are still                synchronizer's output and the           reset_entry: 40 resets,
      high at the 4th clk edge, at which the              distribution register together, so      each output seen high

@@ -56,6 +56,12 @@ flow_lane_job=$!
 flow_top_job=$!
 
 # ----------------------------------------------------------------------------
+# TAP update edges on the RTL, and on its two bad copies
+# ----------------------------------------------------------------------------
+check tap_update make check-tap-update
+check tap_update_fails_on_bad_input make check-tap-update-selftest
+
+# ----------------------------------------------------------------------------
 # Function checks of both levels: bench and mutants
 # ----------------------------------------------------------------------------
 check signoff_csc_function signoff_check "$LOGS/signoff_csc_function.out" \

@@ -18,9 +18,9 @@ SIM_LANE_MODELS := --model $(SIM_CELLS) --model macros/fakeram7_64x256.sv
 SIM_TOP_MODELS  := $(SIM_LANE_MODELS) --model scripts/sim/fakeram_top.v
 SIM_NETLIST      = SIM_ODB=$(1) SIM_NETLIST=$(2) openroad -no_init -no_splash -exit -threads 4 scripts/sim/netlist.tcl
 
-.PHONY: scan-shift-lane scan-shift-top reset-xcheck reset-xcheck-final bist-netlist \
+.PHONY: scan-shift-lane scan-shift-top reset-xcheck reset-xcheck-final bist-netlist check-tap-update \
         scan-shift-lane-selftest scan-shift-top-selftest reset-xcheck-selftest bist-netlist-selftest \
-        bist-netlist-selftest-lane bist-netlist-selftest-cache
+        bist-netlist-selftest-lane bist-netlist-selftest-cache check-tap-update-selftest
 
 # ============================================================================
 # Models and netlists
@@ -101,6 +101,23 @@ bist-netlist: $(BIST_IMAGE)
 	@$(call bist_netlist,$(SIM_DIR)/bist/bist_netlist.log,)
 
 # ============================================================================
+# TAP: update edges of the RTL with tck stopped low
+# ============================================================================
+
+# Icarus refuses the TAP's enum assignments, so this bench is built by Verilator
+# tap_update(TAP source, work folder)
+tap_update = mkdir -p $(2) && rm -f $(2)/tap_update.log && \
+	{ verilator --binary --timing -Wno-fatal -j 3 --top-module tap_update_tb --Mdir $(2)/obj -o tap_update \
+	    tb/tap_update_tb.sv $(1) > $(2)/compile.log 2>&1 || { cat $(2)/compile.log; false; }; } && \
+	$(2)/obj/tap_update > $(2)/tap_update.log 2>&1; \
+	status=$$?; cat $(2)/tap_update.log; \
+	test $$status -eq 0 && grep -q "^TAP UPDATE PASS" $(2)/tap_update.log && \
+	! grep -q "TAP UPDATE FAIL" $(2)/tap_update.log
+
+check-tap-update:
+	@$(call tap_update,rtl/top/csc_tap.sv,$(SIM_DIR)/tap_update)
+
+# ============================================================================
 # Self-tests: each check must fail on its bad netlist with the expected line
 # ============================================================================
 
@@ -159,3 +176,25 @@ bist-netlist-selftest-lane: $(BIST_IMAGE)
 bist-netlist-selftest-cache: $(BIST_IMAGE)
 	$(call sim_expect_fail,bist-netlist,a stuck bit in cache data way 1,$(SIM_SELFTEST)/bist_cache.log,$(call \
 	    bist_netlist,$(SIM_SELFTEST)/bist_cache/run.log,$(call BIST_STUCK,cache)),$(BIST_CACHE_LINE))
+
+# Copies of the TAP that load the instruction or BIST_CTRL on the rising edge
+# leaving the Update state. Each copy must differ from the RTL in one line
+# alone, else the test stops before the bench runs.
+TAP_IR_MARK   := Instruction update, falling edge
+TAP_CTRL_MARK := Update, falling edge
+TAP_IR_LINE   := ^TAP UPDATE FAIL: instruction is 0001, not 0010, 1 ns after the falling edge in Update-IR
+TAP_CTRL_LINE := ^TAP UPDATE FAIL: BIST_CTRL is 00000, not 2a5c3, 1 ns after the falling edge in Update-DR
+
+# tap_rising(comment above the update, copy)
+tap_rising = mkdir -p $(dir $(2)) && \
+	sed '/\/\/ $(1)$$/{n;s/@(negedge tck or/@(posedge tck or/;}' rtl/top/csc_tap.sv > $(2) && \
+	test "$$(diff rtl/top/csc_tap.sv $(2) | grep -c '^>')" -eq 1 || \
+	{ echo "$(2) is not the TAP with one update edge changed"; exit 1; }
+
+check-tap-update-selftest:
+	@$(call tap_rising,$(TAP_IR_MARK),$(SIM_SELFTEST)/tap_ir_rising.sv)
+	$(call sim_expect_fail,check-tap-update,tap_ir_rising.sv,$(SIM_SELFTEST)/tap_ir_rising.log,$(call \
+	    tap_update,$(SIM_SELFTEST)/tap_ir_rising.sv,$(SIM_SELFTEST)/tap_ir_rising),$(TAP_IR_LINE))
+	@$(call tap_rising,$(TAP_CTRL_MARK),$(SIM_SELFTEST)/tap_ctrl_rising.sv)
+	$(call sim_expect_fail,check-tap-update,tap_ctrl_rising.sv,$(SIM_SELFTEST)/tap_ctrl_rising.log,$(call \
+	    tap_update,$(SIM_SELFTEST)/tap_ctrl_rising.sv,$(SIM_SELFTEST)/tap_ctrl_rising),$(TAP_CTRL_LINE))
