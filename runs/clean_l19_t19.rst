@@ -328,3 +328,58 @@ signoff/csc_lane.toml --release -j 3`, from a clone of commit 825830f)
 read SIGNOFF PASS with 30 checks, the rebuilt check of the committed views
 and the record among them; the lane's sign-off run in the build read
 SIGNOFF PASS with 29 checks, its figures equal to run L19's.
+
+7 Run T20's ECO rounds
+======================
+
+The build folder and its databases outlived the checkout, so the stages
+went on from a new clone of commit 18efca5 in the same build folder, whose
+inputs to the top's stages equal those of commit f881ee6 (the stages up to
+detailed routing checked up to date by their checksums). The first two ECO
+rounds gave the following, each in the flow's mode before and in the
+functional mode after its repairs, on the routed parasitics of the database
+it read (setup at SS, hold at the worst corner).
+
+======================  ==================  ==================
+Item                    Round 1 (6_3_eco)   Round 2 (6_4_eco)
+======================  ==================  ==================
+stage time              10.3 min            8.1 min
+setup before            -72.71 ps           -68.76 ps
+hold before             +1.03 ps            +6.93 ps
+input pins over slew    25 (worst 523 ps)   27 (worst 516 ps)
+clock buffer flavours   326 swapped         none
+port, lane output bufs  40, 70              0, 3
+slew repair             57 buffers in 69    14 repeaters
+                        nets
+hold buffers resized    125 of 125          42 of 42
+hold buffers added      80                  12
+setup endpoints         950, -66.30 ps      349, -60.97 ps
+setup repair            418 resized, 26     121 resized, 4
+                        cloned, 64 swaps    cloned, 24 swaps
+setup after             -2.81 ps            -3.16 ps
+hold after              +1.81 ps            +1.35 ps
+cells, nets changed     755, 1,506          152, 337
+======================  ==================  ==================
+
+Round 1's detailed routing stopped after 28 minutes with DRT-1231
+(wr0_data[52]_reg/SE without access point); the stage took that pin's net
+up and routed again from 16:07 to 19:10 (177.6 minutes), with markers by
+pass
+
+::
+
+   0:11406 1:2279 2:1874 3:36 4:3 5:3 6:1 (through pass 21) 22:0
+
+and none at the end. On that routed database and its extraction, the
+functional mode reads -68.76 ps and -6,568 ps of total negative slack
+(flow/probes/routed_paths.tcl), so most of the round's setup gain on its
+estimate did not survive routing. The worst path runs from u_lane0's
+sec_addr[4] through wire26982, a BUFx2 that the round's slew repair put in,
+whose routed net of two loads carries 37.9 fF: 254 ps of slew at its output
+and 80.5 ps of wire to _56574_/A2 (334 ps of slew), and on through the
+write arbiter's entry match into u_arbiter.entry_hit_reg[0][1]_reg. The
+repair sized that buffer on its own wire estimate, as the first round's
+note in flow/top/eco.tcl says of run T9. The other failing paths were not
+traced. Round 2 put slew repeaters on such nets (14) and started its
+detailed routing at 19:19:08; rounds 3 and the clock round, the final
+stage, the hand-off views and the top's sign-off run follow.
