@@ -383,3 +383,22 @@ note in flow/top/eco.tcl says of run T9. The other failing paths were not
 traced. Round 2 put slew repeaters on such nets (14) and started its
 detailed routing at 19:19:08; rounds 3 and the clock round, the final
 stage, the hand-off views and the top's sign-off run follow.
+
+The cause of the gap between a round's estimate and its routed result lies
+in how the ECO times the nets that it makes. flow/top/eco.tcl reads the
+routed SPEF and no estimate under it, so every net that a repair makes
+(port, lane output, slew and hold buffers, clones) is timed with no wire at
+all, while a resized cell keeps its nets' routed parasitics. On round 1's
+routed database (flow/probes/eco_parasitics.tcl, with a BUFx4 put in beside
+wire26982 to drive its two loads 90 um away), the new net read 0.000 fF of
+wire with the SPEF alone and also after the placement estimate was laid
+under the SPEF (estimate_parasitics -placement, then the SPEF again), since
+the net was made before the estimate. Made after that estimate, a buffer
+stops the command with EST-0104 (inconsistent parasitics state). On that
+basis the first setup repair move, one resize, took the functional mode
+from -60.97 to -102.92 ps, which suggests that the placement estimate of
+the nets that a repair touches reads far from their routed values as well
+(not traced further). No flow change
+was made in this run; a repair that times its new nets on their own global
+routes (the ECO already routes them incrementally) is the candidate for
+the next run.

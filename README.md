@@ -52,7 +52,7 @@ What is closed and what is open:
 - Closed: the specification, interface and design review (findings R1 to R19, L1 to L9 and F1 to F9); the reference model and its vectors; the Murphi models of the metadata protocol and cache pipeline (`make model`); the RTL; the self-checking testbench with twelve runs, with coverage and mutants passing at both levels on the RTL of commit 4be54a4.
 - Signed off on the old floorplan: the lane (runs L11 and L12) and the top (run T12), on the RTL of commit fc06db8, with the own checks, flat timing and the simulations passing (runs/lane_l11.rst, runs/clean_l12_t11.rst, runs/top_t12.rst). Run T12 was run T11's build folder plus a clock round, so it is not one clean build.
 - Signed off on the new floorplan: the lane alone, in runs L13 to L18 on the RTL of commit fc06db8 (run L17: SIGNOFF PASS with 29 checks, 30 with `--release`), and in run L19 on the RTL and bench of commit 4be54a4 (29 checks), whose lane part is unchanged.
-- In progress: run T20, `make signoff` of a clean clone of commit c422245 in run L19's build folder, whose lane stages were up to date; its detailed routing ended with no marker after 13 passes (43,676 in pass 0), and its first ECO round's routing with none after 22 passes (11,406 in pass 0, 178 minutes); on that round's extraction the functional mode reads -68.8 ps, its worst path through a slew buffer of that round whose routed net came out at 37.9 fF, and the second round was routing when these figures were taken; the lane's release run on that build read SIGNOFF PASS with 30 checks (runs/clean_l19_t19.rst, section 6). Runs L19 and T19 were `make signoff` of a clean clone of commit 4be54a4: run L19's routing repeated run L17's pass for pass, and its sign-off run, with the new bench and with scan_en timed in shift mode, reads SIGNOFF PASS with 29 checks; run T19's global route had no overflow after 3 extra iterations, with setup -25.8 ps in the clk group (172 ps of clock skew on the worst path) and hold -1.2 ps at FF, and its detailed routing was stopped after its second pass with 16,834 markers (run T18: 17,893; run T15 on the grid with M5 at 5.4 um: 7,091), which led to the grid of commit c422245 (runs/clean_l19_t19.rst).
+- In progress: run T20, `make signoff` of a clean clone of commit c422245 in run L19's build folder, whose lane stages were up to date; its detailed routing ended with no marker after 13 passes (43,676 in pass 0), and its first ECO round's routing with none after 22 passes (11,406 in pass 0, 178 minutes); on that round's extraction the functional mode reads -68.8 ps, its worst path through a slew buffer of that round whose routed net came out at 37.9 fF, and the second round was routing when these figures were taken. The ECO times the nets that its repairs make with no wire, since it reads the routed SPEF with no estimate under it, and the worst routed path of round 1 (-68.8 ps against the round's estimate of -2.8 ps) runs through such a net (runs/clean_l19_t19.rst, section 7); the lane's release run on that build read SIGNOFF PASS with 30 checks (runs/clean_l19_t19.rst, section 6). Runs L19 and T19 were `make signoff` of a clean clone of commit 4be54a4: run L19's routing repeated run L17's pass for pass, and its sign-off run, with the new bench and with scan_en timed in shift mode, reads SIGNOFF PASS with 29 checks; run T19's global route had no overflow after 3 extra iterations, with setup -25.8 ps in the clk group (172 ps of clock skew on the worst path) and hold -1.2 ps at FF, and its detailed routing was stopped after its second pass with 16,834 markers (run T18: 17,893; run T15 on the grid with M5 at 5.4 um: 7,091), which led to the grid of commit c422245 (runs/clean_l19_t19.rst).
 - Open: the top's sign-off on the new floorplan with its goal (pending row csc:goals:die_area_um2), both levels signed off in one clean build of the current RTL, the margins (aim +10 ps setup at SS and +5 ps hold at FF in every mode), the IR drop on the new die in that build, the top's committed LEF and Liberty with sign-off's rebuilt check, the maps and pictures of the new layout, and release 1.0.
 - Missed: the cell count (the Cells row above; pending rows lane_cells and top_cells).
 - Weaknesses found and not yet covered: a start that trst_n clears within 4 clk cycles may run with mask 0 (finding F7), and the bench accepts either outcome up to 5 cycles; the spine clock tree's level-4 nets span up to 150 um after the leaf buffers move to their loads, which made some leaves 160 ps slow in run T18's global route, and this has not been traced further.
