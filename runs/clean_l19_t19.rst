@@ -393,8 +393,9 @@ routed database (flow/probes/eco_parasitics.tcl, with a BUFx4 put in beside
 wire26982 to drive its two loads 90 um away), the new net read 0.000 fF of
 wire with the SPEF alone and also after the placement estimate was laid
 under the SPEF (estimate_parasitics -placement, then the SPEF again), since
-the net was made before the estimate. Made after that estimate, a buffer
-stops the command with EST-0104 (inconsistent parasitics state). On that
+the net was made before the estimate. In a variant of the probe with the
+estimate and the SPEF laid first (not kept in the tree), the buffer command
+stopped with EST-0104 (inconsistent parasitics state). On that
 basis the first setup repair move, one resize, took the functional mode
 from -60.97 to -102.92 ps, which suggests that the placement estimate of
 the nets that a repair touches reads far from their routed values as well
