@@ -381,7 +381,7 @@ write arbiter's entry match into u_arbiter.entry_hit_reg[0][1]_reg. The
 repair sized that buffer on its own wire estimate, as the first round's
 note in flow/top/eco.tcl says of run T9. The other failing paths were not
 traced. Round 2 put slew repeaters on such nets (14) and started its
-detailed routing at 19:19:08; rounds 3 and the clock round, the final
+detailed routing at 19:19:08, whose pass 0 ended with 4,465 markers; rounds 3 and the clock round, the final
 stage, the hand-off views and the top's sign-off run follow.
 
 The cause of the gap between a round's estimate and its routed result lies
