@@ -106,6 +106,6 @@ The test command is
 make ci
 ```
 
-CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid and on the 2.24:1 outline), the self-tests of the chain balance, utilization (52% and 56%) and clock slew checks, the early sign-off on the placed lane and on the synthesized top, the four-state reset simulation with its bad input, and the TAP's unit bench with tck stopped low after Update-IR and Update-DR (`make check-tap-update`), which must fail on copies of the TAP that load the instruction or BIST_CTRL on the rising edge leaving those states (`make check-tap-update-selftest`). On fresh clones of commits 4be54a4, 0fc096d, e67121e and 1abb5d6 it passed in 39.7, 42.0, 34.0 and 46.5 minutes beside a layout build (15 of 15 steps on 1abb5d6, beside the top's ECO routing).
+CI runs `.ci/run`, which runs `make ci`. It runs the reference model's self-test and the vector check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through detailed placement with the floorplan check (and its failure on an SRAM moved off its grid and on the 2.24:1 outline), the self-tests of the chain balance, utilization (52% and 56%) and clock slew checks, the early sign-off on the placed lane and on the synthesized top, the four-state reset simulation with its bad input, and the TAP's unit bench with tck stopped low after Update-IR and Update-DR (`make check-tap-update`), which must fail on copies of the TAP that load the instruction or BIST_CTRL on the rising edge leaving those states (`make check-tap-update-selftest`). On fresh clones of commits 4be54a4, 0fc096d, e67121e, 1abb5d6 and e300453 it passed in 39.7, 42.0, 34.0, 46.5 and 49.6 minutes beside a layout build (15 of 15 steps on the last two, beside the top's ECO routing).
 
 `make signoff` builds both levels to GDS and their views, stage by stage, each from a database of its own in build/ (a link to a folder outside the checkout), and then runs both sign-off runs and the project's own checks (scripts/signoff.sh, twelve threads a stage by default, THREADS=n to change). Work that does not depend on each other runs side by side: the top's synthesis and placement, which read views of the placed lane, beside the lane's clock tree and routing; the lane's sign-off run (SIDE_JOBS=3 jobs) beside the top's clock tree and routing; flat timing and the top's simulations (chain shift, four-state reset on the final netlists, BIST through the TAP) beside the top's sign-off run; then the own checks and the maps against the committed ones. Stages rerun only when the content of an input changes, so a stopped run resumes from the stage that it was in. The lane alone is built by `make route-lane`, `make eco-lane`, `make eco-route-lane`, `make final-lane` and `make views-lane` in turn, since a stage reaches the previous database through its checksum and make will not chain that rule twice in one search. `make model` runs the Murphi models, outside CI. `make handoff` writes the hand-off views of both levels from a finished build into build/handoff, with a manifest, and `make images-handoff` the layout and clock tree pictures.
